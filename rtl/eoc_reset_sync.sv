@@ -1,0 +1,24 @@
+module eoc_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // scan controls the reset directly from the port
+  assign rst_sync_n = scan_mode ? rst_async_n : second_stage;
+
+endmodule

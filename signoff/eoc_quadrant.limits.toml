@@ -1,0 +1,22 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 54000                  # twice the estimate of 27,000
+
+[limits]
+ir_drop_pct = 0.7              # share of 2% at 1.25 times the workload power
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.19]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.19]
