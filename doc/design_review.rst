@@ -1,0 +1,166 @@
+========================
+Recife-EOC Design Review
+========================
+
+The plan was reviewed twice before design work by reviewers who had no part in it
+and who received only the requirements and the plan. They worked concrete cases
+through it step by step and reported only faults that they could show with a failing
+case. Every finding was fixed in the plan before the design started, and the fixes
+are part of the Recife-EOC Specification. Cases 1 to 10 come from the first review
+and cases 11 to 15 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 33 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Five triggers on consecutive crossings at L = 100, W = 4 and full rate. The
+       oldest context wins each read slot, and the last scan ends about 40 crossings
+       later, and the data it holds span 135 to 148 crossings. That overruns the 256
+       entries and the 32-group index table, and a reused index entry returned hits
+       from 128 crossings later as matches without a flag.
+     - high
+     - Each context holds the first group of its window from setup until its scan
+       ends. L is limited to 128 - 8 - 8 ``N_CONTEXTS`` (80 at five contexts) and
+       larger values are refused. Index entries carry a group tag and a drop flag, so
+       an overrun sets the buffer overflow flag.
+     - burst, ctx_overflow, buffer controller Murphi model
+   * - 2
+     - An isolated quadrant kept running. Its region writer held its own ready high
+       while the clamp showed the matrix ready low, and stored a copy of the waiting
+       hit in every write slot. After it was enabled, its first windows reached back
+       to before it ran and were reported present without a flag.
+     - high
+     - An isolated quadrant is held in reset. It is counted present from the first
+       trigger whose window starts after its reset release.
+     - enable_midtraffic
+   * - 3
+     - A quadrant isolated with triggers queued. The next frame opened with the stored
+       mask 1111 and waited for a start word that the clamp would never pass, so the
+       frame builder hung and all later triggers were lost. A word already past the
+       clamp could also arrive after the flush and put the quadrant one trigger out of
+       step.
+     - high
+     - At frame open the present mask is the set of quadrants that the trigger was
+       sent to and that are still enabled. An isolated quadrant is marked truncated
+       in each frame whose trigger it was sent, and its receive FIFO is flushed for
+       a full round trip.
+     - isolate_queued
+   * - 4
+     - The frame builder restored the upper column bits, which made a hit 34 bits
+       wide against 32-bit frame words and link FIFOs. Sent as two words, a full frame
+       took 262 words against 160 per trigger.
+     - medium
+     - Hits keep the six-bit column within the quadrant and enter the frame
+       unchanged, and the section header carries the quadrant. The stored word is
+       {crossing[1:0], row, column[5:0], tot, fine}.
+     - workload (frame size and trigger period), frame format against the model
+   * - 5
+     - The hit count came in an end word after the hits, and a section header could be
+       written only when the whole section (up to 32 hits) sat in the top. A receive
+       FIFO sized for one round trip then filled and the builder deadlocked.
+     - medium
+     - The quadrant sends a start word with tag, count and flags ahead of its hits,
+       because a context has staged all its hits before it drains.
+     - workload at full rate with W = 4
+   * - 6
+     - An APB write to a clk-domain register while ``clk`` was stopped. The request
+       waited in the first synchronizer stage, the access timed out with an error,
+       and the write still took effect when ``clk`` resumed.
+     - medium
+     - Every register that software writes is held in the pclk domain, where writes
+       always complete. The clk side takes the values through a qualified crossing,
+       and only status reads use a handshake, with a timeout and no side effects.
+     - apb_clk_held, reset_clk
+   * - 7
+     - With the quadrants' interface pins at the center-facing end of their bottom
+       edge, the signals of Q0 and Q1 (about 200) and the clock trunk all crossed the
+       40 um bottom strip at the edge of the top center, against 190 tracks before
+       derating.
+     - high
+     - The interface pins are on the quadrant's center-facing side edge, so Q1 and Q2
+       connect directly. Only Q0 and Q3 use their channel and the bottom strip.
+     - placed top, global-route congestion map; floorplan check script
+   * - 8
+     - The outlines did not close at 62% utilization. A quadrant of 570 um plus strips
+       of 40 and 15 um exceeded the 620 um die, and the top center reached 70%.
+     - medium
+     - Quadrant 3.0 by 0.565 mm, strips of 20 and 40 um, top center 2.45 mm, die
+       about 14.51 by 0.625 mm. The outline is set from the first synthesis.
+     - utilization check
+   * - 9
+     - 256 columns over 14.5 mm give a 56.6 um pitch, and each region spans about
+       906 um of matrix against 750 um of quadrant. The ports of regions 7 and 8 lie
+       over the top center, up to 1.2 mm from their logic.
+     - medium
+     - The matrix buses run sideways in a 20 um top strip and in the upper band of
+       the top center, and the link FIFO SRAMs sit in the center's lower half.
+     - placed top, global-route congestion map; floorplan check script
+   * - 10
+     - An IR split of 0.6% for the quadrant and 1.0% for the top reached exactly 2.0%
+       at 1.25 times the power, and the current's path up the quadrant's TopMetal1
+       straps from the bottom taps (about 0.23%) was counted at neither level.
+     - medium
+     - The split is 0.7% for the quadrant and 0.8% for the top, 1.875% at 1.25 times
+       the power. The top's TopMetal1 risers rise from the taps through gaps in the
+       quadrant's straps, and TopMetal2 straps at most 60 um apart tie them to the
+       quadrant, so the whole path is counted at the top.
+     - signoff ir at both levels; floorplan check script (tap count and place)
+   * - 11
+     - A quadrant isolated in the middle of its section broke the framing. The
+       section header had been sent and its hits never came, and since hits use all
+       32 bits the receiver lost step.
+     - high
+     - The builder sends the filler word 32'hFFFF_FFFF up to the announced count and
+       sets the quadrant in the trailer's truncated mask. The receiver discards that
+       section.
+     - isolate_queued
+   * - 12
+     - The crossing phase was never aligned to the real bunch crossing, because the
+       phase counter started at the release of the reset.
+     - high
+     - The first ``ttc_count_reset`` after ``rst_n`` sets the phase (cycle 0, crossing
+       k spans cycles 4k+1 to 4k+4). No hit or trigger is accepted before it, and
+       later count resets leave the phase unchanged.
+     - every bench run (alignment at a cycle after reset that is not a multiple of
+       four), reset_clk
+   * - 13
+     - Setting a quadrant's reset register with triggers queued hung the frame
+       builder, because only the isolation register was handled.
+     - high
+     - The quadrant reset register also asserts the quadrant's isolation, so
+       truncation, the flush and the presence rule apply.
+     - isolate_queued
+   * - 14
+     - After a reset of one domain, the settings on the clk side depended on the
+       parity of earlier writes, because the transfer was based on a toggle.
+     - medium
+     - The settings word is transferred by a request/acknowledge handshake that
+       repeats continuously. After either reset, once both domains run, every setting
+       is transferred again, and the reset values are in force until then.
+     - reset_clk, reset_pclk, reset_both
+   * - 15
+     - A hit that waited for its write slot across a group boundary was matched four
+       crossings late, because the new group's index entry opened before the hit was
+       written.
+     - high
+     - The stamp is the crossing of acceptance. The index entry of a new group opens
+       in phase 1 of its first crossing, after the phase-0 write of any hit waiting
+       from the previous group, and a hit waits at most one cycle.
+     - workload and random (full rate with hits in phase 3), buffer controller
+       Murphi model
+
+The reviewers also worked through the following and found them sound: the two-cycle
+SRAM read capture (A_DOUT changes only on a read in the kit's model, and the
+clock-to-output time is 5.08 to 5.19 ns in the SRAM datasheet, Timing
+Characteristics), the four distribution stages (at most about 4.25 mm for one
+stage), the quadrant stream in one cycle over about 4 mm, the port budgets, the link
+FIFO slots (one write and one read in four cycles), 134 of 160 frame words per
+trigger, context occupancy at 1 MHz (at most 2 of 5 busy), the mirrored region
+mapping, hold into the SRAM inputs (one delay cell per pin at the fast corner) and
+clamps whose enables reset to isolated.
