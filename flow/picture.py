@@ -1,0 +1,55 @@
+import os
+import pya
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+lef_files = [
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
+]
+lef_files += [path for path in block_lefs.split() if path]
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.read_lef_with_def = False
+config.lef_files = lef_files
+config.produce_cell_outlines = True
+config.macro_resolution_mode = 1
+config.produce_placement_blockages = True
+config.produce_regions = False
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_pin_names = False
+
+width = int(width)
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("grid-visible", "false")
+
+# cell outlines and macros in grey, the supply grid on top
+view.clear_layers()
+layout = view.cellview(0).layout()
+colors = {"OUTLINE": 0xb0b0b0, "Metal5": 0x20a020, "TopMetal1": 0xd08000, "TopMetal2": 0x2060c0}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    name = info.name or ""
+    for key, color in colors.items():
+        if name.startswith(key):
+            props = pya.LayerPropertiesNode()
+            props.source = f"{info.layer}/{info.datatype}@1"
+            props.fill_color = color
+            props.frame_color = color
+            props.dither_pattern = 1 if key == "OUTLINE" else 0
+            props.transparent = key != "OUTLINE"
+            view.insert_layer(view.end_layers(), props)
+            break
+
+view.zoom_fit()
+height = int(width * layout.top_cell().dbbox().height() / layout.top_cell().dbbox().width()) + 20
+view.save_image(picture, width, height)
