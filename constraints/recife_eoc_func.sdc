@@ -1,0 +1,90 @@
+set clk_period 6.25
+set pclk_period 50.0
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 0.19 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_at [at_mean_arrival clk]
+set pclk_at [at_mean_arrival pclk]
+
+# matrix
+set matrix_in [get_ports {mx_valid[*] mx_data[*]}]
+set_input_delay {*}$clk_at -max 2.5 $matrix_in
+set_input_delay {*}$clk_at -min 0.0 $matrix_in
+set_output_delay {*}$clk_at -max 2.5 [get_ports {mx_ready[*]}]
+set_output_delay {*}$clk_at -min 0.0 [get_ports {mx_ready[*]}]
+
+# trigger and counter reset
+set_input_delay {*}$clk_at -max 3.1 [get_ports {ttc_trigger ttc_count_reset}]
+set_input_delay {*}$clk_at -min 0.0 [get_ports {ttc_trigger ttc_count_reset}]
+
+# links
+set links [get_ports {link_data[*] link_valid[*] link_phase}]
+set_output_delay {*}$clk_at -max 2.8 $links
+set_output_delay {*}$clk_at -min 0.0 $links
+
+# apb on pclk
+set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$pclk_at -max 25.0 $apb_in
+set_input_delay {*}$pclk_at -min 0.0 $apb_in
+set_output_delay {*}$pclk_at -max 25.0 $apb_out
+set_output_delay {*}$pclk_at -min 0.0 $apb_out
+
+# scan data, a fifth of the period of the chain's clock on each side
+set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17}
+set clk_scan_in [get_ports [lmap chain $clk_chains { string cat scan_in\[$chain\] }]]
+set clk_scan_out [get_ports [lmap chain $clk_chains { string cat scan_out\[$chain\] }]]
+set pclk_scan_in [get_ports {scan_in[18]}]
+set pclk_scan_out [get_ports {scan_out[18]}]
+set_input_delay {*}$clk_at -max [expr {0.2 * $clk_period}] $clk_scan_in
+set_input_delay {*}$clk_at -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_at -max [expr {0.2 * $clk_period}] $clk_scan_out
+set_output_delay {*}$clk_at -min 0.0 $clk_scan_out
+set_input_delay {*}$pclk_at -max [expr {0.2 * $pclk_period}] $pclk_scan_in
+set_input_delay {*}$pclk_at -min 0.0 $pclk_scan_in
+set_output_delay {*}$pclk_at -max [expr {0.2 * $pclk_period}] $pclk_scan_out
+set_output_delay {*}$pclk_at -min 0.0 $pclk_scan_out
+
+# asynchronous resets
+set resets [get_ports {rst_n presetn}]
+# rst_n and presetn are asserted asynchronously and released through eoc_reset_sync in their own domain. Each
+# is bounded to one clk period into its synchronizer, and removal is not checked against an unrelated edge.
+set_max_delay $clk_period -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# clk and pclk crossings
+# clk and pclk are asynchronous. Each signal between them passes an eoc_sync or is held stable under a
+# synchronized request, so every crossing is bounded to one clk period in each direction and has no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# link FIFO read capture
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" *]
+set captures [get_cells {u_link_assigner.u_collar_*.rdata[*}]
+if {[llength $srams] != 4 || [llength $captures] != 128} {
+  error "expected 4 SRAMs and 128 read capture registers, found [llength $srams] and [llength $captures]"
+}
+# A_DOUT settles more than a period after the read, so eoc_bist_collar captures it two edges later. Reads come
+# only in read slots and a cycle without A_REN leaves A_DOUT unchanged; the collar's assertions
+# no_consecutive_reads and capture_after_read check that reads are never adjacent and rdata loads only then.
+set_multicycle_path -setup 2 -from $srams -to $captures
+set_multicycle_path -hold 1 -from $srams -to $captures
