@@ -3,11 +3,16 @@ include tools/tools.mk
 THREADS := 8
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the flow platform's LEFs, which sign-off reads too (the kit's name its via rules differently)
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 CORNERS := slow typ fast
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_LEFS := $(TECH_LEF) $(PLATFORM_LEF)/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
 RTL := $(sort $(wildcard rtl/*.sv))
 QUADRANT := eoc_quadrant
@@ -16,19 +21,32 @@ QUADRANT_RTL := $(filter-out rtl/$(TOP).sv,$(RTL))
 QUADRANT_SDC := constraints/$(QUADRANT)_func.sdc
 TOP_SDC := constraints/$(TOP)_func.sdc
 VIEWS := $(BUILD)/$(QUADRANT)/views
+TOP_VIEWS := $(BUILD)/$(TOP)/views
+QUADRANT_VIEWS := $(VIEWS)/$(QUADRANT).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(QUADRANT)_$(corner).lib)
 
-.PHONY: flow synth-quadrant place-quadrant views-quadrant synth-top place-top pictures cell-counts clean FORCE
+# hand-off views of a level: $(call handoff,level)
+handoff = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+# what sign-off reads of a level: $(call signoff_files,level)
+signoff_files = $(addprefix $(BUILD)/$(1)/final/,synth.v final.def final.gds)
+
+.PHONY: flow synth-quadrant place-quadrant route-quadrant views-quadrant synth-top place-top route-top views-top \
+  signoff-files pictures cell-counts clean FORCE
 .DELETE_ON_ERROR:
-.SECONDARY: $(foreach corner,$(CORNERS),$(VIEWS)/$(QUADRANT)_$(corner).inputs)
+.SECONDARY: $(foreach level,$(QUADRANT) $(TOP),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).inputs))
 
-flow: place-quadrant views-quadrant place-top pictures cell-counts
+flow: views-quadrant views-top signoff-files pictures cell-counts
 
 synth-quadrant: $(BUILD)/$(QUADRANT)/synth.v
 place-quadrant: $(BUILD)/$(QUADRANT)/reports/6_detail_place_timing.rpt
-views-quadrant: $(foreach corner,$(CORNERS),$(VIEWS)/$(QUADRANT)_$(corner).lib)
+route-quadrant: $(BUILD)/$(QUADRANT)/views/$(QUADRANT).v
+views-quadrant: $(call handoff,$(QUADRANT))
 synth-top: $(BUILD)/$(TOP)/synth.v
 place-top: $(BUILD)/$(TOP)/reports/6_detail_place_timing.rpt
-pictures: runs/$(QUADRANT)_placed.png runs/$(TOP)_placed.png
+route-top: $(BUILD)/$(TOP)/views/$(TOP).v
+views-top: $(call handoff,$(TOP))
+signoff-files: $(call signoff_files,$(QUADRANT)) $(call signoff_files,$(TOP))
+pictures: $(foreach level,$(QUADRANT) $(TOP),runs/$(level)_placed.png runs/$(level)_routed.png) \
+  runs/$(TOP)_bottom_strip.png runs/$(TOP)_top_strip.png
 cell-counts: runs/cell_counts.rst
 
 # A stage reruns when the content of its inputs changes, not their dates: its .inputs file
@@ -98,6 +116,76 @@ $(BUILD)/$(1)/reports/6_detail_place_timing.inputs: $(BUILD)/$(1)/6_detail_place
 
 $(BUILD)/$(1)/reports/6_detail_place_timing.rpt: $(BUILD)/$(1)/reports/6_detail_place_timing.inputs
 	$$(call run_stage,$(1),flow/report_timing.tcl,6_detail_place_timing,FLOW_STAGE=6_detail_place)
+
+$(BUILD)/$(1)/7_cts.inputs: $(BUILD)/$(1)/6_detail_place.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/6_detail_place.def $(2) flow/common.tcl flow/cts.tcl flow/$(1)/clock.tcl,$(THREADS))
+
+$(BUILD)/$(1)/8_global_route.inputs: $(BUILD)/$(1)/7_cts.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/7_cts.def $(2) flow/common.tcl flow/global_route.tcl $$(wildcard flow/$(1)/antennas.tcl),$(THREADS))
+
+$(BUILD)/$(1)/9_detail_route.inputs: $(BUILD)/$(1)/8_global_route.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/8_global_route.def $(2) flow/common.tcl flow/detail_route.tcl,$(THREADS))
+
+$(BUILD)/$(1)/10_fill.inputs: $(BUILD)/$(1)/9_detail_route.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/9_detail_route.def $(2) flow/common.tcl flow/fill.tcl,$(THREADS))
+
+$(BUILD)/$(1)/11_eco.inputs: $(BUILD)/$(1)/10_fill.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/10_fill.def $(2) flow/common.tcl flow/eco.tcl,$(THREADS))
+
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.inputs
+	$$(call run_stage,$(1),flow/cts.tcl,7_cts)
+$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/8_global_route.inputs
+	$$(call run_stage,$(1),flow/global_route.tcl,8_global_route)
+$(BUILD)/$(1)/9_detail_route.odb: $(BUILD)/$(1)/9_detail_route.inputs
+	$$(call run_stage,$(1),flow/detail_route.tcl,9_detail_route)
+$(BUILD)/$(1)/10_fill.odb: $(BUILD)/$(1)/10_fill.inputs
+	$$(call run_stage,$(1),flow/fill.tcl,10_fill)
+$(BUILD)/$(1)/11_eco.odb: $(BUILD)/$(1)/11_eco.inputs
+	$$(call run_stage,$(1),flow/eco.tcl,11_eco)
+
+# final timing, netlist and constraints of the routed level
+$(BUILD)/$(1)/12_final.inputs: $(BUILD)/$(1)/11_eco.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/11_eco.def $(2) flow/common.tcl flow/final.tcl,$(THREADS))
+
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/12_final.inputs
+	$$(call run_stage,$(1),flow/final.tcl,12_final,FLOW_VIEWS=$(CURDIR)/$(BUILD)/$(1)/views)
+
+$(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/views/$(1).v
+
+# timing views, one corner a session, from constraints without driving cells, which would
+# otherwise add the slow corner's input buffer to every arc
+$(BUILD)/$(1)/model.sdc: $(2)
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+$(BUILD)/$(1)/views/$(1)_%.inputs: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/model.sdc FORCE
+	$$(call inputs,$(BUILD)/$(1)/11_eco.def $(BUILD)/$(1)/model.sdc flow/common.tcl flow/views.tcl,$(THREADS))
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.inputs
+	$$(call run_stage,$(1),flow/views.tcl,views_$$*,FLOW_CORNER=$$* FLOW_VIEWS=$(CURDIR)/$(BUILD)/$(1)/views FLOW_SDC=$(CURDIR)/$(BUILD)/$(1)/model.sdc)
+
+$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib
+	@test -f $$@
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+	@test -f $$@
+
+# the layout merged with the cells' and macros' own GDS
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/11_eco.odb flow/gds.py $(4)
+	@mkdir -p $$(@D)
+	@echo "$(1): gds"
+	$$(call merge_gds,$(BUILD)/$(1)/11_eco.def,$(5),$(6),$$@,$(BUILD)/$(1)/logs/gds.log)
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/final.gds
+	cp $$< $$@
+
+$(BUILD)/$(1)/final/final.def: $(BUILD)/$(1)/11_eco.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/11_eco.def $$@
+
+$(BUILD)/$(1)/final/synth.v: $(BUILD)/$(1)/synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 # $(call run_stage,level,script,log name,extra settings)
@@ -109,33 +197,42 @@ define run_stage
 	  echo "  $$(( $$(date +%s) - start )) s"; grep -E $(PNR_SUMMARY) $(BUILD)/$(1)/logs/$(3).log | sed 's/^/  /' || true
 endef
 
-$(eval $(call layout_level,$(QUADRANT),$(QUADRANT_SDC)))
-$(eval $(call layout_level,$(TOP),$(TOP_SDC),$(VIEWS)/$(QUADRANT).lef $(VIEWS)/$(QUADRANT)_slow.lib))
+$(eval $(call layout_level,$(QUADRANT),$(QUADRANT_SDC),,,$(CELL_LEFS),$(CELL_GDS)))
+$(eval $(call layout_level,$(TOP),$(TOP_SDC),$(QUADRANT_VIEWS),$(VIEWS)/$(QUADRANT).gds,\
+  $(CELL_LEFS) $(VIEWS)/$(QUADRANT).lef,$(CELL_GDS) $(VIEWS)/$(QUADRANT).gds))
 
-# views of the placed quadrant for the top, one corner a session, from constraints without
-# driving cells, which would otherwise add the slow corner's input buffer to every arc
-$(VIEWS)/$(QUADRANT).sdc: $(QUADRANT_SDC)
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+# $(call merge_gds,def,lefs,gds files,output,log)
+merge_gds = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd lef_files='$(2)' -rd gds_files='$(3)' \
+  -rd layer_map=$(LAYER_MAP) -rd output=$(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
-$(VIEWS)/%.inputs: $(BUILD)/$(QUADRANT)/6_detail_place.odb $(VIEWS)/$(QUADRANT).sdc FORCE
-	$(call inputs,$(BUILD)/$(QUADRANT)/6_detail_place.def $(VIEWS)/$(QUADRANT).sdc flow/common.tcl flow/$(QUADRANT)/views.tcl,$(THREADS))
+# pictures and records: $(call picture,def,block lefs,width,output,log,extra settings)
+picture = klayout -zz -r flow/picture.py -rd def_file=$(1) -rd block_lefs='$(2)' -rd width=$(3) -rd picture=$(4) $(6) \
+  > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
-$(VIEWS)/$(QUADRANT)_%.lib: $(VIEWS)/$(QUADRANT)_%.inputs
-	$(call run_stage,$(QUADRANT),flow/$(QUADRANT)/views.tcl,views_$*,FLOW_CORNER=$* FLOW_VIEWS=$(CURDIR)/$(VIEWS) FLOW_SDC=$(CURDIR)/$(VIEWS)/$(QUADRANT).sdc)
-
-$(VIEWS)/$(QUADRANT).lef: $(VIEWS)/$(QUADRANT)_slow.lib
-
-# pictures and records
 runs/$(QUADRANT)_placed.png: $(BUILD)/$(QUADRANT)/6_detail_place.odb flow/picture.py
 	@mkdir -p runs
-	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/$(QUADRANT)/6_detail_place.def \
-	  -rd block_lefs= -rd width=1500 -rd picture=$@ > $(BUILD)/$(QUADRANT)/logs/picture.log 2>&1
+	$(call picture,$(BUILD)/$(QUADRANT)/6_detail_place.def,,1500,$@,$(BUILD)/$(QUADRANT)/logs/picture.log)
 
 runs/$(TOP)_placed.png: $(BUILD)/$(TOP)/6_detail_place.odb flow/picture.py
 	@mkdir -p runs
-	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/$(TOP)/6_detail_place.def \
-	  -rd block_lefs=$(CURDIR)/$(VIEWS)/$(QUADRANT).lef -rd width=2400 -rd picture=$@ > $(BUILD)/$(TOP)/logs/picture.log 2>&1
+	$(call picture,$(BUILD)/$(TOP)/6_detail_place.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(BUILD)/$(TOP)/logs/picture.log)
+
+runs/$(QUADRANT)_routed.png: $(BUILD)/$(QUADRANT)/11_eco.odb flow/picture.py
+	@mkdir -p runs
+	$(call picture,$(BUILD)/$(QUADRANT)/11_eco.def,,1500,$@,$(BUILD)/$(QUADRANT)/logs/picture_routed.log,-rd wires=1)
+
+runs/$(TOP)_routed.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
+	@mkdir -p runs
+	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(BUILD)/$(TOP)/logs/picture_routed.log,-rd wires=1)
+
+# crops at the center: the bottom strip with the clock trunk and the top strip with the matrix buses
+runs/$(TOP)_bottom_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
+	@mkdir -p runs
+	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1600,$@,$(BUILD)/$(TOP)/logs/picture_bottom.log,-rd wires=1 -rd window=5800:0:8700:60)
+
+runs/$(TOP)_top_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
+	@mkdir -p runs
+	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1600,$@,$(BUILD)/$(TOP)/logs/picture_top.log,-rd wires=1 -rd window=5800:570:8700:625)
 
 runs/cell_counts.rst: $(BUILD)/$(QUADRANT)/synth.v $(BUILD)/$(TOP)/synth.v tools/cell_counts.py
 	@mkdir -p runs

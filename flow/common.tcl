@@ -16,21 +16,35 @@ array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m5
 
 set_thread_count $::env(FLOW_THREADS)
 
-proc read_libraries {} {
+# one corner, or several by name, each with the block views of that corner
+proc read_libraries {{corners ""}} {
   global kit sram corner cell_corner sram_corner
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
-  if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
-    foreach lib [glob $::env(FLOW_BLOCK_VIEWS)/*_$corner.lib] {
-      read_liberty $lib
+  if {$corners eq ""} {
+    set corners [list $corner]
+  } else {
+    define_corners {*}$corners
+  }
+  foreach name $corners {
+    set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($name).lib \
+      $kit/sg13g2_sram/lib/${sram}_$sram_corner($name).lib]
+    if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
+      lappend files {*}[glob $::env(FLOW_BLOCK_VIEWS)/*_$name.lib]
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $name $file
+      } else {
+        read_liberty $file
+      }
     }
   }
 }
 
 proc read_physical {} {
   global kit sram
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  # the flow platform's technology and cell views, as sign-off reads them
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
   read_lef $kit/sg13g2_sram/lef/$sram.lef
   if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
     foreach lef [glob $::env(FLOW_BLOCK_VIEWS)/*.lef] {
@@ -46,12 +60,26 @@ proc read_constraints {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners ""}} {
   global results
-  read_libraries
+  read_libraries $corners
   read_db $results/$name.odb
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+  # no repair against crosstalk, which no limit asks for
+  set_signoff_parts -noise_cures 0
+}
+
+# hold margin into the SRAMs, on top of the constraints' 0.05 ns of hold uncertainty
+proc set_hold_margins {} {
+  global sram
+  set srams [get_cells -quiet -hierarchical -filter "ref_name == $sram" *]
+  if {[llength $srams] > 0} {
+    set_clock_uncertainty -hold 0.15 [get_pins -of_objects $srams -filter "name == A_CLK"]
+  }
 }
 
 proc save_stage {name} {
@@ -67,4 +95,128 @@ proc make_flow_tracks {} {
   }
   make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# timing of a stage at every loaded corner, on the parasitics at hand
+proc report_stage {name} {
+  global reports
+  set report $reports/${name}_timing.rpt
+  close [open $report w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach side {max min} {
+      report_checks -corner $corner -path_delay $side -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 3 >> $report
+      report_checks -corner $corner -path_delay $side -group_path_count 100 -format end -digits 3 >> $report
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_clock_skew -digits 3 >> $report
+  report_clock_latency -digits 3 >> $report
+  foreach side {max min} {
+    report_wns -$side -digits 3
+    report_tns -$side -digits 3
+    report_worst_slack -$side -digits 3
+  }
+  report_design_area
+  report_design_area >> $report
+}
+
+# Repair can string rebuffer cells into long chains on a side path and then fail on it. These
+# are the chains of at least the given length, each whole, for remove_buffers.
+proc rebuffer_chains {least} {
+  set previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set before ""
+    if {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+        set before [[$driver getInst] getName]
+      }
+    }
+    dict set previous [$inst getName] $before
+  }
+  set names {}
+  dict for {name before} $previous {
+    set chain [list $name]
+    while {$before ne ""} {
+      lappend chain $before
+      set before [dict get $previous $before]
+    }
+    if {[llength $chain] >= $least} {
+      lappend names {*}$chain
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# setup repair, then the same again once long rebuffer chains are taken out, if it still fails
+proc repair_setup {args} {
+  repair_timing -setup {*}$args
+  if {[sta::worst_slack -max] < 0} {
+    set chains [rebuffer_chains 6]
+    puts "rebuffer chains: [llength $chains] cells in chains of 6 or more"
+    if {[llength $chains] > 0} {
+      remove_buffers {*}$chains
+      repair_timing -setup {*}$args
+    }
+  }
+}
+
+# Nets whose global routes cross each cut, against the tracks there, layer by layer. A cut is
+# {name x0 y0 x1 y1}: a vertical line where x0 = x1, counted on the horizontal layers, or a
+# horizontal one where y0 = y1, counted on the vertical layers.
+proc report_congestion_cuts {file cuts} {
+  global results
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set guides $results/route_guides.txt
+  write_guides $guides
+  set crossings {}
+  set input [open $guides]
+  set net ""
+  while {[gets $input line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+      set net $line
+    }
+    if {[llength $line] != 5} {
+      continue
+    }
+    lassign $line gx0 gy0 gx1 gy1 layer
+    foreach cut $cuts {
+      lassign $cut name x0 y0 x1 y1
+      set across [expr {$x0 == $x1}]
+      if {$across} {
+        set hit [expr {$gx0 < $x0 * $dbu && $gx1 > $x0 * $dbu && $gy1 > $y0 * $dbu && $gy0 < $y1 * $dbu}]
+      } else {
+        set hit [expr {$gy0 < $y0 * $dbu && $gy1 > $y0 * $dbu && $gx1 > $x0 * $dbu && $gx0 < $x1 * $dbu}]
+      }
+      if {$hit} {
+        dict set crossings "$name $layer" $net 1
+      }
+    }
+  }
+  close $input
+  set output [open $file w]
+  puts $output [format "%-24s %-8s %8s %8s %6s" cut layer nets tracks use]
+  foreach cut $cuts {
+    lassign $cut name x0 y0 x1 y1
+    set span [expr {$x0 == $x1 ? $y1 - $y0 : $x1 - $x0}]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+      set horizontal [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"}]
+      if {$horizontal != ($x0 == $x1)} {
+        continue
+      }
+      set pitch [expr {$horizontal ? 0.42 : 0.48}]
+      set nets [expr {[dict exists $crossings "$name $layer"] ? [dict size [dict get $crossings "$name $layer"]] : 0}]
+      set tracks [expr {int($span / $pitch)}]
+      puts $output [format "%-24s %-8s %8d %8d %5.0f%%" $name $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+    }
+  }
+  close $output
+  file delete $guides
 }
