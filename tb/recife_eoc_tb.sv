@@ -1,0 +1,1889 @@
+`timescale 1ns/1ps
+
+module recife_eoc_tb;
+
+  localparam int REGIONS = 16;
+  localparam int LINKS = 4;
+  localparam int CROSSINGS = 4096;
+  localparam int EXPECT_WORDS = 1 << 16;
+  localparam int CASE_WORDS = 17;
+  localparam int FRAME_WORDS_MAX = 134;
+  localparam int ERRORS_MAX = 40;
+  localparam realtime DRIVE_NS = 1.0;
+  localparam realtime PCLK_HALF_NS = 25.0;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_LATENCY = 12'h004;
+  localparam logic [11:0] ADDR_WINDOW = 12'h008;
+  localparam logic [11:0] ADDR_ISOLATE = 12'h00C;
+  localparam logic [11:0] ADDR_QUAD_RESET = 12'h010;
+  localparam logic [11:0] ADDR_LINK_ENABLE = 12'h014;
+  localparam logic [11:0] ADDR_BIST_CTRL = 12'h018;
+  localparam logic [11:0] ADDR_STATUS = 12'h040;
+  localparam logic [11:0] ADDR_BIST_PASS = 12'h044;
+  localparam logic [11:0] ADDR_TRIGGERS = 12'h048;
+  localparam logic [11:0] ADDR_FRAMES = 12'h04C;
+  localparam logic [11:0] ADDR_APPLIED = 12'h050;
+
+  localparam logic [31:0] FILLER = 32'hFFFF_FFFF;
+  localparam logic [31:0] APPLIED_AT_RESET = 32'h00F0_F428;
+  localparam logic [31:0] ID_VALUE = 32'h4543_0105;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         pclk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         presetn = 1'b0;
+  logic [15:0]  mx_valid = '0;
+  logic [511:0] mx_data = '0;
+  wire  [15:0]  mx_ready;
+  logic         ttc_trigger = 1'b0;
+  logic         ttc_count_reset = 1'b0;
+  wire  [63:0]  link_data;
+  wire  [3:0]   link_valid;
+  wire          link_phase;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [18:0]  scan_in = '0;
+  wire  [18:0]  scan_out;
+
+  recife_eoc dut (
+    .clk            (clk),
+    .pclk           (pclk),
+    .rst_n          (rst_n),
+    .presetn        (presetn),
+    .mx_valid       (mx_valid),
+    .mx_data        (mx_data),
+    .mx_ready       (mx_ready),
+    .ttc_trigger    (ttc_trigger),
+    .ttc_count_reset(ttc_count_reset),
+    .link_data      (link_data),
+    .link_valid     (link_valid),
+    .link_phase     (link_phase),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run state
+  string   test_name = "workload";
+  int      run_seed = 1;
+  int      errors = 0;
+  realtime clk_period = 6.25;
+  bit      clk_running = 1'b1;
+  longint  clk_cycle = 0;
+  longint  align_cycle = -1;
+  int      session = 0;
+  longint  clk_reset_release_cycle = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  // stimulus control
+  bit          case_mode = 1'b0;
+  bit          align_request = 1'b0;
+  bit          traffic_on = 1'b0;
+  int          traffic_start = 64;
+  int unsigned traffic_seed = 32'h0000_0BE7;
+  int          traffic_rate16 = 65536;
+  logic [15:0] pending_valid = '0;
+  logic [31:0] pending_word [REGIONS];
+  int          trigger_period = 0;
+  longint      trigger_next = 0;
+  longint      trigger_at [$];
+  bit          raw_trigger_request = 1'b0;
+  int          last_trigger_crossing = -1;
+  int          triggers_sent = 0;
+  int          sent_crossing [$];
+  int          sent_id [$];
+  int          id_offset_old = 0;
+  int          id_offset_new = 0;
+  int          id_change_from = 0;
+  int          triggers_skipped = 0;
+  int          lost_total = 0;
+  int          lost_in_trailers = 0;
+  longint      count_reset_at = -1;
+  bit          double_pulse = 1'b0;
+  bit          pulse_again = 1'b0;
+  int          case_triggers_periodic = 0;
+  int          case_triggers_second = 0;
+
+  // case settings, in the order of the case file
+  int unsigned case_seed;
+  int          case_rate16;
+  int          case_hit_start;
+  int          case_hit_end;
+  int          case_trig_mode;
+  int          case_trig_start;
+  int          case_trig_end;
+  int          case_period;
+  int          case_n_triggers;
+  int          case_latency;
+  int          case_window;
+  int          case_links;
+  int          case_isolate;
+  int          case_cycles;
+  int          case_trig2_start;
+  int          case_trig2_period;
+  int          case_trig2_count;
+  logic [31:0] expect_words [EXPECT_WORDS];
+  int          expect_offsets [$];
+  int          expect_total = 0;
+
+  // settings the bench believes in force
+  int          latency_now = 40;
+  int          window_now = 4;
+  int          latency_other = -1;
+  int          window_other = -1;
+  logic [3:0]  links_now = 4'hF;
+  logic [15:0] quiet_regions = '0;
+  bit          check_hits = 1'b0;
+  bit          allow_buffer_overflow = 1'b0;
+  bit          links_quiet = 1'b0;
+  bit          ready_quiet = 1'b0;
+
+  // accepted hits by region and crossing
+  logic [31:0] stored_word [REGIONS][CROSSINGS][2];
+  longint      stored_t [REGIONS][CROSSINGS][2];
+  int          stored_count [REGIONS][CROSSINGS];
+  logic [15:0] accepted_last = '0;
+  longint      first_accept [REGIONS];
+
+  // link capture
+  logic [15:0] link_upper [LINKS];
+  bit          link_have_upper [LINKS];
+  logic [31:0] link_queue [LINKS][$];
+  logic [3:0]  first_half_valid = '0;
+  logic [63:0] first_half_data = '0;
+  bit          first_half_seen = 1'b0;
+  bit          phase_seen = 1'b0;
+  logic        phase_last = 1'b0;
+  int          cycles_out_of_reset = 0;
+  bit          outputs_judged = 1'b0;
+
+  // frame assembly
+  typedef enum int {PARSE_HEADER, PARSE_SECTION, PARSE_HITS, PARSE_TRAILER} parse_state_t;
+  parse_state_t parse_state = PARSE_HEADER;
+  logic [31:0] frame_words [$];
+  logic [3:0]  frame_links = 4'hF;
+  int          frame_link = 0;
+  logic [3:0]  parse_mask = '0;
+  int          parse_quadrant = -1;
+  int          parse_left = 0;
+  int          expected_number = 0;
+  int          frames_in_session = 0;
+  logic [31:0] expected_hits [$];
+  bit          expected_overflow = 1'b0;
+
+  typedef struct {
+    int         session;
+    int         number;
+    int         id;
+    int         crossing;
+    logic [3:0] present;
+    logic [3:0] truncated;
+    int         lost;
+    int         length;
+    longint     done_cycle;
+    logic [3:0] filler;
+    logic [3:0] section_truncated;
+    logic [3:0] buffer_overflow;
+    logic [3:0] context_overflow;
+    int         latency_used;
+  } frame_record_t;
+  frame_record_t frames [$];
+
+  // reporting
+  function automatic longint port_cycle();
+    return (align_cycle >= 0) ? clk_cycle - align_cycle : -1;
+  endfunction
+
+  function automatic void fail(input string message);
+    if (errors >= ERRORS_MAX) return;
+    errors++;
+    $display("ERROR at %0t ps, cycle %0d (t %0d): %s", $time, clk_cycle, port_cycle(), message);
+    if (errors >= ERRORS_MAX) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0t ps, t %0d] %s", $time, port_cycle(), message);
+  endfunction
+
+  // stimulus hash, shared with the reference model
+  function automatic logic [31:0] mix(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] hash(input logic [31:0] seed, input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] scaled_a;
+    logic [31:0] scaled_b;
+    scaled_a = a * 32'h9E37_79B1;
+    scaled_b = b * 32'h85EB_CA77;
+    return mix(mix(seed ^ scaled_a) ^ scaled_b);
+  endfunction
+
+  function automatic logic [31:0] hit_of(input logic [31:0] seed, input int region, input longint t);
+    logic [31:0] word;
+    word = hash(seed ^ 32'hA5A5_A5A5, region, t[31:0]);
+    return (word & ~(32'hF << 19)) | (32'(region) << 19);
+  endfunction
+
+  function automatic bit hit_due(input logic [31:0] seed, input int rate16, input int region, input longint t);
+    logic [31:0] draw;
+    draw = hash(seed, region, t[31:0]);
+    return int'(draw & 32'hFFFF) < rate16;
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = mix(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int crossing_of(input longint t);
+    return int'(((t - 1) >>> 2) & 64'hFFF);
+  endfunction
+
+  function automatic int wrap_crossing(input int crossing);
+    return ((crossing % CROSSINGS) + CROSSINGS) % CROSSINGS;
+  endfunction
+
+  function automatic int global_region(input int quadrant, input int local_region);
+    return (quadrant < 2) ? 4 * quadrant + local_region : 4 * quadrant + 3 - local_region;
+  endfunction
+
+  function automatic logic [31:0] stream_word(input logic [31:0] hit, input int offset);
+    return {offset[1:0], hit[31:23], hit[20:0]};
+  endfunction
+
+  function automatic int lowest_link(input logic [3:0] mask);
+    for (int n = 0; n < LINKS; n++) begin
+      if (mask[n]) return n;
+    end
+    return 0;
+  endfunction
+
+  function automatic int following_link(input logic [3:0] mask, input int link);
+    for (int step = 1; step <= LINKS; step++) begin
+      if (mask[(link + step) % LINKS]) return (link + step) % LINKS;
+    end
+    return link;
+  endfunction
+
+  function automatic logic [15:0] regions_of(input logic [3:0] quadrants);
+    logic [15:0] regions;
+    for (int q = 0; q < 4; q++) begin
+      regions[4 * q +: 4] = {4{quadrants[q]}};
+    end
+    return regions;
+  endfunction
+
+  // clocks
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
+    forever begin
+      #(clk_period / 2.0);
+      if (clk_running || clk) clk = ~clk;
+    end
+  end
+
+  // pclk has its own phase, since the two clocks are unrelated
+  initial begin
+    #(7.3);
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // matrix and trigger drive
+  initial begin
+    forever begin
+      @(posedge clk);
+      clk_cycle++;
+      #(DRIVE_NS);
+      drive_cycle();
+    end
+  end
+
+  function automatic bit case_trigger_due(input longint t);
+    bit due;
+    due = 1'b0;
+    if (t >= case_cycles || t < 1) return 1'b0;
+    if (case_trig_mode == 0) begin
+      if (t >= case_trig_start && case_period > 0 && (t - case_trig_start) % case_period == 0
+          && case_triggers_periodic < case_n_triggers) begin
+        case_triggers_periodic++;
+        due = 1'b1;
+      end
+    end else if (t >= case_trig_start && t < case_trig_end && case_period > 0) begin
+      if (hash(case_seed ^ 32'h5A5A_5A5A, 99, t[31:0]) % case_period == 0) due = 1'b1;
+    end
+    if (case_trig2_count > 0 && case_trig2_period > 0 && t >= case_trig2_start
+        && (t - case_trig2_start) % case_trig2_period == 0 && case_triggers_second < case_trig2_count) begin
+      case_triggers_second++;
+      due = 1'b1;
+    end
+    return due;
+  endfunction
+
+  function automatic bit directed_trigger_due(input longint t);
+    bit due;
+    due = 1'b0;
+    while (trigger_at.size() > 0 && trigger_at[0] <= t) begin
+      void'(trigger_at.pop_front());
+      due = 1'b1;
+    end
+    if (trigger_period > 0 && t >= trigger_next) begin
+      trigger_next = t + trigger_period;
+      due = 1'b1;
+    end
+    return due;
+  endfunction
+
+  function automatic void drive_cycle();
+    longint t;
+    bit due;
+    ttc_count_reset = 1'b0;
+    ttc_trigger = 1'b0;
+    if (align_request) begin
+      align_request = 1'b0;
+      ttc_count_reset = 1'b1;
+      align_cycle = clk_cycle;
+      last_trigger_crossing = -1;
+      id_offset_old = 0;
+      id_offset_new = 0;
+      id_change_from = 0;
+      for (int g = 0; g < REGIONS; g++) begin
+        for (int c = 0; c < CROSSINGS; c++) stored_count[g][c] = 0;
+      end
+    end
+    t = port_cycle();
+
+    // a later count reset restarts the crossing ID at the next crossing boundary
+    if (t >= 1 && t == count_reset_at) begin
+      count_reset_at = -1;
+      ttc_count_reset = 1'b1;
+      id_offset_old = id_offset_new;
+      id_offset_new = crossing_of(t) + 1;
+      id_change_from = crossing_of(t) + 1;
+    end
+
+    // hits
+    if (case_mode) begin
+      for (int g = 0; g < REGIONS; g++) begin
+        pending_valid[g] = 1'b0;
+        if (t >= case_hit_start && t < case_hit_end && t < case_cycles && t >= 1
+            && (t - case_hit_start) % 2 == 0 && hit_due(case_seed, case_rate16, g, t)) begin
+          pending_valid[g] = 1'b1;
+          pending_word[g] = hit_of(case_seed, g, t);
+        end
+      end
+    end else if (traffic_on && t >= traffic_start) begin
+      for (int g = 0; g < REGIONS; g++) begin
+        if (!pending_valid[g] && hit_due(traffic_seed, traffic_rate16, g, t)) begin
+          pending_valid[g] = 1'b1;
+          pending_word[g] = hit_of(traffic_seed, g, t);
+        end
+      end
+    end
+    mx_valid = pending_valid;
+    for (int g = 0; g < REGIONS; g++) begin
+      mx_data[32 * g +: 32] = pending_valid[g] ? pending_word[g] : 32'h0;
+    end
+
+    // trigger, at most one per crossing
+    if (raw_trigger_request) begin
+      raw_trigger_request = 1'b0;
+      ttc_trigger = 1'b1;
+    end
+    if (pulse_again && t >= 1 && crossing_of(t) == last_trigger_crossing) ttc_trigger = 1'b1;
+    pulse_again = 1'b0;
+    if (t >= 1) begin
+      due = case_mode ? case_trigger_due(t) : directed_trigger_due(t);
+      if (due && crossing_of(t) != last_trigger_crossing) begin
+        ttc_trigger = 1'b1;
+        last_trigger_crossing = crossing_of(t);
+        triggers_sent++;
+        sent_crossing.push_back(crossing_of(t));
+        sent_id.push_back(id_of(crossing_of(t)));
+        links_quiet = 1'b0;
+        pulse_again = double_pulse;
+      end
+    end
+  endfunction
+
+  // crossing ID of a free-running crossing, after the count resets so far
+  function automatic int id_of(input int crossing);
+    return wrap_crossing(crossing - ((crossing >= id_change_from) ? id_offset_new : id_offset_old));
+  endfunction
+
+  // output sampling, half a cycle after the drive; outputs count once the first reset has acted
+  initial begin
+    repeat (4) @(posedge clk);
+    outputs_judged = 1'b1;
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (outputs_judged) sample_cycle();
+    end
+  end
+
+  function automatic void sample_cycle();
+    longint t;
+    logic [15:0] accepted;
+    int crossing;
+    t = port_cycle();
+    crossing = crossing_of(t);
+    if (t >= 1 && (t - 1) % 4 == 0) begin
+      for (int g = 0; g < REGIONS; g++) stored_count[g][crossing] = 0;
+    end
+
+    // matrix handshake
+    if ((t <= 0 || !rst_n || ready_quiet) && mx_ready !== 16'h0) begin
+      fail($sformatf("mx_ready %h while the design is unaligned, in reset or in BIST", mx_ready));
+    end
+    if ((mx_ready & quiet_regions) !== 16'h0) begin
+      fail($sformatf("mx_ready %h on isolated regions %h", mx_ready, quiet_regions));
+    end
+    if ((mx_ready & accepted_last) !== 16'h0) begin
+      fail($sformatf("mx_ready %h in the cycle after hits were accepted on %h", mx_ready, accepted_last));
+    end
+    accepted = mx_valid & mx_ready;
+    for (int g = 0; g < REGIONS; g++) begin
+      if (accepted[g] === 1'b1 && t >= 1) begin
+        if (stored_count[g][crossing] < 2) begin
+          stored_word[g][crossing][stored_count[g][crossing]] = mx_data[32 * g +: 32];
+          stored_t[g][crossing][stored_count[g][crossing]] = t;
+        end
+        stored_count[g][crossing]++;
+        if (first_accept[g] < 0) first_accept[g] = t;
+        if (!case_mode) pending_valid[g] = 1'b0;
+      end else if (case_mode && mx_valid[g] && !quiet_regions[g] && mx_ready[g] !== 1'b1) begin
+        fail($sformatf("hit offered on region %0d not accepted (mx_ready low)", g));
+      end
+    end
+    accepted_last = accepted;
+
+    sample_links();
+  endfunction
+
+  function automatic void reset_link_capture();
+    for (int n = 0; n < LINKS; n++) begin
+      link_have_upper[n] = 1'b0;
+      link_queue[n].delete();
+    end
+    first_half_seen = 1'b0;
+    frame_words.delete();
+    parse_state = PARSE_HEADER;
+  endfunction
+
+  function automatic void sample_links();
+    logic [15:0] half;
+    if (!rst_n) begin
+      if (link_valid !== 4'h0) fail($sformatf("link_valid %h during the clk reset", link_valid));
+      cycles_out_of_reset = 0;
+      reset_link_capture();
+      return;
+    end
+    cycles_out_of_reset++;
+    if (links_quiet && link_valid !== 4'h0) begin
+      fail($sformatf("link_valid %h before any trigger since the clk reset", link_valid));
+    end
+    if (cycles_out_of_reset > 4 && phase_seen && link_phase === phase_last) begin
+      fail("link_phase did not toggle");
+    end
+    if (link_phase !== 1'b0 && link_phase !== 1'b1) fail("link_phase unknown");
+    phase_seen = 1'b1;
+    phase_last = link_phase;
+
+    if (link_phase === 1'b1) begin
+      for (int n = 0; n < LINKS; n++) begin
+        if (link_valid[n] === 1'b1) begin
+          if (!links_now[n]) fail($sformatf("link %0d carries data while disabled", n));
+          half = link_data[16 * n +: 16];
+          if (!link_have_upper[n]) begin
+            link_upper[n] = half;
+            link_have_upper[n] = 1'b1;
+          end else begin
+            link_queue[n].push_back({link_upper[n], half});
+            link_have_upper[n] = 1'b0;
+          end
+        end else if (link_valid[n] !== 1'b0) begin
+          fail($sformatf("link_valid[%0d] unknown", n));
+        end
+      end
+      first_half_valid = link_valid;
+      first_half_data = link_data;
+      first_half_seen = 1'b1;
+    end else begin
+      if (first_half_seen) begin
+        if (link_valid !== first_half_valid) fail($sformatf("link_valid changed within a link word: %h then %h", first_half_valid, link_valid));
+        for (int n = 0; n < LINKS; n++) begin
+          if (first_half_valid[n] && link_data[16 * n +: 16] !== first_half_data[16 * n +: 16]) begin
+            fail($sformatf("link %0d data changed within a link word: %h then %h", n, first_half_data[16 * n +: 16], link_data[16 * n +: 16]));
+          end
+        end
+      end else if (link_valid !== 4'h0) begin
+        fail($sformatf("link word starting with link_phase low: link_valid %h", link_valid));
+      end
+      first_half_seen = 1'b0;
+    end
+    pump_frames();
+  endfunction
+
+  // frame assembly: words alternate over the enabled links, from the lowest at each frame
+  function automatic void pump_frames();
+    logic [31:0] word;
+    while (1) begin
+      if (parse_state == PARSE_HEADER && frame_words.size() == 0) begin
+        frame_links = links_now;
+        frame_link = lowest_link(links_now);
+      end
+      if (link_queue[frame_link].size() == 0) return;
+      word = link_queue[frame_link].pop_front();
+      frame_link = following_link(frame_links, frame_link);
+      take_frame_word(word);
+    end
+  endfunction
+
+  function automatic void next_section();
+    for (int q = parse_quadrant + 1; q < 4; q++) begin
+      if (parse_mask[q]) begin
+        parse_quadrant = q;
+        parse_state = PARSE_SECTION;
+        return;
+      end
+    end
+    parse_state = PARSE_TRAILER;
+  endfunction
+
+  function automatic void take_frame_word(input logic [31:0] word);
+    frame_words.push_back(word);
+    case (parse_state)
+      PARSE_HEADER: begin
+        parse_mask = word[7:4];
+        parse_quadrant = -1;
+        next_section();
+      end
+      PARSE_SECTION: begin
+        parse_left = int'(word[21:16]);
+        if (parse_left > 32) begin
+          fail($sformatf("section header %h announces %0d hits", word, parse_left));
+          parse_left = 32;
+        end
+        if (parse_left == 0) next_section();
+        else parse_state = PARSE_HITS;
+      end
+      PARSE_HITS: begin
+        parse_left--;
+        if (parse_left == 0) next_section();
+      end
+      default: begin
+        frame_done();
+        frame_words.delete();
+        parse_state = PARSE_HEADER;
+      end
+    endcase
+  endfunction
+
+  function automatic string frame_text();
+    string text;
+    text = "";
+    for (int k = 0; k < frame_words.size() && k < 8; k++) text = {text, $sformatf(" %h", frame_words[k])};
+    return text;
+  endfunction
+
+  function automatic void frame_done();
+    frame_record_t record;
+    logic [31:0] header;
+    logic [31:0] trailer;
+    logic [31:0] section;
+    logic [31:0] word;
+    int position;
+    int count;
+    int region;
+    int region_last;
+    int region_hits;
+    bit filler_seen;
+    int length;
+
+    length = frame_words.size();
+    header = frame_words[0];
+    trailer = frame_words[length - 1];
+    record.session = session;
+    record.number = int'(header[31:20]);
+    record.id = int'(header[19:8]);
+    record.crossing = -1;
+    while (sent_id.size() > 0 && record.crossing < 0) begin
+      if (sent_id[0] == record.id) record.crossing = sent_crossing[0];
+      else triggers_skipped++;
+      void'(sent_id.pop_front());
+      void'(sent_crossing.pop_front());
+    end
+    if (record.crossing < 0) begin
+      fail($sformatf("frame %0d carries crossing ID %0d, which no trigger sent since its last match had", record.number, record.id));
+      record.crossing = record.id;
+    end
+    record.present = header[7:4];
+    record.truncated = trailer[15:12];
+    record.lost = int'(trailer[23:16]);
+    record.length = length;
+    record.done_cycle = clk_cycle;
+    record.filler = '0;
+    record.section_truncated = '0;
+    record.buffer_overflow = '0;
+    record.context_overflow = '0;
+    record.latency_used = -1;
+
+    // structure
+    if (header[3:0] != 4'h0) fail($sformatf("frame %0d header %h has bits 3:0 set", record.number, header));
+    if (record.number != expected_number) begin
+      fail($sformatf("frame number %0d, expected %0d", record.number, expected_number));
+    end
+    expected_number = (record.number + 1) % 4096;
+    if (int'(trailer[31:24]) != length) begin
+      fail($sformatf("frame %0d trailer %h gives %0d words, the frame holds %0d", record.number, trailer, trailer[31:24], length));
+    end
+    if (trailer[11:0] != header[31:20]) fail($sformatf("frame %0d trailer %h carries another trigger number", record.number, trailer));
+    if (length > FRAME_WORDS_MAX) fail($sformatf("frame %0d holds %0d words", record.number, length));
+    position = 1;
+    for (int q = 0; q < 4; q++) begin
+      if (record.present[q]) begin
+        section = frame_words[position];
+        count = int'(section[21:16]);
+        if (section[31:30] != q[1:0]) fail($sformatf("frame %0d: section header %h where quadrant %0d was due", record.number, section, q));
+        if (section[29:22] != header[27:20]) fail($sformatf("frame %0d: section header %h has tag %0d, out of step", record.number, section, section[29:22]));
+        if (section[15:11] != 5'h0 || section[7:0] != 8'h0) fail($sformatf("frame %0d: section header %h has reserved bits set", record.number, section));
+        record.section_truncated[q] = section[10];
+        record.buffer_overflow[q] = section[9];
+        record.context_overflow[q] = section[8];
+        filler_seen = 1'b0;
+        region_last = -1;
+        region_hits = 0;
+        for (int k = 0; k < count; k++) begin
+          word = frame_words[position + 1 + k];
+          if (word == FILLER) begin
+            filler_seen = 1'b1;
+          end else begin
+            if (filler_seen) fail($sformatf("frame %0d quadrant %0d: hit %h after a filler word", record.number, q, word));
+            region = (q < 2) ? int'(word[20:19]) : 3 - int'(word[20:19]);
+            if (region < region_last) fail($sformatf("frame %0d quadrant %0d: hit %h out of region order", record.number, q, word));
+            region_hits = (region == region_last) ? region_hits + 1 : 1;
+            if (region_hits > 8) fail($sformatf("frame %0d quadrant %0d: more than 8 hits from local region %0d", record.number, q, region));
+            region_last = region;
+          end
+        end
+        record.filler[q] = filler_seen;
+        position += 1 + count;
+      end
+    end
+    if ((record.filler | record.section_truncated) & ~record.truncated) begin
+      fail($sformatf("frame %0d: filled or truncated sections %b not in the trailer's truncated mask %b",
+                     record.number, record.filler | record.section_truncated, record.truncated));
+    end
+
+    if (case_mode) compare_with_model(frames_in_session, record);
+    else if (check_hits) record.latency_used = check_frame_hits(record);
+    frames.push_back(record);
+    frames_in_session++;
+  endfunction
+
+  // comparison with the reference model's frames
+  function automatic void compare_with_model(input int index, input frame_record_t record);
+    int expect_position;
+    int position;
+    int got_count;
+    int model_count;
+    int replaced;
+    logic [31:0] got;
+    logic [31:0] model;
+    if (index >= expect_offsets.size()) begin
+      fail($sformatf("frame %0d is one more than the model's %0d:%s", record.number, expect_offsets.size(), frame_text()));
+      return;
+    end
+    expect_position = expect_offsets[index];
+    if (frame_words[0] !== expect_words[expect_position]) begin
+      fail($sformatf("frame %0d word 0 (header): seen %h, model %h", index, frame_words[0], expect_words[expect_position]));
+      return;
+    end
+    position = 1;
+    expect_position++;
+    replaced = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (record.present[q]) begin
+        got = frame_words[position];
+        model = expect_words[expect_position];
+        got_count = int'(got[21:16]);
+        model_count = int'(model[21:16]);
+        if (got === model) begin
+          for (int k = 1; k <= got_count; k++) begin
+            if (frame_words[position + k] !== expect_words[expect_position + k]) begin
+              fail($sformatf("frame %0d quadrant %0d hit %0d (word %0d): seen %h, model %h",
+                             index, q, k - 1, position + k, frame_words[position + k], expect_words[expect_position + k]));
+              break;
+            end
+          end
+        end else if (got_count == 0 && got[8] && got[31:22] == model[31:22]) begin
+          note($sformatf("frame %0d quadrant %0d found no free context (model: %0d hits)", index, q, model_count));
+          replaced += model_count;
+        end else begin
+          fail($sformatf("frame %0d quadrant %0d section header (word %0d): seen %h, model %h", index, q, position, got, model));
+        end
+        position += 1 + got_count;
+        expect_position += 1 + model_count;
+      end
+    end
+    got = frame_words[position];
+    model = expect_words[expect_position];
+    if (got[23:0] !== model[23:0] || int'(got[31:24]) != int'(model[31:24]) - replaced) begin
+      fail($sformatf("frame %0d trailer (word %0d): seen %h, model %h", index, position, got, model));
+    end
+  endfunction
+
+  // hits that a section must hold, from the hits the bench saw accepted
+  function automatic void build_expected(input int quadrant, input int trigger_crossing, input int latency, input int window);
+    int g;
+    int taken;
+    int crossing;
+    expected_hits.delete();
+    expected_overflow = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      g = global_region(quadrant, r);
+      taken = 0;
+      for (int offset = 0; offset < window; offset++) begin
+        crossing = wrap_crossing(trigger_crossing - latency + offset);
+        for (int k = 0; k < stored_count[g][crossing] && k < 2; k++) begin
+          if (taken < 8) expected_hits.push_back(stream_word(stored_word[g][crossing][k], offset));
+          else expected_overflow = 1'b1;
+          taken++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit section_matches(input int position, input logic [31:0] section);
+    int count;
+    count = int'(section[21:16]);
+    if (count != expected_hits.size() || section[8] != expected_overflow) return 1'b0;
+    for (int k = 0; k < count; k++) begin
+      if (frame_words[position + 1 + k] == FILLER) break;
+      if (frame_words[position + 1 + k] !== expected_hits[k]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // where the bench saw a hit accepted, for reports
+  function automatic void report_hit_origin(input int quadrant, input logic [31:0] word);
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < CROSSINGS; c++) begin
+        for (int k = 0; k < stored_count[global_region(quadrant, r)][c] && k < 2; k++) begin
+          if ({stored_word[global_region(quadrant, r)][c][k][31:23], stored_word[global_region(quadrant, r)][c][k][20:0]} == word[29:0]) begin
+            $display("  the seen hit was accepted on region %0d in cycle t %0d (crossing %0d, phase %0d)", global_region(quadrant, r),
+                     stored_t[global_region(quadrant, r)][c][k], c, (stored_t[global_region(quadrant, r)][c][k] - 1) % 4);
+            return;
+          end
+        end
+      end
+    end
+    $display("  the seen hit matches no accepted hit");
+  endfunction
+
+  function automatic int check_frame_hits(input frame_record_t record);
+    int position;
+    int count;
+    logic [31:0] section;
+    bit matched;
+    int latency_used;
+    int shown;
+    latency_used = -1;
+    position = 1;
+    for (int q = 0; q < 4; q++) begin
+      if (record.present[q]) begin
+        section = frame_words[position];
+        count = int'(section[21:16]);
+        matched = 1'b0;
+        if (section[10] || record.filler[q]) begin
+          matched = 1'b1;
+        end else if (section[9]) begin
+          if (!allow_buffer_overflow) fail($sformatf("frame %0d quadrant %0d has the buffer overflow flag: %h", record.number, q, section));
+          matched = 1'b1;
+        end else if (count == 0 && section[8]) begin
+          matched = 1'b1;
+        end else begin
+          if (latency_other >= 0) begin
+            build_expected(q, record.crossing, latency_other, window_other);
+            if (section_matches(position, section)) begin
+              matched = 1'b1;
+              latency_used = latency_other;
+            end
+          end
+          build_expected(q, record.crossing, latency_now, window_now);
+          if (!matched && section_matches(position, section)) begin
+            matched = 1'b1;
+            latency_used = latency_now;
+          end
+        end
+        if (!matched) begin
+          fail($sformatf("frame %0d (crossing %0d) quadrant %0d: section %h with %0d hits, expected %0d hits (context overflow %0d) at L %0d W %0d",
+                         record.number, record.crossing, q, section, count, expected_hits.size(),
+                         expected_overflow, latency_now, window_now));
+          shown = 0;
+          for (int k = 0; k < count || k < expected_hits.size(); k++) begin
+            if (k >= count || k >= expected_hits.size() || frame_words[position + 1 + k] !== expected_hits[k]) begin
+              if (shown < 10 && errors < 4) begin
+                $display("  hit %0d: seen %h, expected %h", k,
+                         (k < count) ? frame_words[position + 1 + k] : 32'hx, (k < expected_hits.size()) ? expected_hits[k] : 32'hx);
+                if (k < count) report_hit_origin(q, frame_words[position + 1 + k]);
+              end
+              shown++;
+            end
+          end
+          if (errors < ERRORS_MAX) $display("  %0d of the hits differ", shown);
+        end
+        position += 1 + count;
+      end
+    end
+    return latency_used;
+  endfunction
+
+  // APB master
+  bit apb_busy = 1'b0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output int waits,
+                              input bit at_once = 1'b0);
+    if (apb_busy) fail("two APB transfers at once in the bench");
+    apb_busy = 1'b1;
+    if (!at_once) begin
+      @(posedge pclk);
+      #(DRIVE_NS);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (1) begin
+      @(negedge pclk);
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) fail("apb_pready unknown");
+      waits++;
+      if (waits > 400) break;
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr unknown at the end of a transfer");
+    @(posedge pclk);
+    #(DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_busy = 1'b0;
+    if (waits > 400) fail($sformatf("APB transfer to %h never ended", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    apb_transfer(1'b1, address, data, unused, error, waits);
+    if (error || waits != 0) fail($sformatf("APB write %h to %h: pslverr %0d after %0d wait states", data, address, error, waits));
+  endtask
+
+  task automatic apb_write_refused(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    apb_transfer(1'b1, address, data, unused, error, waits);
+    if (!error) fail($sformatf("APB write %h to %h was not refused", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, data, error, waits);
+    if (error) fail($sformatf("APB read of %h ended with pslverr", address));
+    if (address < 12'h040 && waits != 0) fail($sformatf("APB read of %h took %0d wait states", address, waits));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== value) fail($sformatf("register %h reads %h, expected %h", address, data, value));
+  endtask
+
+  function automatic logic [31:0] applied_word(input int latency, input int window, input logic [3:0] isolate,
+                                               input logic [3:0] quad_reset, input logic [3:0] links, input bit bist);
+    return {7'h0, bist, links, quad_reset, isolate, 1'b0, window[2:0], 1'b0, latency[6:0]};
+  endfunction
+
+  // pready stays low while presetn is asserted
+  initial begin
+    forever begin
+      @(negedge pclk);
+      if (outputs_judged && !presetn && apb_pready !== 1'b0) fail("apb_pready high while presetn is asserted");
+    end
+  end
+
+  // waiting
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_frames(input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (frames_in_session < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (frames_in_session < count) fail($sformatf("%s: %0d frames of %0d after %0d cycles", what, frames_in_session, count, limit));
+  endtask
+
+  task automatic wait_until_t(input longint t);
+    while (port_cycle() < t) @(posedge clk);
+  endtask
+
+  // resets
+  function automatic void clk_reset_begin();
+    align_cycle = -1;
+    sent_id.delete();
+    sent_crossing.delete();
+    triggers_skipped = 0;
+    session++;
+    expected_number = 0;
+    frames_in_session = 0;
+    triggers_sent = 0;
+    last_trigger_crossing = -1;
+    links_quiet = 1'b1;
+    accepted_last = '0;
+    trigger_at.delete();
+    reset_link_capture();
+  endfunction
+
+  task automatic release_clk_reset();
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+    clk_reset_release_cycle = clk_cycle;
+  endtask
+
+  task automatic release_pclk_reset();
+    @(posedge pclk);
+    #(DRIVE_NS);
+    presetn = 1'b1;
+  endtask
+
+  task automatic program_settings(input int latency, input int window, input logic [3:0] isolate,
+                                  input logic [3:0] quad_reset, input logic [3:0] links);
+    apb_write(ADDR_LATENCY, latency);
+    apb_write(ADDR_WINDOW, window);
+    apb_write(ADDR_QUAD_RESET, quad_reset);
+    apb_write(ADDR_LINK_ENABLE, links);
+    apb_write(ADDR_ISOLATE, isolate);
+    latency_now = latency;
+    window_now = window;
+    links_now = links;
+  endtask
+
+  task automatic expect_applied(input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(ADDR_APPLIED, data);
+    if (data !== value) fail($sformatf("%s: APPLIED reads %h, expected %h", what, data, value));
+  endtask
+
+  task automatic align();
+    align_request = 1'b1;
+    wait (align_request == 1'b0);
+    for (int g = 0; g < REGIONS; g++) first_accept[g] = -1;
+  endtask
+
+  // both resets, settings, then the count reset; the caller starts traffic at t = 64 or later
+  task automatic bring_up(input int latency, input int window, input logic [3:0] isolate,
+                          input logic [3:0] quad_reset, input logic [3:0] links);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clk_reset_begin();
+    quiet_regions = 16'hFFFF;
+    wait_cycles(12);
+    @(posedge pclk);
+    @(posedge pclk);
+    release_pclk_reset();
+    release_clk_reset();
+    repeat (4) @(posedge pclk);
+    program_settings(latency, window, isolate, quad_reset, links);
+    #(2000.0);
+    expect_applied(applied_word(latency, window, isolate, quad_reset, links, 1'b0), "after bring-up");
+    quiet_regions = regions_of(isolate | quad_reset);
+    align();
+  endtask
+
+  task automatic start_triggers(input int period, input int first_delay);
+    trigger_next = port_cycle() + first_delay;
+    trigger_period = period;
+  endtask
+
+  // stop triggers, wait for every accepted trigger's frame, and check the counters
+  task automatic drain_and_account(input string what);
+    logic [31:0] triggers;
+    logic [31:0] frames_register;
+    int accepted;
+    int lost;
+    int lost_reported;
+    trigger_period = 0;
+    trigger_at.delete();
+    wait_cycles(16);
+    apb_read(ADDR_TRIGGERS, triggers);
+    accepted = int'(triggers[11:0]);
+    lost = int'(triggers[31:16]);
+    wait_frames(accepted, 6000, what);
+    wait_cycles(200);
+    if (frames_in_session != accepted) fail($sformatf("%s: %0d frames for %0d accepted triggers", what, frames_in_session, accepted));
+    if (triggers_sent != accepted + lost) begin
+      fail($sformatf("%s: %0d triggers sent, the design counts %0d accepted and %0d lost", what, triggers_sent, accepted, lost));
+    end
+    lost_reported = 0;
+    foreach (frames[k]) begin
+      if (frames[k].session == session) lost_reported += frames[k].lost;
+    end
+    if (lost_reported > lost) fail($sformatf("%s: trailers report %0d lost triggers, the counter %0d", what, lost_reported, lost));
+    if (triggers_skipped + sent_id.size() != lost) begin
+      fail($sformatf("%s: %0d sent triggers have no frame, the design counts %0d lost", what, triggers_skipped + sent_id.size(), lost));
+    end
+    lost_total = lost;
+    lost_in_trailers = lost_reported;
+    apb_read(ADDR_FRAMES, frames_register);
+    if (int'(frames_register[15:0]) != frames_in_session) begin
+      fail($sformatf("%s: FRAMES reads %0d, %0d frames seen", what, frames_register[15:0], frames_in_session));
+    end
+    note($sformatf("%s: %0d triggers sent, %0d accepted, %0d lost, %0d frames", what, triggers_sent, accepted, lost, frames_in_session));
+  endtask
+
+  // quadrants must be present in every frame whose window starts at or after a crossing
+  function automatic void expect_presence(input int first_frame, input logic [3:0] quadrants, input int from_window,
+                                         input int minimum);
+    int checked;
+    checked = 0;
+    for (int k = first_frame; k < frames.size(); k++) begin
+      if (frames[k].session == session && frames[k].crossing - latency_now >= from_window) begin
+        checked++;
+        if ((frames[k].present & quadrants) != quadrants) begin
+          fail($sformatf("frame %0d (crossing %0d): present %b, quadrants %b must be present",
+                         frames[k].number, frames[k].crossing, frames[k].present, quadrants));
+        end
+      end
+    end
+    if (checked < minimum) fail($sformatf("only %0d frames with windows from crossing %0d, %0d needed", checked, from_window, minimum));
+  endfunction
+
+  function automatic int frames_total();
+    return frames.size();
+  endfunction
+
+  // generated cases
+  task automatic load_case(input string name);
+    logic [31:0] settings [CASE_WORDS];
+    int position;
+    int count;
+    logic [3:0] mask;
+    for (int k = 0; k < CASE_WORDS; k++) settings[k] = 32'hFFFF_FFFF;
+    for (int k = 0; k < EXPECT_WORDS; k++) expect_words[k] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/", name, ".case.hex"}, settings);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, expect_words);
+    case_seed = settings[0];
+    case_rate16 = settings[1];
+    case_hit_start = settings[2];
+    case_hit_end = settings[3];
+    case_trig_mode = settings[4];
+    case_trig_start = settings[5];
+    case_trig_end = settings[6];
+    case_period = settings[7];
+    case_n_triggers = settings[8];
+    case_latency = settings[9];
+    case_window = settings[10];
+    case_links = settings[11];
+    case_isolate = settings[12];
+    case_cycles = settings[13];
+    case_trig2_start = settings[14];
+    case_trig2_period = settings[15];
+    case_trig2_count = settings[16];
+    if (settings[13] == 32'hFFFF_FFFF || case_cycles <= 0 || case_latency < 8 || case_latency > 80
+        || case_window < 1 || case_window > 4 || case_links == 0 || case_links > 15) begin
+      fail($sformatf("case %s: settings file missing or out of range", name));
+      return;
+    end
+
+    // split the expected words into frames
+    expect_total = expect_words[0];
+    expect_offsets.delete();
+    position = 1;
+    while (position < expect_total + 1 && position < EXPECT_WORDS - 1) begin
+      expect_offsets.push_back(position);
+      mask = expect_words[position][7:4];
+      position++;
+      for (int q = 0; q < 4; q++) begin
+        if (mask[q]) begin
+          count = int'(expect_words[position][21:16]);
+          position += 1 + count;
+        end
+      end
+      position++;
+    end
+    if (position != expect_total + 1) fail($sformatf("case %s: expected frames do not add up to %0d words", name, expect_total));
+    note($sformatf("case %s: %0d expected frames, L %0d W %0d links %h isolate %h, %0d cycles",
+                   name, expect_offsets.size(), case_latency, case_window, case_links[3:0], case_isolate[3:0], case_cycles));
+  endtask
+
+  task automatic run_case(input string name);
+    int first_frame;
+    real period;
+    longint first_done;
+    longint last_done;
+    int counted;
+    load_case(name);
+    if (errors > 0) return;
+    case_mode = 1'b1;
+    case_triggers_periodic = 0;
+    case_triggers_second = 0;
+    bring_up(case_latency, case_window, case_isolate[3:0], 4'h0, case_links[3:0]);
+    first_frame = frames_total();
+    wait_until_t(case_cycles);
+    wait_frames(expect_offsets.size(), 8000, {"case ", name});
+    wait_cycles(300);
+    if (frames_in_session != expect_offsets.size()) begin
+      fail($sformatf("case %s: %0d frames, the model has %0d", name, frames_in_session, expect_offsets.size()));
+    end
+    case_mode = 1'b0;
+    drain_and_account({"case ", name});
+
+    if (name == "workload") begin
+      for (int k = first_frame; k < frames.size(); k++) begin
+        if (frames[k].truncated != 4'h0 || frames[k].lost != 0 || frames[k].present != 4'hF) begin
+          fail($sformatf("workload frame %0d: present %b truncated %b lost %0d", frames[k].number,
+                         frames[k].present, frames[k].truncated, frames[k].lost));
+        end
+      end
+      counted = frames.size() - first_frame - 2;
+      if (counted < 3) begin
+        fail("workload: too few frames to measure the trigger period");
+      end else begin
+        first_done = frames[first_frame + 2].done_cycle;
+        last_done = frames[frames.size() - 1].done_cycle;
+        period = real'(last_done - first_done) / real'(counted - 1);
+        $display("FIGURE trigger_period_cycles %0.2f", period);
+      end
+    end
+    if (name == "burst") begin
+      for (int k = first_frame; k < frames.size(); k++) begin
+        if (frames[k].buffer_overflow != 4'h0) fail($sformatf("burst frame %0d has the buffer overflow flag", frames[k].number));
+      end
+    end
+  endtask
+
+  // raise the latency under traffic: frames reaching expired groups must carry the buffer overflow flag
+  task automatic buffer_overflow_check();
+    int first_frame;
+    int change_frame;
+    int flagged;
+    int clean_late;
+    int settled_crossing;
+    check_hits = 1'b1;
+    traffic_seed = 32'h0000_0C70;
+    traffic_rate16 = 65536;
+    traffic_start = int'(port_cycle()) | 1;
+    traffic_on = 1'b1;
+    apb_write(ADDR_LATENCY, 16);
+    latency_other = latency_now;
+    window_other = window_now;
+    latency_now = 16;
+    wait_cycles(4 * 100);
+    latency_other = -1;
+    first_frame = frames_total();
+    start_triggers(100, 4);
+    wait_cycles(700);
+
+    change_frame = frames_total();
+    allow_buffer_overflow = 1'b1;
+    latency_other = 16;
+    window_other = window_now;
+    latency_now = 80;
+    apb_write(ADDR_LATENCY, 80);
+    settled_crossing = crossing_of(port_cycle()) + 80 + 12;
+    wait_cycles(4 * 110 + 800);
+    drain_and_account("buffer overflow");
+    latency_other = -1;
+    allow_buffer_overflow = 1'b0;
+
+    // windows that start after the change hold only retained data
+    flagged = 0;
+    clean_late = 0;
+    for (int k = change_frame; k < frames.size(); k++) begin
+      if (frames[k].buffer_overflow != 4'h0) flagged++;
+      if (frames[k].crossing >= settled_crossing) begin
+        if (frames[k].buffer_overflow != 4'h0 || frames[k].latency_used != 80) begin
+          fail($sformatf("frame %0d (crossing %0d), long after the change: buffer overflow %b, matched at L %0d",
+                         frames[k].number, frames[k].crossing, frames[k].buffer_overflow, frames[k].latency_used));
+        end else begin
+          clean_late++;
+        end
+      end
+    end
+    if (flagged == 0) fail("no frame carried the buffer overflow flag after the latency was raised");
+    if (clean_late == 0) fail("no frame was checked after the latency change had settled");
+    note($sformatf("buffer overflow: %0d frames flagged after the change, %0d clean later", flagged, clean_late));
+
+    // a trigger held high for two cycles of one crossing counts once; twelve on
+    // consecutive crossings overrun the eight queue entries
+    double_pulse = 1'b1;
+    for (int k = 0; k < 12; k++) trigger_at.push_back(port_cycle() + 8 + 4 * k);
+    wait_cycles(2000);
+    double_pulse = 1'b0;
+    trigger_at.push_back(port_cycle() + 4);
+    wait_cycles(600);
+    drain_and_account("trigger queue overflow");
+    if (lost_total == 0) fail("twelve triggers on consecutive crossings lost none");
+    if (lost_in_trailers != lost_total) fail($sformatf("trailers report %0d lost triggers, the counter %0d", lost_in_trailers, lost_total));
+  endtask
+
+  // rst_n alone in mid-traffic, at its minimum length
+  task automatic test_reset_clk();
+    int first_frame;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bring_up(16, 4, 4'h0, 4'h0, 4'hF);
+    check_hits = 1'b1;
+    traffic_on = 1'b1;
+    start_triggers(100, 64);
+    wait_cycles(64 + 650 + next_random() % 40);
+
+    @(posedge clk);
+    #(2.2);
+    rst_n = 1'b0;
+    clk_reset_begin();
+    repeat (8) @(posedge clk);
+    #(2.2);
+    rst_n = 1'b1;
+    clk_reset_release_cycle = clk_cycle;
+    raw_trigger_request = 1'b1;
+    #(2000.0);
+    expect_applied(applied_word(16, 4, 4'h0, 4'h0, 4'hF, 1'b0), "after the clk reset");
+    if (frames_in_session != 0) fail("frames appeared after the clk reset before any trigger");
+    first_frame = frames_total();
+    align();
+    start_triggers(100, 64);
+    wait_cycles(64 + 1000);
+    drain_and_account("after the clk reset");
+    expect_presence(first_frame, 4'hF, 12, 6);
+    if (frames_total() - first_frame < 8) fail("too few frames after the clk reset");
+    for (int k = first_frame; k < frames.size(); k++) begin
+      if (frames[k].lost != 0 || frames[k].truncated != 4'h0) fail($sformatf("frame %0d after the clk reset: lost %0d truncated %b", frames[k].number, frames[k].lost, frames[k].truncated));
+    end
+
+    // a long clk reset: writes complete, status reads end in an error
+    @(posedge clk);
+    #(2.2);
+    rst_n = 1'b0;
+    clk_reset_begin();
+    apb_write(ADDR_LATENCY, 24);
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits);
+    if (!error) fail("status read during the clk reset ended without pslverr");
+    expect_register(ADDR_LATENCY, 24);
+    latency_now = 24;
+    release_clk_reset();
+    #(2000.0);
+    expect_applied(applied_word(24, 4, 4'h0, 4'h0, 4'hF, 1'b0), "after the long clk reset");
+    apb_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b0) fail($sformatf("STATUS %h reads aligned before the count reset", data));
+    first_frame = frames_total();
+    align();
+    apb_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) fail($sformatf("STATUS %h does not read aligned after the count reset", data));
+    start_triggers(100, 64);
+    wait_cycles(64 + 800);
+
+    // a later count reset moves the crossing ID only, from the next crossing on
+    trigger_period = 0;
+    count_reset_at = 4 * (crossing_of(port_cycle()) + 3) + 1;
+    trigger_at.push_back(count_reset_at + 2);
+    for (int k = 1; k <= 6; k++) trigger_at.push_back(count_reset_at + 60 * k);
+    wait_cycles(500);
+    start_triggers(100, 20);
+    wait_cycles(400);
+    drain_and_account("after a later count reset");
+    expect_presence(first_frame, 4'hF, 12, 10);
+  endtask
+
+  // presetn alone in mid-traffic, at its minimum length
+  task automatic test_reset_pclk();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int first_frame;
+    longint isolated_t;
+    int checked;
+    int enabled_crossing;
+    bring_up(16, 2, 4'h0, 4'h0, 4'hF);
+    check_hits = 1'b1;
+    traffic_rate16 = 40000;
+    traffic_on = 1'b1;
+    start_triggers(100, 64);
+    wait_cycles(64 + 600);
+
+    @(posedge pclk);
+    #(DRIVE_NS + 2.3);
+    presetn = 1'b0;
+    apb_psel = 1'b1;
+    apb_paddr = ADDR_LATENCY;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    apb_penable = 1'b1;
+    repeat (3) @(posedge pclk);
+    #(DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(2.3);
+    presetn = 1'b1;
+
+    // access in the first pclk cycle after the release
+    apb_transfer(1'b0, ADDR_LATENCY, 32'h0, data, error, waits, 1'b1);
+    if (error || data !== 32'd40) fail($sformatf("first read after presetn: LATENCY %h pslverr %0d", data, error));
+    note($sformatf("first read after presetn took %0d wait states", waits));
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_WINDOW, 4);
+    expect_register(ADDR_ISOLATE, 4'hF);
+    expect_register(ADDR_QUAD_RESET, 4'h0);
+    expect_register(ADDR_LINK_ENABLE, 4'hF);
+    expect_register(ADDR_BIST_CTRL, 0);
+    #(1200.0);
+    expect_applied(APPLIED_AT_RESET, "after presetn");
+    isolated_t = port_cycle();
+    quiet_regions = 16'hFFFF;
+    wait_cycles(700);
+    checked = 0;
+    foreach (frames[k]) begin
+      if (frames[k].session == session && frames[k].crossing > crossing_of(isolated_t) + 2) begin
+        checked++;
+        if (frames[k].present != 4'h0 || frames[k].truncated != 4'h0) begin
+          fail($sformatf("frame %0d after presetn: present %b truncated %b, all quadrants isolated", frames[k].number, frames[k].present, frames[k].truncated));
+        end
+      end
+    end
+    if (checked < 4) fail($sformatf("only %0d frames checked with all quadrants isolated", checked));
+
+    // reprogram and resume
+    program_settings(16, 2, 4'h0, 4'h0, 4'hF);
+    quiet_regions = '0;
+    #(1200.0);
+    expect_applied(applied_word(16, 2, 4'h0, 4'h0, 4'hF, 1'b0), "after reprogramming");
+    enabled_crossing = crossing_of(port_cycle());
+    first_frame = frames_total();
+    wait_cycles(1200);
+    drain_and_account("after presetn");
+    expect_presence(first_frame, 4'hF, enabled_crossing + 10, 6);
+  endtask
+
+  // resets at a random point, then across every cycle of a settings transfer
+  task automatic test_reset_both();
+    int first_frame;
+    realtime skew;
+    bring_up(20, 3, 4'h0, 4'h0, 4'hF);
+    check_hits = 1'b1;
+    traffic_seed = next_random();
+    traffic_rate16 = 30000 + next_random() % 30000;
+    traffic_on = 1'b1;
+    start_triggers(90, 64);
+    wait_cycles(64 + 200 + next_random() % 800);
+    skew = real'(next_random() % 6000) / 1000.0 + 0.1;
+    #(skew);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clk_reset_begin();
+    quiet_regions = 16'hFFFF;
+    fork
+      begin
+        #(8.0 * clk_period);
+        rst_n = 1'b1;
+        clk_reset_release_cycle = clk_cycle;
+      end
+      begin
+        #(4.0 * 2.0 * PCLK_HALF_NS);
+        presetn = 1'b1;
+      end
+    join
+    note($sformatf("both resets asserted %0.3f ns into a cycle, after frame %0d", skew, frames_total()));
+    repeat (4) @(posedge pclk);
+    expect_register(ADDR_LATENCY, 40);
+    program_settings(20, 3, 4'h0, 4'h0, 4'hF);
+    #(1500.0);
+    expect_applied(applied_word(20, 3, 4'h0, 4'h0, 4'hF, 1'b0), "after both resets");
+    quiet_regions = '0;
+    first_frame = frames_total();
+    align();
+    start_triggers(90, 64);
+    wait_cycles(64 + 700);
+    drain_and_account("after both resets");
+    expect_presence(first_frame, 4'hF, 12, 4);
+    if (frames_total() - first_frame < 6) fail("too few frames after both resets");
+
+    traffic_on = 1'b0;
+    settings_transfer_sweep(1'b1);
+    settings_transfer_sweep(1'b0);
+
+    // recover and run once more
+    quiet_regions = 16'hFFFF;
+    rst_n = 1'b0;
+    clk_reset_begin();
+    wait_cycles(10);
+    release_clk_reset();
+    program_settings(20, 3, 4'h0, 4'h0, 4'hF);
+    #(1500.0);
+    expect_applied(applied_word(20, 3, 4'h0, 4'h0, 4'hF, 1'b0), "after the sweep");
+    quiet_regions = '0;
+    first_frame = frames_total();
+    align();
+    traffic_on = 1'b1;
+    start_triggers(90, 64);
+    wait_cycles(64 + 600);
+    drain_and_account("after the sweep");
+    expect_presence(first_frame, 4'hF, 12, 4);
+  endtask
+
+  // one reset per step, stepped by 9 clk cycles over 27 pclk cycles after a LATENCY write
+  task automatic settings_transfer_sweep(input bit clk_side);
+    int latency;
+    logic [31:0] data;
+    for (int step = 0; step < 24; step++) begin
+      latency = 8 + (step * 7) % 70;
+      if (!clk_side) begin
+        apb_write(ADDR_WINDOW, 1 + step % 4);
+        apb_write(ADDR_ISOLATE, step % 16);
+      end
+      apb_write(ADDR_LATENCY, latency);
+      #(real'(step) * 9.0 * clk_period + 2.1);
+      if (clk_side) begin
+        rst_n = 1'b0;
+        clk_reset_begin();
+        #(8.0 * clk_period);
+        rst_n = 1'b1;
+        #(1200.0);
+        apb_read(ADDR_APPLIED, data);
+        if (data !== applied_word(latency, 3, 4'h0, 4'h0, 4'hF, 1'b0)) begin
+          fail($sformatf("clk reset %0d cycles into a transfer: APPLIED %h, registers give %h", step * 9, data,
+                         applied_word(latency, 3, 4'h0, 4'h0, 4'hF, 1'b0)));
+        end
+      end else begin
+        presetn = 1'b0;
+        #(8.0 * PCLK_HALF_NS);
+        presetn = 1'b1;
+        #(1200.0);
+        expect_register(ADDR_LATENCY, 40);
+        apb_read(ADDR_APPLIED, data);
+        if (data !== APPLIED_AT_RESET) begin
+          fail($sformatf("pclk reset %0d clk cycles into a transfer: APPLIED %h, registers give %h", step * 9, data, APPLIED_AT_RESET));
+        end
+      end
+    end
+  endtask
+
+  // clk stopped while software accesses the registers
+  task automatic test_apb_clk_held();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int first_frame;
+    bring_up(16, 4, 4'h0, 4'h0, 4'hF);
+    check_hits = 1'b1;
+    traffic_rate16 = 50000;
+    traffic_start = 65;
+    traffic_on = 1'b1;
+    start_triggers(100, 64);
+    wait_cycles(64 + 500);
+    drain_and_account("before clk stops");
+
+    @(posedge clk);
+    clk_running = 1'b0;
+    #(100.0);
+    apb_write(ADDR_LATENCY, 32);
+    apb_write(ADDR_WINDOW, 2);
+    expect_register(ADDR_LATENCY, 32);
+    expect_register(ADDR_WINDOW, 2);
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits);
+    if (!error || waits < 60 || waits > 70) fail($sformatf("status read with clk held: pslverr %0d after %0d wait states", error, waits));
+
+    // refused writes leave the registers alone
+    apb_write_refused(ADDR_LATENCY, 7);
+    apb_write_refused(ADDR_LATENCY, 81);
+    apb_write_refused(ADDR_WINDOW, 0);
+    apb_write_refused(ADDR_WINDOW, 5);
+    apb_write_refused(ADDR_LINK_ENABLE, 0);
+    apb_write_refused(ADDR_ID, 1);
+    apb_write_refused(ADDR_APPLIED, 1);
+    apb_write_refused(12'h020, 1);
+    apb_write_refused(12'h006, 1);
+    apb_transfer(1'b0, 12'h024, 32'h0, data, error, waits);
+    if (!error) fail("read of an unmapped address ended without pslverr");
+    expect_register(ADDR_LATENCY, 32);
+    expect_register(ADDR_WINDOW, 2);
+    expect_register(ADDR_LINK_ENABLE, 4'hF);
+    expect_register(ADDR_ID, ID_VALUE);
+
+    clk_running = 1'b1;
+    #(1500.0);
+    expect_applied(applied_word(32, 2, 4'h0, 4'h0, 4'hF, 1'b0), "after clk resumed");
+    latency_now = 32;
+    window_now = 2;
+    wait_cycles(4 * 40);
+    first_frame = frames_total();
+    start_triggers(100, 8);
+    wait_cycles(800);
+    drain_and_account("after clk resumed");
+    if (frames_total() - first_frame < 6) fail("too few frames after clk resumed");
+    for (int k = first_frame; k < frames.size(); k++) begin
+      if (frames[k].present != 4'hF) fail($sformatf("frame %0d after clk resumed: present %b", frames[k].number, frames[k].present));
+    end
+  endtask
+
+  // enable a quadrant while the matrix holds a hit on it
+  task automatic test_enable_midtraffic();
+    int first_frame;
+    longint write_t;
+    longint accept_t;
+    int accept_crossing;
+    int window_start;
+    bit seen_present;
+    logic [31:0] held [4];
+    bring_up(16, 4, 4'h2, 4'h0, 4'hF);
+    check_hits = 1'b1;
+    traffic_on = 1'b1;
+    start_triggers(100, 64);
+    wait_cycles(64 + 600);
+    if (pending_valid[7:4] != 4'hF) fail($sformatf("the matrix holds no hit on quadrant 1: %b", pending_valid[7:4]));
+    for (int r = 0; r < 4; r++) held[r] = pending_word[4 + r];
+    foreach (frames[k]) begin
+      if (frames[k].present[1]) fail($sformatf("frame %0d has isolated quadrant 1 present", frames[k].number));
+    end
+
+    first_frame = frames_total();
+    write_t = port_cycle();
+    quiet_regions = '0;
+    for (int g = 4; g < 8; g++) first_accept[g] = -1;
+    apb_write(ADDR_ISOLATE, 4'h0);
+    while (first_accept[4] < 0 && first_accept[5] < 0 && first_accept[6] < 0 && first_accept[7] < 0
+           && port_cycle() < write_t + 2000) begin
+      @(posedge clk);
+    end
+    accept_t = port_cycle();
+    for (int g = 4; g < 8; g++) begin
+      if (first_accept[g] >= 0 && first_accept[g] < accept_t) accept_t = first_accept[g];
+    end
+    if (accept_t >= write_t + 2000) begin
+      fail("quadrant 1 never accepted its held hit after it was enabled");
+      return;
+    end
+    accept_crossing = crossing_of(accept_t);
+    note($sformatf("quadrant 1 enabled at t %0d, held hit accepted at t %0d (crossing %0d)", write_t, accept_t, accept_crossing));
+
+    // windows back to back around the acceptance
+    trigger_period = 0;
+    for (int k = 0; k < 5; k++) trigger_at.push_back(4 * (accept_crossing + latency_now - 3 + 4 * k) + 1);
+    wait_cycles(4 * (latency_now + 30));
+    for (int g = 4; g < 8; g++) begin
+      if (first_accept[g] < 0) fail($sformatf("region %0d never accepted its held hit %h", g, held[g - 4]));
+    end
+    start_triggers(100, 10);
+    wait_cycles(600);
+    drain_and_account("after enabling quadrant 1");
+
+    seen_present = 1'b0;
+    for (int k = first_frame; k < frames.size(); k++) begin
+      window_start = frames[k].crossing - latency_now;
+      if (frames[k].present[1]) begin
+        seen_present = 1'b1;
+        if (window_start <= accept_crossing - 10) begin
+          fail($sformatf("frame %0d: quadrant 1 present for a window at crossing %0d, before its release (held hit accepted in crossing %0d)",
+                         frames[k].number, window_start, accept_crossing));
+        end
+      end else begin
+        if (seen_present) fail($sformatf("frame %0d: quadrant 1 absent again", frames[k].number));
+        if (window_start >= accept_crossing + 2) begin
+          fail($sformatf("frame %0d: quadrant 1 absent for a window at crossing %0d, after it ran (crossing %0d)",
+                         frames[k].number, window_start, accept_crossing));
+        end
+      end
+      if (frames[k].truncated != 4'h0) fail($sformatf("frame %0d: truncated mask %b", frames[k].number, frames[k].truncated));
+    end
+    if (!seen_present) fail("quadrant 1 never became present");
+  endtask
+
+  // isolation, or the quadrant reset register, with triggers queued
+  task automatic isolate_with_queue(input int quadrant, input bit use_reset);
+    int first_frame;
+    int marked;
+    int after_crossing;
+    int enabled_crossing;
+    logic [3:0] bit_of;
+    bit_of = 4'h1 << quadrant;
+    first_frame = frames_total();
+    for (int k = 0; k < 5; k++) trigger_at.push_back(port_cycle() + 8 + 4 * k);
+    wait_cycles(8);
+    if (use_reset) apb_write(ADDR_QUAD_RESET, bit_of);
+    else apb_write(ADDR_ISOLATE, bit_of);
+    #(1000.0);
+    quiet_regions = regions_of(bit_of);
+    after_crossing = crossing_of(port_cycle());
+    for (int k = 0; k < 3; k++) trigger_at.push_back(port_cycle() + 4 + 40 * k);
+    wait_cycles(1200);
+
+    marked = 0;
+    for (int k = first_frame; k < frames.size(); k++) begin
+      if (frames[k].truncated[quadrant]) begin
+        marked++;
+        if (frames[k].present[quadrant] && !frames[k].filler[quadrant] && !frames[k].section_truncated[quadrant]) begin
+          note($sformatf("frame %0d: quadrant %0d complete but marked truncated", frames[k].number, quadrant));
+        end
+      end
+      if (frames[k].crossing > after_crossing) begin
+        if (frames[k].present[quadrant] || frames[k].truncated[quadrant]) begin
+          fail($sformatf("frame %0d after quadrant %0d was isolated: present %b truncated %b",
+                         frames[k].number, quadrant, frames[k].present, frames[k].truncated));
+        end
+      end
+    end
+    if (marked < 3) fail($sformatf("%0d frames mark quadrant %0d truncated, expected at least 3 queued", marked, quadrant));
+    if (use_reset) note($sformatf("quadrant %0d reset with triggers queued: %0d frames marked truncated", quadrant, marked));
+    else note($sformatf("quadrant %0d isolated with triggers queued: %0d frames marked truncated", quadrant, marked));
+
+    // enable again
+    if (use_reset) apb_write(ADDR_QUAD_RESET, 4'h0);
+    else apb_write(ADDR_ISOLATE, 4'h0);
+    quiet_regions = '0;
+    #(1000.0);
+    enabled_crossing = crossing_of(port_cycle());
+    first_frame = frames_total();
+    start_triggers(100, 4);
+    wait_cycles(4 * (latency_now + 12) + 800);
+    trigger_period = 0;
+    wait_cycles(400);
+    expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
+  endtask
+
+  task automatic test_isolate_queued();
+    int first_frame;
+    int filled;
+    bit caught;
+    int enabled_crossing;
+    bring_up(16, 4, 4'h0, 4'h0, 4'hF);
+    check_hits = 1'b1;
+    traffic_on = 1'b1;
+    start_triggers(100, 64);
+    wait_cycles(64 + 400);
+    trigger_period = 0;
+    wait_cycles(300);
+
+    isolate_with_queue(1, 1'b0);
+    isolate_with_queue(2, 1'b1);
+
+    // isolation within a section: only quadrant 3 runs, so its hits fill most frames
+    apb_write(ADDR_ISOLATE, 4'h7);
+    #(1000.0);
+    quiet_regions = regions_of(4'h7);
+    caught = 1'b0;
+    for (int attempt = 0; attempt < 3 && !caught; attempt++) begin
+      wait_cycles(4 * (latency_now + 12));
+      first_frame = frames_total();
+      start_triggers(36, 4);
+      wait_cycles(300 + 37 * attempt);
+      apb_write(ADDR_ISOLATE, 4'hF);
+      #(1000.0);
+      quiet_regions = 16'hFFFF;
+      wait_cycles(200);
+      trigger_period = 0;
+      wait_cycles(400);
+      filled = 0;
+      for (int k = first_frame; k < frames.size(); k++) begin
+        if (frames[k].filler[3]) begin
+          filled++;
+          if (!frames[k].truncated[3]) fail($sformatf("frame %0d: filler without the truncated mark", frames[k].number));
+        end
+      end
+      caught = (filled > 0);
+      note($sformatf("isolation within a section, attempt %0d: %0d frames with filler", attempt, filled));
+      quiet_regions = regions_of(4'h7);
+      apb_write(ADDR_ISOLATE, 4'h7);
+    end
+    if (!caught) fail("isolation never landed within a section");
+
+    // all quadrants again, in step
+    apb_write(ADDR_ISOLATE, 4'h0);
+    quiet_regions = '0;
+    #(1000.0);
+    enabled_crossing = crossing_of(port_cycle());
+    first_frame = frames_total();
+    start_triggers(100, 4);
+    wait_cycles(4 * (latency_now + 12) + 800);
+    drain_and_account("after isolation tests");
+    expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
+  endtask
+
+  // memory BIST, then a planted fault in one macro's model
+  task automatic test_bist();
+    logic [31:0] data;
+    int polls;
+    int fault_index;
+    int fault_address;
+    int fault_bit;
+    string text;
+    realtime fault_from;
+    realtime bist_time;
+    realtime start;
+    int first_frame;
+    int enabled_crossing;
+    fault_index = -1;
+    fault_from = 0.0;
+    if ($value$plusargs("sram_fault=%s", text)) void'($sscanf(text, "%d,%d,%d", fault_index, fault_address, fault_bit));
+    if ($value$plusargs("sram_fault_from_ns=%s", text)) fault_from = text.atoreal();
+    if (fault_index < 0 || fault_index > 19) fail("the bist run needs +sram_fault=INDEX,ADDRESS,BIT");
+
+    bring_up(16, 4, 4'h0, 4'h0, 4'hF);
+    apb_read(ADDR_STATUS, data);
+    if (data[2:1] != 2'b00) fail($sformatf("STATUS %h before BIST", data));
+
+    start = $realtime;
+    apb_write(ADDR_BIST_CTRL, 1);
+    #(1500.0);
+    ready_quiet = 1'b1;
+    apb_read(ADDR_STATUS, data);
+    if (!data[2]) fail($sformatf("STATUS %h: BIST not in force", data));
+    trigger_at.push_back(port_cycle() + 8);
+    polls = 0;
+    do begin
+      #(2000.0);
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 200);
+    bist_time = $realtime - start;
+    note($sformatf("BIST done after %0.1f us, STATUS %h", bist_time / 1000.0, data));
+    if (data[3:1] != 3'b111) fail($sformatf("STATUS %h after BIST: done, in force and passed expected", data));
+    expect_register(ADDR_BIST_PASS, 32'h000F_FFFF);
+    apb_read(ADDR_TRIGGERS, data);
+    if (data[31:16] != 16'd1) fail($sformatf("TRIGGERS %h: the trigger during BIST is not counted lost", data));
+    ready_quiet = 1'b0;
+    apb_write(ADDR_BIST_CTRL, 0);
+    #(1500.0);
+    apb_read(ADDR_STATUS, data);
+    if (data[2]) fail($sformatf("STATUS %h: BIST still in force", data));
+    expect_applied(applied_word(16, 4, 4'h0, 4'h0, 4'hF, 1'b0), "after BIST");
+    enabled_crossing = crossing_of(port_cycle());
+
+    // traffic after BIST
+    check_hits = 1'b1;
+    traffic_rate16 = 45000;
+    traffic_start = port_cycle() + 8;
+    traffic_on = 1'b1;
+    first_frame = frames_total();
+    start_triggers(100, 4 * 30);
+    wait_cycles(4 * 30 + 900);
+    drain_and_account("after BIST");
+    if (lost_in_trailers != 1) fail($sformatf("trailers after BIST report %0d lost triggers, 1 was lost", lost_in_trailers));
+    expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
+    traffic_on = 1'b0;
+
+    // planted stuck-at-0 bit
+    if ($realtime + 2000.0 > fault_from) fail($sformatf("the fault is planted at %0.0f ns, before the clean BIST ended", fault_from));
+    while ($realtime < fault_from) #(1000.0);
+    apb_write(ADDR_BIST_CTRL, 1);
+    #(1500.0);
+    ready_quiet = 1'b1;
+    #(bist_time + 1500.0);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+      if (!data[1]) #(2000.0);
+    end while (!data[1] && polls < 50);
+    if (data[3:1] != 3'b011) fail($sformatf("STATUS %h with a planted fault: done, in force and failed expected", data));
+    expect_register(ADDR_BIST_PASS, 32'h000F_FFFF & ~(32'h1 << fault_index));
+    ready_quiet = 1'b0;
+    apb_write(ADDR_BIST_CTRL, 0);
+    #(1500.0);
+  endtask
+
+  // watchdog
+  initial begin
+    realtime limit;
+    string text;
+    limit = 3.0e6;
+    if ($value$plusargs("watchdog_ns=%s", text)) limit = text.atoreal();
+    #(limit);
+    $display("ERROR watchdog: the run did not finish within %0.0f ns", limit);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("seed=%d", run_seed)) begin end
+    random_state = mix(32'(run_seed) ^ 32'h9E37_79B1);
+    for (int g = 0; g < REGIONS; g++) begin
+      pending_word[g] = '0;
+      first_accept[g] = -1;
+      for (int c = 0; c < CROSSINGS; c++) stored_count[g][c] = 0;
+    end
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, run_seed, clk_period));
+
+    case (test_name)
+      "workload": run_case("workload");
+      "random": run_case($sformatf("random_%0d", run_seed));
+      "burst": run_case("burst");
+      "ctx_overflow": begin
+        run_case("ctx_overflow");
+        buffer_overflow_check();
+      end
+      "reset_clk": test_reset_clk();
+      "reset_pclk": test_reset_pclk();
+      "reset_both": test_reset_both();
+      "apb_clk_held": test_apb_clk_held();
+      "enable_midtraffic": test_enable_midtraffic();
+      "isolate_queued": test_isolate_queued();
+      "bist": test_bist();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
