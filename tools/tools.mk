@@ -20,4 +20,4 @@ count_cells = python3 tools/cell_counts.py $(1) > $(2)
 
 # the lines of a log that tell its outcome, for the summary after each stage
 SYNTH_SUMMARY := '^cells|^registers|^area|FLOW-04[0-2]'
-PNR_SUMMARY := 'wns max|tns max|worst slack|SCAN-SKIPPED|Design area'
+PNR_SUMMARY := 'wns max|tns max|worst slack|SCAN-SKIPPED|Design area|GRT-9010|route violations|ANT-0002|clk tap|eco:'
