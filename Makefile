@@ -121,7 +121,7 @@ $(BUILD)/$(1)/7_cts.inputs: $(BUILD)/$(1)/6_detail_place.odb FORCE
 	$$(call inputs,$(BUILD)/$(1)/6_detail_place.def $(2) flow/common.tcl flow/cts.tcl flow/$(1)/clock.tcl,$(THREADS))
 
 $(BUILD)/$(1)/8_global_route.inputs: $(BUILD)/$(1)/7_cts.odb FORCE
-	$$(call inputs,$(BUILD)/$(1)/7_cts.def $(2) flow/common.tcl flow/global_route.tcl $$(wildcard flow/$(1)/antennas.tcl),$(THREADS))
+	$$(call inputs,$(BUILD)/$(1)/7_cts.def $(2) flow/common.tcl flow/global_route.tcl $$(wildcard flow/$(1)/route.tcl),$(THREADS))
 
 $(BUILD)/$(1)/9_detail_route.inputs: $(BUILD)/$(1)/8_global_route.odb FORCE
 	$$(call inputs,$(BUILD)/$(1)/8_global_route.def $(2) flow/common.tcl flow/detail_route.tcl,$(THREADS))
@@ -199,7 +199,7 @@ endef
 
 $(eval $(call layout_level,$(QUADRANT),$(QUADRANT_SDC),,,$(CELL_LEFS),$(CELL_GDS)))
 $(eval $(call layout_level,$(TOP),$(TOP_SDC),$(QUADRANT_VIEWS),$(VIEWS)/$(QUADRANT).gds,\
-  $(CELL_LEFS) $(VIEWS)/$(QUADRANT).lef,$(CELL_GDS) $(VIEWS)/$(QUADRANT).gds))
+  $(CELL_LEFS) $(CURDIR)/$(VIEWS)/$(QUADRANT).lef,$(CELL_GDS) $(CURDIR)/$(VIEWS)/$(QUADRANT).gds))
 
 # $(call merge_gds,def,lefs,gds files,output,log)
 merge_gds = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd lef_files='$(2)' -rd gds_files='$(3)' \
@@ -228,11 +228,11 @@ runs/$(TOP)_routed.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 # crops at the center: the bottom strip with the clock trunk and the top strip with the matrix buses
 runs/$(TOP)_bottom_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 	@mkdir -p runs
-	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1600,$@,$(BUILD)/$(TOP)/logs/picture_bottom.log,-rd wires=1 -rd window=5800:0:8700:60)
+	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1200,$@,$(BUILD)/$(TOP)/logs/picture_bottom.log,-rd wires=1 -rd window=6955:0:7555:80)
 
 runs/$(TOP)_top_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 	@mkdir -p runs
-	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1600,$@,$(BUILD)/$(TOP)/logs/picture_top.log,-rd wires=1 -rd window=5800:570:8700:625)
+	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1200,$@,$(BUILD)/$(TOP)/logs/picture_top.log,-rd wires=1 -rd window=6955:560:7555:625)
 
 runs/cell_counts.rst: $(BUILD)/$(QUADRANT)/synth.v $(BUILD)/$(TOP)/synth.v tools/cell_counts.py
 	@mkdir -p runs

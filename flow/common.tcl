@@ -220,3 +220,43 @@ proc report_congestion_cuts {file cuts} {
   close $output
   file delete $guides
 }
+
+# The nets that the router's last markers name lose their wires and are routed again, up to
+# twice, each time from another seed.
+proc mend_route_violations {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
+    set input [open $report]
+    set text [read $input]
+    close $input
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+    puts "route violations [detailed_route_num_drvs]: routing [llength $nets] nets again"
+    if {[llength $nets] == 0} {
+      break
+    }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $report -verbose 1 -or_seed $round
+  }
+}
+
+# The router cures antennas only on a clean route, so what it leaves gets diodes and bridges,
+# and a second route.
+proc route_in_detail {report} {
+  detailed_route -output_drc $report -verbose 1
+  if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $report -verbose 1
+  }
+  mend_route_violations $report
+}

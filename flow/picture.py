@@ -22,6 +22,8 @@ config.produce_lef_labels = False
 config.produce_pin_names = False
 
 width = int(width)
+show_wires = globals().get("wires", "0") == "1"
+crop = globals().get("window", "")
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
@@ -32,15 +34,20 @@ view.set_config("cell-box-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.set_config("grid-visible", "false")
 
-# cell outlines and macros in grey, the supply grid on top
+# cell outlines and macros in grey, the supply grid on top, and the signal metals of a routed level
 view.clear_layers()
 layout = view.cellview(0).layout()
 colors = {"OUTLINE": 0xb0b0b0, "Metal5": 0x20a020, "TopMetal1": 0xd08000, "TopMetal2": 0x2060c0}
+if show_wires and crop:
+    colors = {"OUTLINE": 0xb0b0b0, "Metal2": 0xe06060, "Metal3": 0x6080e0, "Metal4": 0xe0c040,
+              "Metal5": 0x40b040, "TopMetal1": 0xd08000, "TopMetal2": 0x2060c0}
+elif show_wires:
+    colors = {"OUTLINE": 0xb0b0b0, "Metal4": 0xe0c040, "Metal5": 0x40b040, "TopMetal1": 0xd08000}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name or ""
     for key, color in colors.items():
-        if name.startswith(key):
+        if name == key or (name.startswith(key + ".") and not name.endswith((".OBS", ".LABEL"))):
             props = pya.LayerPropertiesNode()
             props.source = f"{info.layer}/{info.datatype}@1"
             props.fill_color = color
@@ -50,6 +57,12 @@ for index in layout.layer_indexes():
             view.insert_layer(view.end_layers(), props)
             break
 
-view.zoom_fit()
-height = int(width * layout.top_cell().dbbox().height() / layout.top_cell().dbbox().width()) + 20
+if crop:
+    x0, y0, x1, y1 = (float(value) for value in crop.split(":"))
+    box = pya.DBox(x0, y0, x1, y1)
+    view.zoom_box(box)
+else:
+    box = layout.top_cell().dbbox()
+    view.zoom_fit()
+height = int(width * box.height() / box.width()) + 20
 view.save_image(picture, width, height)

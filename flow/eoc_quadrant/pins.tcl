@@ -1,3 +1,7 @@
+# Pins reach 2 um into the block, so that the top's wires find them clear of the block's own
+# wiring behind them, which its abstract shows as obstruction.
+set pin_depth 2.0
+
 # matrix pins on the top edge, right of their region's SRAM, towards the region's matrix columns
 set pin_pitch 2.4
 for {set region 0} {$region < 4} {incr region} {
@@ -8,12 +12,14 @@ for {set region 0} {$region < 4} {incr region} {
   }
   lappend names "mx_valid\[$region\]" "mx_ready\[$region\]"
   foreach name $names {
-    place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -pin_size [list 0.2 $pin_depth] \
+      -force_to_die_boundary
     set x [expr {$x + $pin_pitch}]
   }
 }
 
-place_pin -pin_name clk -layer Metal4 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+place_pin -pin_name clk -layer Metal4 -location [list [expr {$die_width / 2}] 0] -pin_size [list 0.2 $pin_depth] \
+  -force_to_die_boundary
 
 # interface to the top on the east edge, near the bottom corner
 set interface {}
@@ -28,7 +34,8 @@ foreach pattern {out_valid out_start out_data* out_ready rst_n bx_start bx_count
 }
 set y 6.3
 foreach name $interface {
-  place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -force_to_die_boundary
+  place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -pin_size [list $pin_depth 0.2] \
+    -force_to_die_boundary
   set y [expr {$y + 0.84}]
 }
 if {$y > 120} {

@@ -4,9 +4,11 @@ set center_left 6030
 set center_right 8480
 
 # quadrants: Q0 and Q1 as drawn, Q2 and Q3 mirrored so that every interface edge faces the center
-set quadrant_bottom 40
+# Quadrant origins on the routing grid (0.48 um across, 0.42 um up), so that their pins meet
+# the top's tracks; channels come out 29.76 um wide.
+set quadrant_bottom 39.9
 set quadrant_height 565
-array set quadrant_x {0 0 1 3030 2 8480 3 11510}
+array set quadrant_x {0 0 1 3029.76 2 8480.16 3 11509.92}
 array set quadrant_orient {0 R0 1 R0 2 MY 3 MY}
 set placed {}
 foreach inst [$block getInsts] {
@@ -18,7 +20,7 @@ foreach inst [$block getInsts] {
     error "no quadrant index in the name of $name"
   }
   lappend placed $quadrant
-  # Q3 ends at the die's edge, a fraction of a site beyond the last row, which place_macro refuses
+  # set directly, since Q3 ends on the die's edge, where place_macro refuses it
   $inst setOrient $quadrant_orient($quadrant)
   $inst setLocation [expr {round($quadrant_x($quadrant) * $dbu)}] [expr {round($quadrant_bottom * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -44,9 +46,12 @@ if {[llength $fifos] != 4} {
 }
 set sram_width [expr {[[[lindex $fifos 0 1] getMaster] getWidth] / double($dbu)}]
 set sram_gap [expr {($center_right - $center_left - 4 * $sram_width) / 5.0}]
+# Each left edge lies midway between two of the top's TopMetal1 straps (every 30 um from 15 um),
+# because a strap across an SRAM's edge puts the core grid's via stack against the SRAM grid's vias.
 foreach fifo [lsort -index 0 -integer $fifos] {
   lassign $fifo link inst
-  set x [expr {round(($center_left + $sram_gap + $link * ($sram_width + $sram_gap)) / 0.48) * 0.48}]
+  set x [expr {30 * round(($center_left + $sram_gap + $link * ($sram_width + $sram_gap)) / 30.0)}]
+  set x [expr {round($x / 0.48) * 0.48}]
   place_macro -macro_name [$inst getName] -location [list $x $fifo_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
@@ -62,7 +67,7 @@ foreach fifo $fifos {
 }
 
 # channels between quadrants hold no cells
-foreach left {3000 11480} {
-  odb::dbBlockage_create $block [expr {$left * $dbu}] [expr {$quadrant_bottom * $dbu}] \
-    [expr {($left + 30) * $dbu}] [expr {($quadrant_bottom + $quadrant_height) * $dbu}]
+foreach {left right} {3000 3029.76 11480.16 11509.92} {
+  odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($quadrant_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($quadrant_bottom + $quadrant_height) * $dbu)}]
 }

@@ -1,0 +1,22 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+load_stage 6_detail_place {slow fast}
+
+source $::env(FLOW_ROOT)/flow/$::level/clock.tcl
+
+# port budgets follow the tree: read the constraints again now that it stands
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set_hold_margins
+
+estimate_parasitics -placement
+repair_design
+repair_setup
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 7_cts
+save_stage 7_cts

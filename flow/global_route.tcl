@@ -1,0 +1,46 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+set ::clock_tree_built 1
+load_stage 7_cts {slow fast}
+set_hold_margins
+
+# antenna cells and the places to watch, where the level has them
+set congestion_cuts {}
+set hook $::env(FLOW_ROOT)/flow/$::level/route.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+
+# Capacity kept back for detailed routing: Metal2 and Metal3 carry the pin access beside the
+# rows, and crowding them slows the detailed router far more than it gains
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# the last few overflowing edges need more rounds than the router's early end allows
+set route_options [list -congestion_iterations 100 -congestion_report_file $reports/8_global_route_congestion.rpt]
+global_route {*}$route_options
+
+# Repair on the routes' parasitics and route the changed design again in full, which takes
+# seconds, until timing holds; a second route can lead a repaired net round an SRAM. Setup
+# keeps 0.1 ns in hand for what extraction adds.
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::worst_slack -max] >= 0.1 && [sta::worst_slack -min] >= 0} {
+    break
+  }
+  puts "global route repair round $round"
+  repair_design
+  repair_setup -setup_margin 0.1
+  repair_timing -hold -hold_margin 0.03
+  detailed_placement
+  global_route {*}$route_options
+  estimate_parasitics -global_routing
+}
+report_congestion_cuts $reports/8_global_route_cuts.rpt $congestion_cuts
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/8_global_route_antennas.rpt
+
+report_stage 8_global_route
+save_stage 8_global_route

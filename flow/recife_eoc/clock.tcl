@@ -1,0 +1,205 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set center_left 6030
+set center_right 8480
+set center_middle [expr {($center_left + $center_right) / 2.0}]
+
+# clk trunk in the bottom strip, on its middle row: from the root at the port to a tap under
+# each outer channel, then 1.5 mm each way to the quadrants' clock pins, every branch of the
+# same length. Repeaters stand about 500 um apart.
+set trunk_y [expr {3.78 + 4 * 3.78}]
+set channel_taps {3015 11495}
+set branch_length 1500
+set repeater_pitch 500
+set trunk_cell sg13g2_buf_16
+
+proc place_buffer {name cell x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  place_inst -name $name -location [list [expr {round($x / 0.48) * 0.48}] $y] -status PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::trunk_cells $name
+  return $output
+}
+
+# a straight run of repeaters from x0 to x1, the last one at x1
+proc trunk_run {prefix x0 x1 input} {
+  set steps [expr {max(1, round(abs($x1 - $x0) / double($::repeater_pitch)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set net [place_buffer ${prefix}_$step $::trunk_cell $x $::trunk_y $net]
+    lappend ::trunk_nodes [list $x $net]
+  }
+  return $net
+}
+
+# every load of the port's net, taken off it
+set clk_net [[$block findBTerm clk] getNet]
+set quadrant_pins {}
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "eoc_quadrant"} {
+    lappend quadrant_pins $iterm
+  } else {
+    lappend sinks $iterm
+  }
+  $iterm disconnect
+}
+if {[llength $quadrant_pins] != 4} {
+  error "expected the clock pins of 4 quadrants on clk, found [llength $quadrant_pins]"
+}
+
+set trunk_cells {}
+set trunk_nodes {}
+set root [place_buffer clk_trunk_root $trunk_cell $center_middle $trunk_y $clk_net]
+lappend trunk_nodes [list $center_middle $root]
+set branch_ends {}
+foreach tap $channel_taps side {west east} {
+  set tap_net [trunk_run clk_trunk_$side $center_middle $tap $root]
+  lappend branch_ends [list [expr {$tap - $branch_length}] [trunk_run clk_trunk_${side}_outer $tap [expr {$tap - $branch_length}] $tap_net]]
+  lappend branch_ends [list [expr {$tap + $branch_length}] [trunk_run clk_trunk_${side}_inner $tap [expr {$tap + $branch_length}] $tap_net]]
+}
+
+# each quadrant's pin on the branch that ends below it
+foreach iterm $quadrant_pins {
+  set box [[$iterm getInst] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set best [lindex [lsort -real -index 0 [lmap end $branch_ends {list [expr {abs([lindex $end 0] - $pin_x)}] [lindex $end 1]}]] 0]
+  if {[lindex $best 0] > 60} {
+    error "no branch of the trunk ends under [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 1]
+}
+
+# Registers and SRAMs hang on three taps: the center's at the root, and one for each side's
+# strip at the trunk repeater nearest the middle of that side's registers.
+array set tap_sinks {center {} west {} east {}}
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set side [expr {$x < $center_left ? "west" : ($x > $center_right ? "east" : "center")}]
+  lappend tap_sinks($side) [list $x $iterm]
+}
+set tap_nets {}
+foreach side {center west east} {
+  if {[llength $tap_sinks($side)] == 0} {
+    continue
+  }
+  set middle [expr {[tcl::mathop::+ {*}[lmap sink $tap_sinks($side) {lindex $sink 0}]] / [llength $tap_sinks($side)]}]
+  set node [lindex [lsort -real -index 0 [lmap node $trunk_nodes {list [expr {abs([lindex $node 0] - $middle)}] {*}$node}]] 0]
+  set tap [place_buffer clk_tap_$side sg13g2_buf_8 [lindex $node 1] [expr {$trunk_y - 3.78}] [lindex $node 2]]
+  foreach sink $tap_sinks($side) {
+    [lindex $sink 1] connect $tap
+  }
+  dict set tap_nets $side $tap
+  puts "clk tap $side: [llength $tap_sinks($side)] sinks, at x [format %.0f [lindex $node 1]]"
+}
+global_connect
+detailed_placement
+foreach name $trunk_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# pclk: the port's net and the nets behind its clock gates
+set pclk_nets [list [get_name [get_nets -of_objects [get_ports pclk]]]]
+foreach inst [get_cells -of_objects [get_nets -of_objects [get_ports pclk]]] {
+  if {[get_property $inst ref_name] eq "sg13g2_slgcp_1"} {
+    lappend pclk_nets [get_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+  }
+}
+
+# leaf trees below the taps, within the Liberty's fanout limit of 8
+set leaf_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $pclk_nets]
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.15
+report_cts
+
+# Each tap waits, behind a chain of buffers, until the quadrants' registers see the edge: the
+# arrival at the quadrant's pin plus its insertion delay, which the quadrant's timing view of
+# each corner gives as the mean of its shortest and longest clock tree path.
+proc view_insertion {corner} {
+  set file [glob $::env(FLOW_BLOCK_VIEWS)/eoc_quadrant_$corner.lib]
+  set text [read [open $file]]
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;.*?values\\(\"(\[0-9.\]+)," $text -> value]} {
+      error "no $kind in $file"
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+proc mean_arrival {pins corner} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    set at [string first "(clk ^) r " $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + 10}] end] %f:%f early late] == 2} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clk arrival at [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set quadrant_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == eoc_quadrant" *] -filter "name == clk"]
+foreach corner {slow fast} {
+  set target($corner) [expr {[mean_arrival $quadrant_clock_pins $corner] + [view_insertion $corner]}]
+  puts [format "clk at the quadrants' registers, %s corner: %.3f ns" $corner $target($corner)]
+}
+
+# Coarse steps with delay cells, then fine ones with buffers, each time after the tap's driver,
+# until the mean arrival at a sample of the tap's registers is within half a step of the target
+# at the slow corner.
+set chain 0
+dict for {side net} $tap_nets {
+  set net_name [$net getName]
+  lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
+  set location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+  set every [expr {max(1, [llength $tap_sinks($side)] / 300)}]
+  set pins {}
+  for {set index 0} {$index < [llength $tap_sinks($side)]} {incr index $every} {
+    set iterm [lindex $tap_sinks($side) $index 1]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set arrival [mean_arrival $pins slow]
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_buf_2} share {1.0 0.5} {
+    set step 0.0
+    while {$target(slow) - $arrival > max($share * $step, 0.02) && $chain < 80} {
+      set name clk_delay_$chain
+      insert_buffer -net $net_name -buffer_cell $cell -buffer_name $name -net_name $name -location $location
+      incr chain
+      estimate_parasitics -placement
+      set later [mean_arrival $pins slow]
+      set step [expr {$later - $arrival}]
+      # a step that overshoots by more than it was short is taken back
+      set added [get_cells -quiet $name*]
+      if {$later - $target(slow) > $target(slow) - $arrival && [llength $added] > 0} {
+        remove_buffers $added
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $later
+    }
+  }
+  foreach corner {slow fast} {
+    puts [format "clk tap %s, %s corner: registers at %.3f ns, the quadrants' at %.3f ns" $side $corner \
+      [mean_arrival $pins $corner] $target($corner)]
+  }
+}
+puts "clk delay cells: $chain"
+detailed_placement
+
+# repairs leave the trunk, the taps and their delays as they are
+set_dont_touch [concat $trunk_cells [lmap cell [get_cells clk_delay_*] {get_name $cell}]]
