@@ -1,0 +1,329 @@
+module eoc_link_assigner (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic [3:0]  link_enable,
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_first,
+  input  logic        word_last,
+  output logic        word_ready,
+  input  logic        bist_active,
+  input  logic        bist_clear,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_addr,
+  input  logic [1:0]  bist_pattern,
+  output logic [3:0]  bist_pass,
+  output logic [63:0] link_data,
+  output logic [3:0]  link_valid,
+  output logic        link_phase,
+  output logic [15:0] frames_sent
+);
+
+  localparam int LINKS = eoc_pkg::LINKS;
+  localparam int BIST_STAGES = 3;
+
+  logic [1:0]  slot;
+  logic        flag_clear_n;
+  logic [3:0]  enable_mask;
+  logic [1:0]  first_link;
+  logic [3:0]  frame_mask;
+  logic [1:0]  next_link;
+  logic [3:0]  target_mask;
+  logic [1:0]  target;
+  logic [1:0]  target_after;
+  logic        accept;
+  logic        frame_done;
+  logic [31:0] front_data [LINKS][2];
+  logic [1:0]  front_count [LINKS];
+  logic        front_write_pointer [LINKS];
+  logic        front_read_pointer [LINKS];
+  logic [3:0]  front_push;
+  logic [3:0]  front_pop;
+  logic [7:0]  sram_write_pointer [LINKS];
+  logic [7:0]  sram_read_pointer [LINKS];
+  logic [8:0]  sram_count [LINKS];
+  logic [3:0]  write_due;
+  logic [3:0]  read_due;
+  logic [3:0]  func_enable;
+  logic [3:0]  func_write;
+  logic [7:0]  func_addr [LINKS];
+  logic [31:0] func_wdata [LINKS];
+  logic [31:0] rdata [LINKS];
+  logic [3:0]  rdata_valid;
+  logic [3:0]  word_available;
+  logic [15:0] lower_half [LINKS];
+  logic [15:0] link_word [LINKS];
+  logic [3:0]  link_word_valid;
+  logic [13:0] bist_pipe [BIST_STAGES];
+  logic        collar_active;
+  logic        collar_clear;
+  logic        collar_write;
+  logic        collar_read;
+  logic [7:0]  collar_addr;
+  logic [1:0]  collar_pattern;
+
+  // slot counter and link phase, both free-running from reset release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 2'd0;
+      link_phase <= 1'b1;
+      flag_clear_n <= 1'b0;
+    end else begin
+      slot <= slot + 2'd1;
+      link_phase <= ~link_phase;
+      flag_clear_n <= 1'b1;
+    end
+  end
+
+  // round robin over the links enabled at the header
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_mask <= 4'hF;
+      first_link <= 2'd0;
+    end else begin
+      enable_mask <= link_enable;
+      if (link_enable[0]) begin
+        first_link <= 2'd0;
+      end else if (link_enable[1]) begin
+        first_link <= 2'd1;
+      end else if (link_enable[2]) begin
+        first_link <= 2'd2;
+      end else begin
+        first_link <= 2'd3;
+      end
+    end
+  end
+
+  assign target_mask = word_first ? enable_mask : frame_mask;
+  assign target = word_first ? first_link : next_link;
+
+  always_comb begin
+    target_after = target;
+    for (int step = 3; step >= 1; step--) begin
+      if (target_mask[2'(target + 2'(step))]) begin
+        target_after = 2'(target + 2'(step));
+      end
+    end
+  end
+
+  assign link_valid = link_word_valid;
+  assign word_ready = (front_count[target] != 2'd2) & ~clear;
+  assign accept = word_valid & word_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_mask <= 4'h1;
+      next_link <= 2'd0;
+    end else if (accept) begin
+      frame_mask <= target_mask;
+      next_link <= target_after;
+    end
+  end
+
+  // frame counter, one cycle behind the trailer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_done <= 1'b0;
+      frames_sent <= 16'd0;
+    end else begin
+      frame_done <= accept & word_last;
+      if (frame_done) begin
+        frames_sent <= frames_sent + 16'd1;
+      end
+    end
+  end
+
+  for (genvar n = 0; n < LINKS; n++) begin : link
+
+    // front buffer
+    assign front_push[n] = accept & (target == n[1:0]);
+    assign front_pop[n] = func_enable[n] & func_write[n];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        front_count[n] <= 2'd0;
+        front_write_pointer[n] <= 1'b0;
+        front_read_pointer[n] <= 1'b0;
+      end else if (clear) begin
+        front_count[n] <= 2'd0;
+        front_write_pointer[n] <= 1'b0;
+        front_read_pointer[n] <= 1'b0;
+      end else begin
+        if (front_push[n]) begin
+          front_write_pointer[n] <= ~front_write_pointer[n];
+        end
+        if (front_pop[n]) begin
+          front_read_pointer[n] <= ~front_read_pointer[n];
+        end
+        front_count[n] <= front_count[n] + {1'b0, front_push[n]} - {1'b0, front_pop[n]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (front_push[n]) begin
+        front_data[n][front_write_pointer[n]] <= word_data;
+      end
+    end
+
+    // The SRAM op is registered one cycle ahead: writes reach the macro in
+    // slot 2 and reads in slot 0, so read data is captured by the end of slot 2.
+    assign write_due[n] = (slot == 2'd1) & (front_count[n] != 2'd0) & ~sram_count[n][8];
+    assign read_due[n] = (slot == 2'd3) & (sram_count[n] != 9'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        func_enable[n] <= 1'b0;
+        func_write[n] <= 1'b0;
+        func_addr[n] <= 8'd0;
+        sram_write_pointer[n] <= 8'd0;
+        sram_read_pointer[n] <= 8'd0;
+        sram_count[n] <= 9'd0;
+      end else if (clear) begin
+        func_enable[n] <= 1'b0;
+        func_write[n] <= 1'b0;
+        func_addr[n] <= 8'd0;
+        sram_write_pointer[n] <= 8'd0;
+        sram_read_pointer[n] <= 8'd0;
+        sram_count[n] <= 9'd0;
+      end else begin
+        func_enable[n] <= write_due[n] | read_due[n];
+        func_write[n] <= write_due[n];
+        if (write_due[n]) begin
+          func_addr[n] <= sram_write_pointer[n];
+          sram_write_pointer[n] <= sram_write_pointer[n] + 8'd1;
+          sram_count[n] <= sram_count[n] + 9'd1;
+        end else if (read_due[n]) begin
+          func_addr[n] <= sram_read_pointer[n];
+          sram_read_pointer[n] <= sram_read_pointer[n] + 8'd1;
+          sram_count[n] <= sram_count[n] - 9'd1;
+        end
+      end
+    end
+
+    assign func_wdata[n] = front_data[n][front_read_pointer[n]];
+    assign link_data[16*n+:16] = link_word[n];
+
+    // serializer, upper half in slots 0 and 1, lower half in slots 2 and 3
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_available[n] <= 1'b0;
+        lower_half[n] <= 16'd0;
+        link_word[n] <= 16'd0;
+        link_word_valid[n] <= 1'b0;
+      end else if (clear) begin
+        word_available[n] <= 1'b0;
+        lower_half[n] <= 16'd0;
+        link_word[n] <= 16'd0;
+        link_word_valid[n] <= 1'b0;
+      end else if (slot == 2'd3) begin
+        word_available[n] <= 1'b0;
+        if (word_available[n] || rdata_valid[n]) begin
+          link_word[n] <= rdata[n][31:16];
+          lower_half[n] <= rdata[n][15:0];
+          link_word_valid[n] <= 1'b1;
+        end else begin
+          link_word[n] <= 16'd0;
+          link_word_valid[n] <= 1'b0;
+        end
+      end else begin
+        word_available[n] <= word_available[n] | rdata_valid[n];
+        if (slot == 2'd1) begin
+          link_word[n] <= lower_half[n];
+        end
+      end
+    end
+
+  end
+
+  // bist ops delayed to the timing of the quadrants' region stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < BIST_STAGES; i++) begin
+        bist_pipe[i] <= 14'd0;
+      end
+    end else begin
+      bist_pipe[0] <= {bist_active, bist_clear, bist_write, bist_read, bist_addr, bist_pattern};
+      for (int i = 1; i < BIST_STAGES; i++) begin
+        bist_pipe[i] <= bist_pipe[i-1];
+      end
+    end
+  end
+
+  assign {collar_active, collar_clear, collar_write, collar_read, collar_addr, collar_pattern} = bist_pipe[BIST_STAGES-1];
+
+  // link fifo memories
+  eoc_bist_collar u_collar_0 (
+    .clk         (clk),
+    .flag_clear_n(flag_clear_n),
+    .bist_active (collar_active),
+    .bist_clear  (collar_clear),
+    .bist_write  (collar_write),
+    .bist_read   (collar_read),
+    .bist_addr   (collar_addr),
+    .bist_pattern(collar_pattern),
+    .func_enable (func_enable[0]),
+    .func_write  (func_write[0]),
+    .func_addr   (func_addr[0]),
+    .func_wdata  (func_wdata[0]),
+    .rdata       (rdata[0]),
+    .rdata_valid (rdata_valid[0]),
+    .pass        (bist_pass[0])
+  );
+
+  eoc_bist_collar u_collar_1 (
+    .clk         (clk),
+    .flag_clear_n(flag_clear_n),
+    .bist_active (collar_active),
+    .bist_clear  (collar_clear),
+    .bist_write  (collar_write),
+    .bist_read   (collar_read),
+    .bist_addr   (collar_addr),
+    .bist_pattern(collar_pattern),
+    .func_enable (func_enable[1]),
+    .func_write  (func_write[1]),
+    .func_addr   (func_addr[1]),
+    .func_wdata  (func_wdata[1]),
+    .rdata       (rdata[1]),
+    .rdata_valid (rdata_valid[1]),
+    .pass        (bist_pass[1])
+  );
+
+  eoc_bist_collar u_collar_2 (
+    .clk         (clk),
+    .flag_clear_n(flag_clear_n),
+    .bist_active (collar_active),
+    .bist_clear  (collar_clear),
+    .bist_write  (collar_write),
+    .bist_read   (collar_read),
+    .bist_addr   (collar_addr),
+    .bist_pattern(collar_pattern),
+    .func_enable (func_enable[2]),
+    .func_write  (func_write[2]),
+    .func_addr   (func_addr[2]),
+    .func_wdata  (func_wdata[2]),
+    .rdata       (rdata[2]),
+    .rdata_valid (rdata_valid[2]),
+    .pass        (bist_pass[2])
+  );
+
+  eoc_bist_collar u_collar_3 (
+    .clk         (clk),
+    .flag_clear_n(flag_clear_n),
+    .bist_active (collar_active),
+    .bist_clear  (collar_clear),
+    .bist_write  (collar_write),
+    .bist_read   (collar_read),
+    .bist_addr   (collar_addr),
+    .bist_pattern(collar_pattern),
+    .func_enable (func_enable[3]),
+    .func_write  (func_write[3]),
+    .func_addr   (func_addr[3]),
+    .func_wdata  (func_wdata[3]),
+    .rdata       (rdata[3]),
+    .rdata_valid (rdata_valid[3]),
+    .pass        (bist_pass[3])
+  );
+
+endmodule
