@@ -99,12 +99,13 @@ def random_case(case_number, isolate_one):
             return low + h(GENERATOR_SEED, case_number, 64 * attempt + item) % (high - low + 1)
 
         latency = pick(0, LATENCY_MIN, LATENCY_MAX)
-        trig_start = 4 * (first_full_crossing(HIT_START) + latency + 8) + pick(1, 1, 4)
+        # odd case numbers offer hits on odd cycles, in phases 0 and 2
+        trig_start = 4 * (first_full_crossing(HIT_START + 1) + latency + 8) + pick(1, 1, 4)
         trig_end = trig_start + 20 * 200
         case = Case(
             seed=h(GENERATOR_SEED, case_number, 64 * attempt + 2),
             rate16=pick(3, RATE_FULL * 20 // 100, RATE_FULL * 90 // 100),
-            hit_start=HIT_START, hit_end=trig_end + 64, trig_mode=1,
+            hit_start=HIT_START + case_number % 2, hit_end=trig_end + 64, trig_mode=1,
             trig_start=trig_start, trig_end=trig_end, period=200, n_triggers=0,
             latency=latency, window=pick(4, 1, 4), link_enable=pick(5, 1, 15),
             quad_isolate=(1 << pick(6, 0, 3)) if isolate_one else 0, cycles=CYCLES_MAX)

@@ -1,7 +1,7 @@
 package eoc_pkg;
 
   // sizing
-  localparam int N_CONTEXTS_DEFAULT = 5;
+  localparam int N_CONTEXTS_DEFAULT = 6;
   localparam int REGIONS_PER_QUADRANT = 4;
   localparam int QUADRANTS = 4;
   localparam int REGIONS = 16;

@@ -27,7 +27,9 @@ module recife_eoc_tb;
 
   localparam logic [31:0] FILLER = 32'hFFFF_FFFF;
   localparam logic [31:0] APPLIED_AT_RESET = 32'h00F0_F428;
-  localparam logic [31:0] ID_VALUE = 32'h4543_0105;
+  localparam int CONTEXTS = 6;
+  localparam int LATENCY_MAX = 128 - 8 - 8 * CONTEXTS;
+  localparam logic [31:0] ID_VALUE = 32'h4543_0100 | CONTEXTS;
 
   // ports
   logic         clk = 1'b0;
@@ -1134,7 +1136,7 @@ module recife_eoc_tb;
     case_trig2_start = settings[14];
     case_trig2_period = settings[15];
     case_trig2_count = settings[16];
-    if (settings[13] == 32'hFFFF_FFFF || case_cycles <= 0 || case_latency < 8 || case_latency > 80
+    if (settings[13] == 32'hFFFF_FFFF || case_cycles <= 0 || case_latency < 8 || case_latency > LATENCY_MAX
         || case_window < 1 || case_window > 4 || case_links == 0 || case_links > 15) begin
       fail($sformatf("case %s: settings file missing or out of range", name));
       return;
@@ -1233,9 +1235,9 @@ module recife_eoc_tb;
     allow_buffer_overflow = 1'b1;
     latency_other = 16;
     window_other = window_now;
-    latency_now = 80;
-    apb_write(ADDR_LATENCY, 80);
-    settled_crossing = crossing_of(port_cycle()) + 80 + 12;
+    latency_now = LATENCY_MAX;
+    apb_write(ADDR_LATENCY, LATENCY_MAX);
+    settled_crossing = crossing_of(port_cycle()) + LATENCY_MAX + 12;
     wait_cycles(4 * 110 + 800);
     drain_and_account("buffer overflow");
     latency_other = -1;
@@ -1247,7 +1249,7 @@ module recife_eoc_tb;
     for (int k = change_frame; k < frames.size(); k++) begin
       if (frames[k].buffer_overflow != 4'h0) flagged++;
       if (frames[k].crossing >= settled_crossing) begin
-        if (frames[k].buffer_overflow != 4'h0 || frames[k].latency_used != 80) begin
+        if (frames[k].buffer_overflow != 4'h0 || frames[k].latency_used != LATENCY_MAX) begin
           fail($sformatf("frame %0d (crossing %0d), long after the change: buffer overflow %b, matched at L %0d",
                          frames[k].number, frames[k].crossing, frames[k].buffer_overflow, frames[k].latency_used));
         end else begin
@@ -1540,7 +1542,7 @@ module recife_eoc_tb;
 
     // refused writes leave the registers alone
     apb_write_refused(ADDR_LATENCY, 7);
-    apb_write_refused(ADDR_LATENCY, 81);
+    apb_write_refused(ADDR_LATENCY, LATENCY_MAX + 1);
     apb_write_refused(ADDR_WINDOW, 0);
     apb_write_refused(ADDR_WINDOW, 5);
     apb_write_refused(ADDR_LINK_ENABLE, 0);
