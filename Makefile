@@ -238,6 +238,48 @@ runs/cell_counts.rst: $(BUILD)/$(QUADRANT)/synth.v $(BUILD)/$(TOP)/synth.v tools
 	@mkdir -p runs
 	$(call count_cells,$(QUADRANT)=$(BUILD)/$(QUADRANT)/synth_counts.txt $(TOP)=$(BUILD)/$(TOP)/synth_counts.txt,$@)
 
+# checks that CI runs
+
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XPROP_BENCHES := eoc_xprop_isolated_tb eoc_xprop_reset_tb
+
+.PHONY: ci check-model check-function check-mutants check-early check-floorplan xprop
+
+ci: check-model check-function flow check-early check-floorplan xprop
+
+check-model:
+	python3 model/gen_cases.py --check
+	python3 -m pytest -q -p no:cacheprovider model/
+
+check-function:
+	signoff run signoff/$(QUADRANT).toml --only lock,design,bench --out $(CHECKS)/$(QUADRANT).function
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CHECKS)/$(TOP).function
+
+check-mutants:
+	signoff run signoff/$(TOP).toml --only mutants --out $(CHECKS)/$(TOP).mutants
+
+check-early: signoff-files
+	signoff run signoff/$(QUADRANT).toml --early $(BUILD)/$(QUADRANT)/6_detail_place.def --out $(CHECKS)/$(QUADRANT).early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/6_detail_place.def --out $(CHECKS)/$(TOP).early
+
+check-floorplan: signoff-files
+	python3 scripts/check_floorplan.py
+	sh tests/cases/floorplan_bad/run.sh
+
+# four-state runs: an isolated quadrant with unknown outputs, and control outputs after reset
+xprop: $(foreach bench,$(XPROP_BENCHES),$(CHECKS)/xprop/$(bench).log)
+
+$(CHECKS)/xprop/%.log: $(RTL) tests/xprop/%.sv tb/models/$(SRAM).sv FORCE
+	@mkdir -p $(@D)
+	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/$(TOP).json"))["files"]))'; \
+	  echo tb/models/$(SRAM).sv; echo tests/xprop/$*.sv; \
+	  echo "-v $(CELL_MODELS)/sg13g2_udp.v"; echo "-v $(CELL_MODELS)/sg13g2_stdcell.v"; } > $(@D)/$*.f
+	@$(call simulate,$(@D)/$*.f,$*,$@.run,) || { tail -20 $@.run; exit 1; }
+	@grep -q '^XPROP PASS' $@.run || { echo "$*: no XPROP PASS"; tail -20 $@.run; exit 1; }
+	@grep '^XPROP PASS' $@.run
+	@mv $@.run $@
+
 FORCE:
 
 clean:
