@@ -99,7 +99,12 @@ module eoc_bist_collar (
   no_consecutive_reads: assert property (@(posedge clk) read_issued |=> !read_issued)
     else $error("eoc_bist_collar: read enable in two consecutive cycles");
 
-  capture_after_read: assert property (@(posedge clk) read_stage_2 |-> $past(read_issued, 2) && !$past(read_issued, 1))
+  // The tracking registers have no reset, so each check looks one cycle
+  // forward from a register and never back into the start state.
+  read_tracked: assert property (@(posedge clk) !read_issued |=> !read_stage_1)
+    else $error("eoc_bist_collar: read tracking set without a read");
+
+  capture_after_read: assert property (@(posedge clk) !read_stage_1 |=> !read_stage_2)
     else $error("eoc_bist_collar: capture register loaded without a read two cycles earlier");
 
 endmodule

@@ -1,4 +1,6 @@
 module eoc_clamp (
+  input  logic        clk,
+  input  logic        rst_n,
   input  logic        isolation,
   input  logic        scan_mode,
   input  logic [3:0]  mx_ready_in,
@@ -17,11 +19,22 @@ module eoc_clamp (
 
   localparam int WIDTH = 46;
 
+  logic             isolated;
   logic             enable;
   logic [WIDTH-1:0] quadrant_side;
   logic [WIDTH-1:0] top_side;
 
-  assign enable = ~isolation | scan_mode;
+  // The enable has its own register beside the gates, so the path from the
+  // reset controller takes a whole cycle and the output ports see one gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      isolated <= 1'b1;
+    end else begin
+      isolated <= isolation;
+    end
+  end
+
+  assign enable = ~isolated | scan_mode;
   assign quadrant_side = {scan_out_in, bist_pass_in, out_start_in, out_data_in, out_valid_in, mx_ready_in};
 
   for (genvar i = 0; i < WIDTH; i++) begin : gate

@@ -25,21 +25,27 @@ module eoc_crossing_counter (
   output logic [11:0] trigger_number
 );
 
-  logic        trigger_sample;
   logic        count_reset_sample;
   logic [1:0]  phase;
   logic [1:0]  phase_next;
   logic [11:0] count_next;
   logic        align_now;
+  logic        running;
   logic        crossing_begins;
+  logic        crossing_first;
+  logic        reset_seen;
   logic [11:0] crossing_id;
   logic [11:0] crossing_id_last;
   logic        id_reset_pending;
   logic        requested;
-  logic        request;
-  logic        first_request;
-  logic        accept;
-  logic        queue_ready;
+  logic        open;
+  logic        take;
+  logic        free_one;
+  logic        free_two;
+  logic        push_enable;
+  logic        lost_enable;
+  logic [3:0]  send_enable;
+  logic [11:0] number_now;
   logic [3:0]  quiet;
   logic        cfg_update;
   logic [7:0]  enabled_crossings [4];
@@ -48,28 +54,29 @@ module eoc_crossing_counter (
   logic [3:0]  eligible;
   logic [3:0]  sent;
 
-  // ttc input registers
+  // count reset input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trigger_sample <= 1'b0;
       count_reset_sample <= 1'b0;
     end else begin
-      trigger_sample <= ttc_trigger;
       count_reset_sample <= ttc_count_reset;
     end
   end
 
-  // The stage-1 phase and count run two cycles ahead of the port cycle, so the
-  // sample registers, which hold port cycle t during t+1, see phase(t) = phase + 1.
+  // The trigger logic works on the port cycle y at the pins, while the phase
+  // and count registers hold port cycle y+3, so that the channel register
+  // puts C(y+2) on the quadrant pins. The count reset of port cycle 0 is seen
+  // in cycle 1, which loads port cycle 5, the first of crossing 1.
   assign align_now = ~aligned & count_reset_sample;
+  assign running = aligned | align_now;
 
   always_comb begin
     phase_next = phase + 2'd1;
     count_next = bx_count;
     if (align_now) begin
-      phase_next = 2'd3;
-      count_next = 12'd0;
-    end else if (crossing_begins) begin
+      phase_next = 2'd0;
+      count_next = 12'd1;
+    end else if (aligned && phase == 2'd3) begin
       count_next = bx_count + 12'd1;
     end
   end
@@ -84,19 +91,24 @@ module eoc_crossing_counter (
       bx_start <= 1'b0;
       crossing_begins <= 1'b0;
     end else begin
-      aligned <= aligned | align_now;
+      aligned <= running;
       phase <= phase_next;
       bx_count <= count_next;
-      bx_start <= (aligned | align_now) & (phase_next == 2'd0);
-      crossing_begins <= (aligned | align_now) & (phase_next == 2'd3);
+      bx_start <= running & (phase_next == 2'd0);
+      crossing_begins <= running & (phase_next == 2'd3);
     end
   end
 
+  // port cycle 1 opens crossing 0
+  assign crossing_first = crossing_begins | align_now;
+
   // crossing id, cleared at the boundary after a count reset
+  assign reset_seen = id_reset_pending | count_reset_sample;
+
   always_comb begin
     crossing_id = crossing_id_last;
-    if (crossing_begins) begin
-      crossing_id = id_reset_pending ? 12'd0 : crossing_id_last + 12'd1;
+    if (crossing_first) begin
+      crossing_id = reset_seen ? 12'd0 : crossing_id_last + 12'd1;
     end
   end
 
@@ -104,41 +116,34 @@ module eoc_crossing_counter (
     if (!rst_n) begin
       crossing_id_last <= 12'd0;
       id_reset_pending <= 1'b0;
-    end else if (align_now) begin
-      crossing_id_last <= 12'd0;
-      id_reset_pending <= 1'b1;
-    end else if (aligned) begin
+    end else if (running) begin
       crossing_id_last <= crossing_id;
-      if (crossing_begins) begin
-        id_reset_pending <= count_reset_sample;
-      end else begin
-        id_reset_pending <= id_reset_pending | count_reset_sample;
-      end
+      id_reset_pending <= reset_seen & ~crossing_first;
     end
   end
 
-  // A push in the acceptance register is counted at once, so a trigger in
-  // the next cycle never finds a full queue reported free.
+  // Queue space is sampled a cycle early. A push in the acceptance register
+  // is not counted there yet, so it asks for two free entries.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_ready <= 1'b1;
+      free_one <= 1'b1;
+      free_two <= 1'b1;
     end else begin
-      queue_ready <= accept ? queue_free_two : queue_free_one;
+      free_one <= queue_free_one;
+      free_two <= queue_free_two;
     end
   end
 
-  // trigger acceptance, first request of a crossing
-  assign request = aligned & trigger_sample;
-  assign first_request = request & (crossing_begins | ~requested);
-  assign accept = first_request & queue_ready & ~bist_force;
+  assign take = (push ? free_two : free_one) & ~bist_force;
+
+  // first request of a crossing
+  assign open = running & (crossing_first | ~(requested | push | lost));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       requested <= 1'b0;
-    end else if (crossing_begins) begin
-      requested <= request;
     end else begin
-      requested <= requested | request;
+      requested <= ~crossing_first & (requested | push | lost);
     end
   end
 
@@ -148,7 +153,7 @@ module eoc_crossing_counter (
       enabled_crossings_now[q] = enabled_crossings[q];
       if (!live[q]) begin
         enabled_crossings_now[q] = 8'd0;
-      end else if (crossing_begins && enabled_crossings[q] != 8'hFF) begin
+      end else if (crossing_first && enabled_crossings[q] != 8'hFF) begin
         enabled_crossings_now[q] = enabled_crossings[q] + 8'd1;
       end
     end
@@ -156,7 +161,7 @@ module eoc_crossing_counter (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enabled_crossings[q] <= 8'd0;
-      end else if (aligned) begin
+      end else if (running) begin
         enabled_crossings[q] <= enabled_crossings_now[q];
       end
     end
@@ -164,20 +169,22 @@ module eoc_crossing_counter (
     assign eligible[q] = enabled_crossings_now[q] > eligible_above;
   end
 
-  assign eligible_above = {1'b0, cfg_latency} + 8'd1;
   assign sent = live & eligible;
 
   // Matching settings change only at a crossing boundary and never within
-  // eight cycles after an accepted trigger, so they stay with the trigger.
-  assign cfg_update = quiet[3] & ~accept & (~aligned | crossing_begins);
+  // eight cycles after an accepted trigger. A trigger sampled in the cycle of
+  // the change takes the new settings, but its quadrants were chosen with
+  // the old latency.
+  assign cfg_update = quiet[3] & ~push & (~aligned | crossing_begins);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet <= 4'hF;
       cfg_latency <= 7'd40;
       cfg_window <= 3'd4;
+      eligible_above <= 8'd41;
     end else begin
-      if (accept) begin
+      if (push) begin
         quiet <= 4'd0;
       end else if (quiet != 4'hF) begin
         quiet <= quiet + 4'd1;
@@ -185,9 +192,17 @@ module eoc_crossing_counter (
       if (cfg_update) begin
         cfg_latency <= latency;
         cfg_window <= window;
+        eligible_above <= {1'b0, latency} + 8'd1;
       end
     end
   end
+
+  // Only these gates lie between the ttc_trigger pin and the acceptance
+  // register, to meet the port's input budget.
+  assign push_enable = open & take;
+  assign lost_enable = open & ~take;
+  assign send_enable = {4{push_enable}} & sent;
+  assign number_now = trigger_number + {11'd0, push};
 
   // acceptance register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,14 +216,14 @@ module eoc_crossing_counter (
       lost <= 1'b0;
       trigger_number <= 12'd0;
     end else begin
-      trig_valid <= {4{accept}} & sent;
-      push <= accept;
-      lost <= first_request & ~accept;
-      trig_tag <= trigger_number[7:0];
-      push_number <= trigger_number;
+      trig_valid <= {4{ttc_trigger}} & send_enable;
+      push <= ttc_trigger & push_enable;
+      lost <= ttc_trigger & lost_enable;
+      trig_tag <= number_now[7:0];
+      push_number <= number_now;
       push_crossing <= crossing_id;
       push_mask <= sent;
-      trigger_number <= trigger_number + {11'd0, accept};
+      trigger_number <= number_now;
     end
   end
 

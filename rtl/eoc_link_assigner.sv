@@ -24,6 +24,16 @@ module eoc_link_assigner (
   localparam int LINKS = eoc_pkg::LINKS;
   localparam int BIST_STAGES = 3;
 
+  logic        hold_valid;
+  logic [31:0] hold_data;
+  logic        hold_first;
+  logic        hold_last;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_first;
+  logic        skid_last;
+  logic        word_taken;
+  logic        hold_load;
   logic [1:0]  slot;
   logic        flag_clear_n;
   logic [3:0]  enable_mask;
@@ -77,6 +87,54 @@ module eoc_link_assigner (
     end
   end
 
+  // Input skid buffer: ready is a register, so the builder's flow control
+  // does not wait for the choice of link.
+  assign word_ready = ~skid_valid & ~clear;
+  assign word_taken = word_valid & word_ready;
+  assign hold_load = ~hold_valid | accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_first <= 1'b0;
+      hold_last <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_first <= 1'b0;
+      skid_last <= 1'b0;
+    end else if (clear) begin
+      hold_valid <= 1'b0;
+      hold_first <= 1'b0;
+      hold_last <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_first <= 1'b0;
+      skid_last <= 1'b0;
+    end else if (hold_load) begin
+      skid_valid <= 1'b0;
+      if (skid_valid) begin
+        hold_valid <= 1'b1;
+        hold_first <= skid_first;
+        hold_last <= skid_last;
+      end else begin
+        hold_valid <= word_taken;
+        hold_first <= word_first;
+        hold_last <= word_last;
+      end
+    end else if (word_taken) begin
+      skid_valid <= 1'b1;
+      skid_first <= word_first;
+      skid_last <= word_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_data <= skid_valid ? skid_data : word_data;
+    end
+    if (!hold_load && word_taken) begin
+      skid_data <= word_data;
+    end
+  end
+
   // round robin over the links enabled at the header
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,8 +154,8 @@ module eoc_link_assigner (
     end
   end
 
-  assign target_mask = word_first ? enable_mask : frame_mask;
-  assign target = word_first ? first_link : next_link;
+  assign target_mask = hold_first ? enable_mask : frame_mask;
+  assign target = hold_first ? first_link : next_link;
 
   always_comb begin
     target_after = target;
@@ -109,8 +167,7 @@ module eoc_link_assigner (
   end
 
   assign link_valid = link_word_valid;
-  assign word_ready = (front_count[target] != 2'd2) & ~clear;
-  assign accept = word_valid & word_ready;
+  assign accept = hold_valid & (front_count[target] != 2'd2) & ~clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +185,7 @@ module eoc_link_assigner (
       frame_done <= 1'b0;
       frames_sent <= 16'd0;
     end else begin
-      frame_done <= accept & word_last;
+      frame_done <= accept & hold_last;
       if (frame_done) begin
         frames_sent <= frames_sent + 16'd1;
       end
@@ -163,7 +220,7 @@ module eoc_link_assigner (
 
     always_ff @(posedge clk) begin
       if (front_push[n]) begin
-        front_data[n][front_write_pointer[n]] <= word_data;
+        front_data[n][front_write_pointer[n]] <= hold_data;
       end
     end
 

@@ -25,8 +25,7 @@ module recife_eoc (
   output logic [18:0]  scan_out
 );
 
-  // kept equal to the quadrant's default by hand
-  localparam int N_CONTEXTS = 5;
+  localparam int N_CONTEXTS = eoc_pkg::N_CONTEXTS_DEFAULT;
 
   logic         clk_rst_n;
   logic         pclk_rst_n;
@@ -304,6 +303,8 @@ module recife_eoc (
   );
 
   eoc_clamp u_clamp_0 (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
     .isolation   (isolation[0]),
     .scan_mode   (scan_mode),
     .mx_ready_in (quadrant_mx_ready[0]),
@@ -382,6 +383,8 @@ module recife_eoc (
   );
 
   eoc_clamp u_clamp_1 (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
     .isolation   (isolation[1]),
     .scan_mode   (scan_mode),
     .mx_ready_in (quadrant_mx_ready[1]),
@@ -460,6 +463,8 @@ module recife_eoc (
   );
 
   eoc_clamp u_clamp_2 (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
     .isolation   (isolation[2]),
     .scan_mode   (scan_mode),
     .mx_ready_in (quadrant_mx_ready[2]),
@@ -538,6 +543,8 @@ module recife_eoc (
   );
 
   eoc_clamp u_clamp_3 (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
     .isolation   (isolation[3]),
     .scan_mode   (scan_mode),
     .mx_ready_in (quadrant_mx_ready[3]),
