@@ -27,16 +27,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25},
-    {"port": "pclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "recife_eoc_tb",
-    "files": ["tb/recife_eoc_tb.sv"],
+    "files": [
+      "tb/recife_eoc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -54,9 +76,18 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/eoc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "eoc_quadrant"
+  ],
   "platform": "ihp-sg13g2",
   "flow": null,
-  "goal": {"figure": "bench_trigger_period_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_trigger_period_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
