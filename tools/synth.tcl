@@ -23,8 +23,8 @@ link_design $top
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-# clamp gates stay as written; the source's clock gates are kept and more are inferred
-set clamps [get_cells -quiet *u_clamp*]
+# clamp AND cells stay as written (not their enable registers); the source's clock gates are kept and more are inferred
+set clamps [get_cells -quiet *u_clamp*u_and*]
 if {[llength $clamps] > 0} {
   set_dont_touch $clamps
 }
