@@ -22,7 +22,7 @@ source $::env(FLOW_ROOT)/flow/eoc_quadrant/pins.tcl
 
 # clamp gates of the level, if any, keep their cells
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *u_clamp* [$inst getName]]} {
+  if {[string match *u_clamp*u_and* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
