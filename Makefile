@@ -244,7 +244,11 @@ CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 XPROP_BENCHES := eoc_xprop_isolated_tb eoc_xprop_reset_tb
 
-.PHONY: ci check-model check-function check-mutants check-early check-floorplan xprop
+# the Murphi models run outside CI
+model:
+	$(MAKE) -C model/murphi
+
+.PHONY: model ci check-model check-function check-mutants check-early check-floorplan xprop
 
 ci: check-model check-function flow check-early check-floorplan xprop
 
@@ -284,3 +288,141 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)/$(QUADRANT) $(BUILD)/$(TOP)
+
+# own checks
+
+OWN := $(BUILD)/own_checks
+OWN_CORNERS := slow fast
+QUADRANT_NETLIST := $(VIEWS)/$(QUADRANT).v
+TOP_NETLIST := $(TOP_VIEWS)/$(TOP).v
+LIBERTY_CELLS := $(OWN)/cells/sg13g2_cells.v
+NETLIST_MODELS := $(LIBERTY_CELLS) tests/netlist/sg13g2_slgcp_1.v tb/models/$(SRAM).sv
+BIST_PLUSARGS = $(shell python3 -c 'import json; print(next(p for p in json.load(open("designs/$(TOP).json"))["bench"]["plusargs"] if p.startswith("+test=bist")))')
+
+.PHONY: own-checks flat-timing scan-shift netlist-bist netlist-xprop equivalence equivalence-quadrant equivalence-top \
+  own-checks-bad
+
+own-checks: flat-timing scan-shift netlist-bist netlist-xprop equivalence
+
+# $(call verdict,log,result lines,name): prints the result lines; a log without them fails
+verdict = grep -E '$(2)' $(1) || { echo "$(3) FAIL: no result in $(1)"; tail -5 $(1); exit 1; }
+
+# flat timing and clk skew, one session a corner
+# $(call flat_settings,corner,top netlist,quadrant netlist,report)
+flat_settings = CHECK_CORNER=$(1) CHECK_OUTPUT=$(CURDIR)/$(4) CHECK_SDC=$(TOP_SDC) CHECK_TOP_NETLIST=$(2) \
+  CHECK_QUADRANT_NETLIST=$(3) CHECK_TOP_SPEF=$(TOP_VIEWS)/$(TOP)_$(1).spef \
+  CHECK_QUADRANT_SPEF=$(VIEWS)/$(QUADRANT)_$(1).spef
+
+flat-timing: $(foreach corner,$(OWN_CORNERS),$(OWN)/flat/$(corner).check)
+
+$(OWN)/flat/%.check: FORCE
+	@mkdir -p $(@D)
+	@$(call time_flat,$(call flat_settings,$*,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(@D)/$*.rpt),$(@D)/$*.log); status=$$?; \
+	  $(call verdict,$(@D)/$*.log,^(FLAT TIMING|CLK SKEW),FLAT TIMING $*); exit $$status
+
+# cell models made from the kit's Liberty; the clock gate, which that leaves out, is modelled by hand
+$(LIBERTY_CELLS): $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(@D)/yosys.log 2>&1
+
+# scan shift through all 19 chains; chains 0 to 15 run through quadrant chains 0 to 3
+chain_lengths = $(shell awk -F'\t' 'FNR > 2 { count[$$1 " " $$2]++ } \
+  END { for (key in count) { split(key, part, " "); if (part[1] == "$(QUADRANT)") quadrant[part[2]] = count[key]; else top[part[2]] = count[key] } \
+        for (chain = 0; chain < 16; chain++) printf "+chain_length_%d=%d ", chain, quadrant[chain % 4]; \
+        for (chain = 16; chain < 19; chain++) printf "+chain_length_%d=%d ", chain, top[chain] }' \
+  $(BUILD)/$(QUADRANT)/reports/scan_chains.tsv $(BUILD)/$(TOP)/reports/scan_chains.tsv)
+
+# $(call scan_shift,top netlist,quadrant netlist,folder)
+define scan_shift
+	@mkdir -p $(3)
+	@test -s $(BUILD)/$(QUADRANT)/reports/scan_chains.tsv && test -s $(BUILD)/$(TOP)/reports/scan_chains.tsv \
+	  || { echo "SCAN FAIL: no chain report"; exit 1; }
+	@$(call verilate,eoc_scan_shift_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) tests/netlist/eoc_scan_shift_tb.sv,$(3)/build.log) \
+	  || { echo "SCAN FAIL: the bench does not build"; tail -5 $(3)/build.log; exit 1; }
+	@$(call run_verilated,$(3)/obj,$(chain_lengths),$(3)/run.log); \
+	  grep '^chain' $(3)/run.log; $(call verdict,$(3)/run.log,^SCAN (PASS|FAIL),SCAN); grep -q '^SCAN PASS' $(3)/run.log
+endef
+
+scan-shift: $(LIBERTY_CELLS) FORCE
+	$(call scan_shift,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(OWN)/scan)
+
+# memory BIST of the testbench on the netlists, two-state as sign-off runs the testbench
+# $(call netlist_bist,top netlist,quadrant netlist,folder,plusargs)
+define netlist_bist
+	@mkdir -p $(3)
+	@$(call verilate,$(TOP)_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) tb/$(TOP)_tb.sv,$(3)/build.log) \
+	  || { echo "BIST FAIL: the testbench does not build"; tail -5 $(3)/build.log; exit 1; }
+	@$(call run_verilated,$(3)/obj,$(4),$(3)/run.log); \
+	  grep -E 'BIST done|STATUS|BIST_PASS|stuck at' $(3)/run.log | head -8; \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $(3)/run.log) || bench="no bench result"; \
+	  if [ "$$bench" = "BENCH PASS" ]; then echo "NETLIST BIST PASS: $$bench"; \
+	  else echo "NETLIST BIST FAIL: $$bench, $$(grep -c '^ERROR' $(3)/run.log) error lines"; exit 1; fi
+endef
+
+netlist-bist: $(LIBERTY_CELLS) FORCE
+	$(call netlist_bist,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(OWN)/bist,$(BIST_PLUSARGS))
+
+# four-state benches on the netlists, with the kit's cell models
+# $(call netlist_xprop,top netlist,quadrant netlist,folder,bench)
+define netlist_xprop
+	@mkdir -p $(3)
+	@{ echo $(2); echo $(1); echo tb/models/$(SRAM).sv; echo tests/xprop/$(4).sv; \
+	  echo "-v $(CELL_MODELS)/sg13g2_udp.v"; echo "-v $(CELL_MODELS)/sg13g2_stdcell.v"; } > $(3)/$(4).f
+	@$(call simulate_netlist,$(3)/$(4).f,$(4),$(3)/$(4).log); status=$$?; grep -m 3 '^ERROR at' $(3)/$(4).log; \
+	  $(call verdict,$(3)/$(4).log,XPROP (PASS|FAIL),XPROP $(4)); grep -q '^XPROP PASS' $(3)/$(4).log && exit $$status
+endef
+
+netlist-xprop: $(foreach bench,$(XPROP_BENCHES),$(OWN)/xprop/$(bench).done)
+
+$(OWN)/xprop/%.done: FORCE
+	$(call netlist_xprop,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(@D),$*)
+
+# Equivalence of each level's routed netlist with its RTL, scan held off and the scan outputs taken
+# off both sides. eqcheck refuses paths through the build link and inputs in its own folder, so it
+# runs in the real folder with the inputs in in/.
+# $(call equivalence,level,netlist,black boxes,sources,clocks,folder)
+define equivalence
+	@rm -rf $(6) && mkdir -p $(6)/in
+	@cp -r $(BUILD)/$(1)/synth_stages $(6)/in/stages && python3 scripts/remove_port.py --top $(1) --port scan_out $(2) $(6)/in/netlist.v \
+	  || { echo "EQUIVALENCE $(1) FAIL: no netlist or synthesis stages"; exit 1; }
+	@$(call reference,$(1),$(3),scan_out,$(6)/in/reference.v,$(4),$(6)/reference.log) \
+	  || { echo "EQUIVALENCE $(1) FAIL: no reference"; tail -5 $(6)/reference.log; exit 1; }
+	@$(call equivalence_job,$(1),$(5),$$(grep -qwE '^(x|undriven|full_case|parallel_case)' $(6)/in/reference.v.findings && echo dont_care || echo free),$(6)/job.yaml)
+	@start=$$(date +%s); $(call check_equivalence,$$(realpath $(6)),run.log); status=$$?; \
+	  tail -3 $(CURDIR)/$(6)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "EQUIVALENCE $(1) PASS: exit 0 after $$(( $$(date +%s) - start )) s"; \
+	  else echo "EQUIVALENCE $(1) FAIL: exit $$status after $$(( $$(date +%s) - start )) s"; exit 1; fi
+endef
+
+equivalence: equivalence-quadrant equivalence-top
+
+equivalence-quadrant: FORCE
+	$(call equivalence,$(QUADRANT),$(QUADRANT_NETLIST),,$(QUADRANT_RTL),clk,$(OWN)/equivalence/$(QUADRANT))
+
+equivalence-top: FORCE
+	$(call equivalence,$(TOP),$(TOP_NETLIST),$(QUADRANT),$(RTL),clk pclk,$(OWN)/equivalence/$(TOP))
+
+# Each check once on a planted fault, which it must report: a slow clock leaf in the top, a scan chain
+# cut in the top, an SRAM fault before the first BIST run, an open clamp on quadrant 1 and two swapped
+# inputs of a gate in the quadrant.
+BAD := $(OWN)/bad
+# $(call expect_failure,name,make goal and settings,line that the failure must print)
+define expect_failure
+	@{ ! $(MAKE) --no-print-directory $(2) > $(BAD)/$(1).out 2>&1; } && grep -qE '$(3)' $(BAD)/$(1).out \
+	  && { grep -E '$(3)' $(BAD)/$(1).out | head -3; echo "BAD INPUT $(1): fails as it must"; } \
+	  || { echo "BAD INPUT $(1) FAIL: not reported"; tail -5 $(BAD)/$(1).out; exit 1; }
+endef
+
+own-checks-bad: $(LIBERTY_CELLS) FORCE
+	@mkdir -p $(BAD)
+	@python3 scripts/bad_netlist.py --cell sg13g2_buf_8 --recell 'clkbuf_leaf_\S*_clk' sg13g2_dlygate4sd3_1 $(TOP_NETLIST) $(BAD)/skew.v
+	$(call expect_failure,skew,flat-timing OWN_CORNERS=slow OWN=$(BAD)/skew TOP_NETLIST=$(BAD)/skew.v,^CLK SKEW slow FAIL)
+	@python3 scripts/bad_netlist.py --cut "$$(awk -F'\t' '$$2 == 17 && $$4 == 1000 { print $$5 }' $(BUILD)/$(TOP)/reports/scan_chains.tsv \
+	  | python3 -c 'import re, sys; print(re.escape(sys.stdin.read().strip()))')" $(TOP_NETLIST) $(BAD)/cut.v
+	$(call expect_failure,cut,scan-shift OWN=$(BAD)/cut LIBERTY_CELLS=$(LIBERTY_CELLS) TOP_NETLIST=$(BAD)/cut.v,^chain 17:.*wrong)
+	$(call expect_failure,sram,netlist-bist OWN=$(BAD)/sram LIBERTY_CELLS=$(LIBERTY_CELLS) \
+	  BIST_PLUSARGS='+test=bist +sram_fault=9$(comma)37$(comma)13 +sram_fault_from_ns=0',STATUS [0-9a-f]+ after BIST)
+	@python3 scripts/bad_netlist.py --recell 'u_clamp_1\.gate\[0\]\.u_and' sg13g2_or2_1 $(TOP_NETLIST) $(BAD)/clamp.v
+	$(call expect_failure,clamp,$(BAD)/clamp/xprop/eoc_xprop_isolated_tb.done OWN=$(BAD)/clamp TOP_NETLIST=$(BAD)/clamp.v,^ERROR at .*mx_ready)
+	@python3 scripts/bad_netlist.py --cell sg13g2_a21oi_1 --swap '\S+' A1 B1 $(QUADRANT_NETLIST) $(BAD)/swap.v
+	$(call expect_failure,swap,equivalence-quadrant OWN=$(BAD)/swap QUADRANT_NETLIST=$(BAD)/swap.v,EQUIVALENCE $(QUADRANT) FAIL: exit 1)

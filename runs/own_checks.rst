@@ -32,47 +32,53 @@ from the kit's Liberty and a hand-written model of ``sg13g2_slgcp_1``, which tho
 Results
 -------
 
-Netlists of the quadrant from 09:10 and of the top from 09:06, both built before the RTL changes
-that are in progress, so the top's netlist does not match its current RTL.
+The first run took the netlists built before the RTL changes to the crossing counter, the clamp
+enables and the link input. The second took the flow's rerun on the changed RTL, in which only the
+top was laid out again (the quadrant's synthesized netlist did not change). In the flat session the
+clock-arrival helper of the constraints averages over the quadrant registers too, so the port delays
+differ slightly from the top's own session.
 
-===========================  =========================================================  ======
-check                        figure                                                     result
-===========================  =========================================================  ======
-setup, slow                  WNS -0.767 ns, TNS -2.147 ns                               FAIL
-hold, slow                   WNS -0.096 ns, TNS -0.620 ns                               FAIL
-setup, fast                  WNS 2.108 ns                                               PASS
-hold, fast                   WNS -0.127 ns                                              FAIL
-clk skew, slow               0.366 ns over 51,411 registers (limit 0.7 ns)              PASS
-clk skew, fast               0.164 ns over 51,411 registers                             PASS
-scan shift                   2 of 19 chains shift their length (16, 17)                 FAIL
-memory BIST                  BIST passes (39.6 us, STATUS 0x0F), planted fault found,   FAIL
-                             36 frame errors in the traffic after BIST
-four-state, reset            no control output unknown after reset                      PASS
-four-state, isolated Q1      scan_out[17:16] unknown in functional mode                 FAIL
-equivalence, quadrant        exit 0 in 6 s                                              PASS
-equivalence, top             exit 1, netlist older than the RTL                         FAIL
-===========================  =========================================================  ======
+=========================  ==========================================  ==========================================
+check                      before the RTL changes                      after
+=========================  ==========================================  ==========================================
+setup, slow                -0.767 ns, TNS -2.147 ns, FAIL              0.108 ns, PASS
+hold, slow                 -0.096 ns, TNS -0.620 ns, FAIL              0.074 ns, PASS
+setup, fast                2.108 ns, PASS                              1.956 ns, PASS
+hold, fast                 -0.127 ns, FAIL                             -0.062 ns, TNS -1.068 ns, FAIL
+clk skew, slow             0.366 ns over 51,411 registers, PASS        0.382 ns over 51,660 registers, PASS
+clk skew, fast             0.164 ns, PASS                              0.154 ns, PASS
+scan shift                 chains 16 and 17 of 19 shift, FAIL          chains 16 and 17 of 19 shift, FAIL
+memory BIST                BIST passes, bench fails after it, FAIL     BENCH PASS
+four-state, reset          PASS                                        PASS
+four-state, isolated Q1    ``scan_out[17:16]`` unknown, FAIL           ``scan_out[15:8,3:0]`` unknown, FAIL
+equivalence, quadrant      exit 0 in 6 s, PASS                         exit 0 in 7 s, PASS
+equivalence, top           exit 1, netlist older than the RTL, FAIL    exit 0 in 4 s, PASS
+=========================  ==========================================  ==========================================
 
-Setup at the slow corner fails on the distribution into the quadrants, between the top's channel
-registers and the quadrant input registers::
+Before the change, setup at the slow corner failed on the distribution into the quadrants::
 
   slow setup boundary in  worst slack   -0.767 ns  from u_channel_3.cfg_latency[4]$_DFF_PP0_/Q  to u_quadrant_3/quad_latency[4]$_DFF_P_/D
 
-Four such endpoints fail, in quadrants 3 and 0. Hold fails at both corners on ``link_data`` and
-``link_phase`` outputs, which lie inside the top alone. The worst paths out of the quadrants meet
-setup by 0.126 ns (``mx_ready[6]``) and hold by 0.097 ns.
+After it the same path is the worst across the boundary and meets::
+
+  slow setup boundary in  worst slack    0.147 ns  from u_channel_3.bx_count[4]$_DFF_PP0_/Q  to u_quadrant_3/quad_crossing[4]$_DFF_P_/D
+  fast hold  boundary in  worst slack    0.084 ns  from mx_data[416]  to u_quadrant_3/g_region[2].u_region.u_writer.pend_word[0]$_DFFE_PP_/D
+
+Hold at the fast corner still fails on the top's own link outputs (``link_phase`` -0.062 ns,
+``link_data[50]`` -0.055 ns), which do not cross the boundary. The clk arrival spans 3.990 to
+4.372 ns at the slow corner, earliest in quadrant 0's buffer controller and latest in a context of
+quadrant 2.
 
 Scan shift fails in every quadrant chain and in the pclk chain 18 because the clock gates that
 synthesis infers have SCE tied low, so in shift mode every flip-flop behind such a gate keeps its
 value while GATE is low. Of the quadrant's 11,869 chain flip-flops 4,163 sit behind such gates, as do
-26 of the 93 flip-flops of chain 18. The instantiated ``eoc_clock_gate`` cells take ``scan_en`` and
-shift. Chains 16 and 17, which have no inferred gate, pass.
+19 of the 93 flip-flops of chain 18. The instantiated ``eoc_clock_gate`` cells take ``scan_en`` and
+shift. Chains 16 and 17 (2,087 flip-flops each), which have no inferred gate, pass.
 
-The isolated-quadrant bench fails on the netlist only on ``scan_out[17:16]``: the stitched chains end
-on flip-flops without reset, whose unknown values reach the ports in functional mode. Every other
-output stays known, and the bench's other checks pass. The BIST itself passes on the netlist and
-finds the planted fault in SRAM 9. The testbench fails in the traffic after BIST with the hit-stamping
-fault that the testbench's pending list already names.
+The isolated-quadrant bench fails on the netlists only on ``scan_out``: the stitched chains end on
+flip-flops without reset, whose unknown values reach the ports in functional mode through the open
+clamps of quadrants 0, 2 and 3. Every other output stays known. The BIST passes on the netlists in
+39.6 us and finds the planted fault in SRAM 9.
 
 Planted faults
 --------------
@@ -80,7 +86,7 @@ Planted faults
 =====================  ===================================================  ======================
 check                  fault                                                reported
 =====================  ===================================================  ======================
-clk skew               a top clock leaf buffer made a ``dlygate4sd3_1``     skew 0.817 ns, FAIL
+clk skew               a top clock leaf buffer made a ``dlygate4sd3_1``     skew 0.896 ns, FAIL
 scan shift             SCD of flip-flop 1000 of chain 17 tied low           chain 17 wrong, FAIL
 memory BIST            SRAM fault present from 0 ns                         STATUS 0x07, FAIL
 four-state             clamp gate of ``mx_ready[4]`` made an OR             ``mx_ready`` unknown
