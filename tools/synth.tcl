@@ -24,7 +24,7 @@ link_design $top
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # clamp AND cells stay as written (not their enable registers); the source's clock gates are kept and more are inferred
-set clamps [get_cells -quiet *u_clamp*u_and*]
+set clamps [get_cells -quiet {*u_clamp*u_and* *scan_gate*u_and*}]
 if {[llength $clamps] > 0} {
   set_dont_touch $clamps
 }
