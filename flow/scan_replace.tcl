@@ -60,6 +60,33 @@ foreach pair $swapped {
   $twin rename $name
 }
 
+# clock gates that synthesis inferred have their test enable tied off; in shift every gate must
+# pass the clock, so each one's test enable joins scan_en
+set gates_tied 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] eq $scan_en} {
+    continue
+  }
+  set tie_net [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr gates_tied
+
+  # a tie cell left without loads goes too
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+puts "scan replace ($::level): $gates_tied clock gates given scan_en as test enable"
+
 puts "scan replace ($::level): [llength $swapped] flip-flops swapped, [llength $plain] synchronizer flip-flops kept plain"
 foreach name [lsort $plain] {
   puts "  plain [string map {\\ {}} $name]"

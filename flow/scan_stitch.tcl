@@ -200,6 +200,11 @@ dict for {chain entry} $order {
   # there is one, because placement may have merged the tie into a buffer tree that other pins share.
   set sink [$block findBTerm "scan_out\[$chain\]"]
   set driver [driver_of [$sink getNet]]
+  if {[string match *ITerm* $driver] && [string match *scan_gate* [plain_name [$driver getInst]]]} {
+    # the gate that holds the pin low outside scan mode: the chain takes its data input
+    set sink [[$driver getInst] findITerm A]
+    set driver [driver_of [$sink getNet]]
+  }
   if {[string match *ITerm* $driver] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
       && [llength [loads_on [$sink getNet]]] == 1} {
     set sink [[$driver getInst] findITerm A]
@@ -228,6 +233,12 @@ proc follow {chain} {
         }
       } elseif {[[$load getMTerm] getName] eq "SCD"} {
         lappend next [$load getInst]
+      } elseif {[string match *scan_gate* [plain_name [$load getInst]]] && [[$load getMTerm] getName] eq "A"} {
+        foreach term [loads_on [[[$load getInst] findITerm X] getNet]] {
+          if {[string match *BTerm* $term] && [plain_name $term] eq "scan_out\[$chain\]"} {
+            set out 1
+          }
+        }
       } elseif {[regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]] && [llength $path] > 0} {
         foreach term [loads_on [[[$load getInst] findITerm X] getNet]] {
           if {[string match *BTerm* $term] && [plain_name $term] eq "scan_out\[$chain\]"} {

@@ -96,6 +96,7 @@ module recife_eoc (
   logic [3:0]   clamped_mx_ready [4];
   logic [3:0]   clamped_bist_pass [4];
   logic [3:0]   clamped_scan_out [4];
+  logic [18:0]  scan_chain_out;
   logic         channel_rst_n [4];
   logic [11:0]  channel_bx_count [4];
   logic         channel_bx_start [4];
@@ -236,10 +237,20 @@ module recife_eoc (
       assign mx_ready[G] = clamped_mx_ready[q][r];
     end
     assign quadrant_pass[4*q+:4] = clamped_bist_pass[q];
-    assign scan_out[4*q+:4] = clamped_scan_out[q];
+    assign scan_chain_out[4*q+:4] = clamped_scan_out[q];
   end
 
-  assign scan_out[18:16] = 3'd0;
+  assign scan_chain_out[18:16] = 3'd0;
+
+  // Scan outputs are held low outside scan mode, so that chain ends of flops without
+  // reset never toggle or float the pins in functional mode.
+  for (genvar i = 0; i < 19; i++) begin : scan_gate
+    sg13g2_and2_1 u_and (
+      .A(scan_chain_out[i]),
+      .B(scan_mode),
+      .X(scan_out[i])
+    );
+  end
 
   // quadrant 0
   eoc_channel_regs u_channel_0 (

@@ -21,7 +21,7 @@ source $::env(FLOW_ROOT)/flow/recife_eoc/macros.tcl
 source $::env(FLOW_ROOT)/flow/recife_eoc/pins.tcl
 
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *u_clamp*u_and* [$inst getName]]} {
+  if {[string match *u_clamp*u_and* [$inst getName]] || [string match *scan_gate*u_and* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
