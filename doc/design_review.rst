@@ -26,10 +26,11 @@ and cases 11 to 15 from the second.
        from 128 crossings later as matches without a flag.
      - high
      - Each context holds the first group of its window from setup until its scan
-       ends. L is limited to 128 - 8 - 8 ``N_CONTEXTS`` (80 at five contexts) and
+       ends. L is limited to 128 - 8 - 8 ``N_CONTEXTS`` (72 at six contexts) and
        larger values are refused. Index entries carry a group tag and a drop flag, so
        an overrun sets the buffer overflow flag.
-     - burst, ctx_overflow, buffer controller Murphi model
+     - burst, ctx_overflow, buffer model and its counterexamples without the group tag
+       check (4 and 8 slots)
    * - 2
      - An isolated quadrant kept running. Its region writer held its own ready high
        while the clamp showed the matrix ready low, and stored a copy of the waiting
@@ -50,7 +51,8 @@ and cases 11 to 15 from the second.
        sent to and that are still enabled. An isolated quadrant is marked truncated
        in each frame whose trigger it was sent, and its receive FIFO is flushed for
        a full round trip.
-     - isolate_queued
+     - isolate_queued, message model and its counterexamples with the present mask from
+       the sent mask and with the flush only while isolated
    * - 4
      - The frame builder restored the upper column bits, which made a hit 34 bits
        wide against 32-bit frame words and link FIFOs. Sent as two words, a full frame
@@ -152,8 +154,9 @@ and cases 11 to 15 from the second.
      - The stamp is the crossing of acceptance. The index entry of a new group opens
        in phase 1 of its first crossing, after the phase-0 write of any hit waiting
        from the previous group, and a hit waits at most one cycle.
-     - workload and random (full rate with hits in phase 3), buffer controller
-       Murphi model
+     - workload (hits in phases 1 and 3) and random with seed 1 (hits in phases 0 and
+       2), buffer model and its counterexample without the group tag check at L = 6,
+       which writes a waiting hit in phase 0 before the new entry opens
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the
@@ -161,6 +164,6 @@ clock-to-output time is 5.08 to 5.19 ns in the SRAM datasheet, Timing
 Characteristics), the four distribution stages (at most about 4.25 mm for one
 stage), the quadrant stream in one cycle over about 4 mm, the port budgets, the link
 FIFO slots (one write and one read in four cycles), 134 of 160 frame words per
-trigger, context occupancy at 1 MHz (at most 2 of 5 busy), the mirrored region
+trigger, context occupancy at 1 MHz (at most 2 contexts busy), the mirrored region
 mapping, hold into the SRAM inputs (one delay cell per pin at the fast corner) and
 clamps whose enables reset to isolated.

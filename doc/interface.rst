@@ -18,7 +18,9 @@ Top-level ports
 
 Port delays are maximum input or output delays against the mean clock arrival at the
 registers, and all minimum delays are 0. In ``func`` mode ``scan_en`` and
-``scan_mode`` are held at 0.
+``scan_mode`` are held at 0. The scan data ports get a fifth of the period of their
+chain's clock: 1.25 ns for the clk chains in ``func``, and 10 ns for the clk chains in
+``shift`` and for the pclk chain in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -137,21 +139,21 @@ registers, and all minimum delays are 0. In ``func`` mode ``scan_en`` and
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 each
-     - shift
-     - 10
-     - scan shift enable, scan mode
+     -
+     -
+     - scan shift enable, scan mode, held at 0 in ``func`` and at 1 in ``shift``
    * - ``scan_in``
      - in
      - 19
-     - shift
-     - 10
+     - chain's clock
+     - 1.25, 10
      - chains 4q to 4q+3 in quadrant q, 16 and 17 in the top on ``clk``, 18 in the
        top on ``pclk``
    * - ``scan_out``
      - out
      - 19
-     - shift
-     - 10
+     - chain's clock
+     - 1.25, 10
      - chain outputs, tied low in the RTL until the chains are stitched
 
 Matrix ports
@@ -183,8 +185,10 @@ Links
 -----
 
 Each frame word is sent as two 16-bit link words, the upper half first. A link word
-is held for two cycles, starting in a cycle with ``link_phase`` high, and the lower
-half follows the upper half in the next link word. ``link_valid[n]`` is high in both
+is held for two cycles, starting in a cycle with ``link_phase`` high. Frame words start
+every four cycles, counted from the first cycle after the clk domain leaves reset
+(slot 0 of a free-running count of four): the upper half is held in slots 0 and 1 and
+the lower half in slots 2 and 3. ``link_valid[n]`` is high in both
 cycles of every link word that carries frame data. A receiver ignores
 ``link_data[16n+15:16n]`` while ``link_valid[n]`` is low, and its value is then not
 specified.
@@ -192,11 +196,11 @@ specified.
 The words of a frame go round-robin over the enabled links, starting with the lowest
 enabled link at each frame. Word i of a frame goes to the i-th enabled link in
 ascending order, counted mod the number of enabled links. Links are not aligned with
-each other, and a receiver joins the frame words in the same order. A change of
-``LINK_ENABLE`` takes effect between frames.
+each other, and a receiver joins the frame words in the same order. The links used
+by a frame are those enabled when its header enters the link path.
 
-``link_phase`` is low while the clk domain is in reset, high in the first cycle
-after the clk domain leaves reset, and then toggles in each cycle.
+``link_phase`` is high while the clk domain is in reset and in the first cycle after
+it leaves reset, and then toggles in each cycle. ``link_valid`` is low in reset.
 
 APB port
 --------
@@ -258,12 +262,12 @@ Partition port budgets, and the cycle offsets in Pipeline and slot timing.
      - in
      - 12
      - ``clk``
-     - crossing count, C(y+1) at the pins in cycle y
+     - crossing count, C(y+2) at the pins in cycle y
    * - ``bx_start``
      - in
      - 1
      - ``clk``
-     - high when phase(y+1) = 0, never high before alignment
+     - high when phase(y+2) = 0, never high before alignment
    * - ``trig_valid``
      - in
      - 1
@@ -355,9 +359,14 @@ Partition port budgets, and the cycle offsets in Pipeline and slot timing.
      - shift
      - tied low in the RTL until the chains are stitched
 
-The crossing of a trigger is the ``bx_count`` at the pins in the cycle of
-``trig_valid``, minus 1, mod 4096. BIST operations at the pins in cycle y act at the
-region stage in cycle y+2. While ``rst_n`` is low the quadrant drives ``out_valid``
+A trigger sampled at the top's ports in port cycle t is on ``trig_valid`` in cycle
+t+2, beside ``bx_count`` = C(t)+1. The crossing of a trigger is therefore the
+``bx_count`` at the pins in the cycle of ``trig_valid``, minus 1, and its window starts
+at that ``bx_count`` - 1 - ``cfg_latency``, mod 4096. ``cfg_latency`` and ``cfg_window``
+change only at a crossing boundary and never within 8 cycles after a trigger. A hit at
+the ``mx_*`` pins in cycle t is stamped with C(t). BIST operations at the pins in cycle
+y act at the region stage in cycle y+2.
+While ``rst_n`` is low the quadrant drives ``out_valid``
 and ``mx_ready`` low and clears its pointers, index tables, contexts and queues. The
 sticky pass flags are not cleared while ``bist_active`` is high.
 
@@ -366,10 +375,12 @@ Quadrant stream
 
 A stream word is transferred in each cycle in which ``out_valid`` is high at the
 quadrant pin, and the top must take it. ``out_ready`` is not a per-cycle handshake
-but a stop signal. The top's receive FIFO of 16 words drives it low while it has
-fewer than 6 free entries, through a register in the top, and the quadrant registers
-it again at its input. After that input register holds ``out_ready`` low, the quadrant
-sends at most 3 more words. For each trigger sent to it, the quadrant sends a start
+but a stop signal. The top's receive FIFO of 16 words drives it low from a register
+while fewer than 6 entries would be free once the words at its pins and in its input
+register are stored, and the quadrant registers it again at its input. While that input
+register holds ``out_ready`` low, the quadrant sends no word after the one already in
+its output register, so at most two words arrive after the FIFO's register falls.
+For each trigger sent to it, the quadrant sends a start
 word (``out_start`` high) followed by exactly the announced number of hits, in
 trigger order.
 
@@ -392,13 +403,13 @@ read as 0 and are ignored on write. Reads have no side effects.
      - ``ID``
      - RO
      - 0x4543_01NN
-     - [31:0] identification, NN = ``N_CONTEXTS`` (0x4543_0105 at five contexts)
+     - [31:0] identification, NN = ``N_CONTEXTS`` (0x4543_0106 at six contexts)
    * - 0x04
      - ``LATENCY``
      - RW
      - 40
-     - [6:0] latency L in crossings, legal 8 to 128 - 8 - 8 ``N_CONTEXTS`` (80 at
-       five contexts)
+     - [6:0] latency L in crossings, legal 8 to 128 - 8 - 8 ``N_CONTEXTS`` (72 at
+       six contexts)
    * - 0x08
      - ``WINDOW``
      - RW
@@ -446,7 +457,7 @@ read as 0 and are ignored on write. Reads have no side effects.
      - ``FRAMES``
      - RO, clk
      - 0
-     - [15:0] frames sent, wrapping
+     - [15:0] frame trailers accepted by the link path, wrapping
    * - 0x50
      - ``APPLIED``
      - RO, clk
@@ -467,9 +478,10 @@ request/acknowledge handshake that repeats continuously. A written value is in f
 on the clk side within 16 ``pclk`` cycles after the write, provided both resets are
 released and ``clk`` runs. After a reset of the clk domain the clk side uses the
 reset values, with all quadrants isolated, until the first transfer completes.
-``APPLIED`` shows the settings word as the clk side last took it. L and W are sampled
-with each trigger as it is accepted, the link enable is used from the next frame, and
-the other settings act when they arrive.
+``APPLIED`` shows the settings word as the clk side last took it. L and W are taken
+for triggers at the next crossing boundary that is at least 8 cycles after an accepted
+trigger, the link enable is used from the next frame, and the other settings act when
+they arrive.
 
 Isolation and quadrant reset
 ----------------------------
@@ -485,19 +497,20 @@ first trigger whose window starts after the crossing in which its release took e
 BIST
 ----
 
-Before a run, software clears ``QUAD_ISOLATE`` for every quadrant whose rail is on,
-because an isolated quadrant's pass flags read 0 through its clamp. Writing
-``BIST_CTRL.run`` = 1 starts a run when the value arrives on the clk side. The march
-begins once the frame path is idle and ends within 16,384 ``clk`` cycles, and then
-``STATUS`` shows done. The all-passed bit of ``STATUS`` is set when the run is done
-and all 20 flags of ``BIST_PASS`` are set. BIST stays in force until software writes
-``BIST_CTRL.run`` = 0.
+Before a run, software stops the triggers, waits for the frames that are in progress,
+and clears ``QUAD_ISOLATE`` for every quadrant whose rail is on, because an isolated
+quadrant's pass flags read 0 through its clamp. Writing ``BIST_CTRL.run`` = 1 starts a
+run when the value arrives on the clk side. The pass flags are captured and ``STATUS``
+shows done about 6,200 ``clk`` cycles later, and always within 16,384 cycles (see the
+Recife-EOC Specification, Memory BIST). The all-passed bit
+of ``STATUS`` is set when the run is done and all 20 flags of ``BIST_PASS`` are set.
+BIST stays in force until software writes ``BIST_CTRL.run`` = 0.
 
-Done, all passed and ``BIST_PASS`` are cleared when a run starts and are valid while
-BIST is in force and done is set. After ``BIST_CTRL.run`` is cleared their values are
-not specified, so software reads the results before it clears the bit. Clearing the
-bit before done stops the run without a result. A reset of the clk domain while the
-bit is 1 starts a new run once the settings arrive again.
+Done, all passed and ``BIST_PASS`` are cleared when a run starts and keep their values
+from the end of a run until the next run starts, also after ``BIST_CTRL.run`` is
+cleared. Clearing the bit before done stops the run without a result. A reset of the
+clk domain clears them, and if the bit is still 1 a new run starts once the settings
+arrive again.
 
 Concurrent requests
 ===================
@@ -517,20 +530,22 @@ overflow flag.
 Two contexts reading one region
 -------------------------------
 
-When several contexts have reads pending in one region, the read slot goes to the
-oldest of them, the one whose trigger was accepted first. The others wait, and the
-scans of the contexts in one region therefore end in trigger order.
+Each region queues the scans of its contexts in trigger order, one place for each
+context, and the read slots go to the scan at the head of the queue. The others wait,
+and the scans of the contexts in one region therefore end in trigger order.
 
 BIST against traffic
 --------------------
 
-While BIST is in force, every quadrant is held in reset and counts as isolated. Its
-``mx_ready`` is low and the matrix holds its hits. Each trigger is lost and counted.
-When BIST comes into force, all quadrants are moved to the truncated mask of the
-queued triggers and of the frame being built, and the frame path finishes those
-frames (see `Isolation in the middle of a frame`_). The march starts when the link
-FIFOs are empty, which keeps the links from stopping in the middle of a frame. The
-frame path then stays idle until BIST leaves force.
+While BIST is in force, every quadrant is held in reset, its ``mx_ready`` is low and
+the matrix holds its hits. Each trigger is lost and counted. When BIST comes into
+force, the trigger queue, the frame builder, the receive FIFOs and the link path are
+emptied at once and stay empty until BIST leaves force. Triggers that were queued get
+no frame and are not counted as lost, and a frame that was being sent stops in the
+middle, with ``link_valid`` low from then on. Software therefore starts BIST with
+triggers stopped and the frames sent. The clamps stay as the isolation settings have
+them. After BIST, each quadrant is counted present again from the first trigger whose
+window starts after its release.
 
 Trigger and counter reset in one crossing
 -----------------------------------------
@@ -546,15 +561,20 @@ Trigger with the queue full or no context free
 
 A trigger that finds the trigger queue full is lost. It is counted in the
 lost-trigger field of the next trailer written and in ``TRIGGERS``, and it gets no
-frame and no number. A trigger that finds no context free in a quadrant still gets a
+frame and no number. A quadrant's order queue holds as many triggers as the trigger
+queue, so it never has to ignore one.
+A trigger that finds no context free in a quadrant still gets a
 start word from that quadrant, with hit count 0 and the context overflow flag, and
 its frame carries that section.
 
 Settings changed around a trigger
 ---------------------------------
 
-A trigger uses the L and W in force on the clk side when it is accepted. A change of
-L or W affects only triggers accepted after the change has arrived. A trigger
+A trigger uses the L and W that the crossing counter holds when the trigger is
+accepted. The counter takes a new value from the settings in force at a crossing
+boundary at least 8 cycles after the last accepted trigger, and triggers closer
+together than that delay the change. A trigger accepted in the cycle in which a new L
+is taken is sent to the quadrants chosen with the previous L. A trigger
 accepted while a quadrant's isolation is arriving uses the enable in force in the
 cycle of acceptance, and a later isolation is applied through the truncated mask.
 
@@ -569,9 +589,10 @@ last write. Intermediate values may or may not be in force for a time.
 Status read while the clk domain is in reset or stopped
 -------------------------------------------------------
 
-A status read while the clk domain is in reset ends at once, in its first access
-cycle, with ``apb_pslverr``. The pclk side sees the clk domain in reset from the
-assertion of ``rst_n`` until two ``pclk`` cycles after its release. A status read
+A status read while the clk domain is in reset ends with ``apb_pslverr`` in its second
+access cycle. The pclk side sees the clk domain's reset through a two-stage
+synchronizer, from two ``pclk`` edges after the clk domain enters reset until two
+``pclk`` edges after its first ``clk`` edge out of reset. A status read
 while ``clk`` is stopped ends with ``apb_pslverr`` at the timeout, in its 64th access
 cycle at the latest. A late answer from the clk side is discarded, and the read has
 no side effect in either case. Writes complete normally in both cases.
@@ -588,21 +609,31 @@ until the first ``ttc_count_reset`` has been seen.
 Isolation in the middle of a frame
 ----------------------------------
 
-When a quadrant is isolated, its receive FIFO discards all words while the quadrant
-is isolated and for 16 cycles after. The frame being built treats it as follows.
+A quadrant stops one cycle after its isolation or reset setting takes effect on the
+clk side, when the reset control has registered it. In that cycle the trigger queue
+and the frame builder see the stop, and in the next cycle its clamp closes and its
+receive FIFO starts to discard. The FIFO discards all
+words while the quadrant is stopped and for 16 cycles after. The frame being built
+treats the quadrant as follows.
 
 * If the frame header has not been sent, the quadrant is left out of the present
   mask and set in the truncated mask.
 * If the header has been sent but not the quadrant's section header, the section
-  header is sent with hit count 0 and its truncated bit set, and the quadrant is set
-  in the truncated mask.
+  header is sent with the trigger's tag, hit count 0 and its truncated bit set, and
+  the quadrant is set in the truncated mask.
 * If the section header has been sent, the rest of the announced hits are sent as the
   filler word 32'hFFFF_FFFF, and the quadrant is set in the truncated mask.
+* If the quadrant's section is complete, the frame is not changed.
 
 Queued triggers that were sent to the quadrant have it moved to their truncated mask,
 so it is absent from their frames. A receiver discards each section whose bit is
 set in the trailer's truncated mask. Hits that the quadrant held in its buffer are
 lost.
+
+The builder also guards against a stream out of step. A start word whose tag is not
+the trigger's gives the same empty truncated section as an isolation before the
+section, and the quadrant is set in the truncated mask. A hit word that arrives while
+the builder waits for a start word is dropped.
 
 Hit offered to an isolated or reset quadrant
 --------------------------------------------
@@ -622,6 +653,6 @@ taken, and ``ttc_trigger`` is ignored and not counted as lost.
 Link enable changed during a frame
 ----------------------------------
 
-A frame is sent on the links enabled when its header is written. A new
+A frame is sent on the links enabled when its header enters the link path. A new
 ``LINK_ENABLE`` value takes effect at the next frame. A write of 0 is refused with
 ``apb_pslverr``.
