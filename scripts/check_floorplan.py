@@ -20,14 +20,19 @@ UTILIZATION_TARGET = 0.62
 UTILIZATION_BOUNDS = (0.50, 0.70)
 CHANNEL_MAX_UM = 30.0
 INTERFACE_HEIGHT_UM = 120.0
-QUADRANT_REGION_UM = 750.0
-COLUMN_SPAN_UM = 14510.0 / 16
+REGIONS = 16
+QUADRANT_REGIONS = 4
 EDGE_TOLERANCE_UM = 1.0
 CLOCK_PIN_TOLERANCE_UM = 30.0
+SRAM_CENTRE_TOLERANCE_UM = 1.0
+TRACK_UM = 0.48
+TAP_NEIGHBOUR_UM = 60.0
 SIGNAL_TOP_LAYER = "Metal5"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+# scan outputs leave through the AND gate that holds them low outside scan mode
+SCAN_OUT_PATH = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*|and2)_\d+$")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna|filler)")
 SYNCHRONIZER = re.compile(r"_sync\.")
 
@@ -199,6 +204,11 @@ def latest_placed(level):
     return max(found)[1] if found else None
 
 
+def detail_placed(level):
+    path = os.path.join(ROOT, "build", level, "6_detail_place.def")
+    return path if os.path.exists(path) else None
+
+
 def chain_report(level):
     found = glob.glob(os.path.join(ROOT, "build", level, "**", "scan_chains.tsv"), recursive=True)
     return max(found, key=os.path.getmtime) if found else None
@@ -216,7 +226,7 @@ def macros_of(layout, master):
     return sorted(name for name, (cell, _, _) in layout.components.items() if cell == master)
 
 
-def check_utilization(report, label, region, layout, lef, sizes):
+def used_share(region, layout, lef, sizes):
     used = 0.0
     for name, (master, origin, orient) in layout.components.items():
         if origin is None or PHYSICAL.match(master) or master == "eoc_quadrant":
@@ -231,10 +241,21 @@ def check_utilization(report, label, region, layout, lef, sizes):
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         if region[0] <= centre[0] < region[2] and region[1] <= centre[1] < region[3]:
             used += area(box)
-    share = used / area(region)
+    return used / area(region)
+
+
+def check_utilization(report, label, region, placed, final, lef, sizes):
+    """The target holds at detailed placement; the final figure, with the clock tree and repair, is shown beside it."""
     low, high = UTILIZATION_BOUNDS
+    if placed is None:
+        report.result("utilization", False, f"{label}: no detailed-placement DEF to measure")
+        return
+    share = used_share(region, placed, lef, sizes)
     report.result("utilization", low <= share <= high,
-                  f"{label} {share:.1%} of {area(region) / 1e6:.3f} mm2 (target {UTILIZATION_TARGET:.0%}, bounds {low:.0%} to {high:.0%})")
+                  f"{label} {share:.1%} of {area(region) / 1e6:.3f} mm2 at detailed placement "
+                  f"(target {UTILIZATION_TARGET:.0%}, bounds {low:.0%} to {high:.0%})")
+    if final is not None and final.path != placed.path:
+        report.note("utilization", f"{label} {used_share(region, final, lef, sizes):.1%} in {os.path.basename(final.path)}")
 
 
 def check_keepouts(report, label, layout, lef, halo):
@@ -262,10 +283,22 @@ def pins_down(layout, lef, name):
     return low_in_view == (orient in ("N", "FN"))
 
 
-def check_quadrant(report, layout, lef, halo, only):
+def pins_open(layout, lef, name, others, clearance):
+    """Whether the side of the macro that holds its signal pins faces open area: no other macro within the
+    clearance in front of it."""
+    box = layout.box(name, lef)
+    down = pins_down(layout, lef, name)
+    if down is None:
+        return False
+    front = (box[0], box[1] - clearance, box[2], box[1]) if down else (box[0], box[3], box[2], box[3] + clearance)
+    return not any(overlap(front, layout.box(other, lef)) for other in others if other != name)
+
+
+def check_quadrant(report, layout, placed, lef, halo, only):
     die = layout.die
+    quarter = (die[2] - die[0]) / QUADRANT_REGIONS
     if "utilization" in only:
-        check_utilization(report, "eoc_quadrant", die, layout, lef, {})
+        check_utilization(report, "eoc_quadrant", die, placed, layout, lef, {})
     if "keepouts" in only:
         check_keepouts(report, "eoc_quadrant", layout, lef, halo)
 
@@ -276,6 +309,16 @@ def check_quadrant(report, layout, lef, halo, only):
             orient = layout.components[name][2]
             report.result("macros", bool(pins_down(layout, lef, name)), f"eoc_quadrant {name} placed {orient}, pins "
                           + ("down" if pins_down(layout, lef, name) else "not down"))
+        for name in srams:
+            region = re.search(r"region\D*(\d+)", name)
+            box = layout.box(name, lef)
+            if region:
+                middle = die[0] + (int(region.group(1)) + 0.5) * quarter
+                offset = centre(box)[0] - middle
+                report.result("macros", abs(offset) <= SRAM_CENTRE_TOLERANCE_UM,
+                              f"eoc_quadrant {name} {offset:+.2f} um from the middle of its quarter at x {middle:.2f}")
+            else:
+                report.result("macros", False, f"eoc_quadrant {name} has no region index")
 
     if "pins" in only:
         matrix = collections.defaultdict(list)
@@ -289,7 +332,7 @@ def check_quadrant(report, layout, lef, halo, only):
             if bit:
                 region = int(bit.group(2)) // (32 if bit.group(1) == "mx_data" else 1)
                 matrix[region].append(point[0])
-                span = (QUADRANT_REGION_UM * region, QUADRANT_REGION_UM * (region + 1))
+                span = (die[0] + quarter * region, die[0] + quarter * (region + 1))
                 if side != "top" or not span[0] <= point[0] <= span[1]:
                     misplaced.append(f"{name} on the {side} edge at x {point[0]:.1f} (region span {span[0]:g} to {span[1]:g})")
             elif name == "clk":
@@ -304,7 +347,7 @@ def check_quadrant(report, layout, lef, halo, only):
         report.result("pins", len(matrix) == 4 and ordered, f"eoc_quadrant matrix pins of {len(matrix)} regions, in region order: {ordered}")
 
 
-def check_top(report, top, quadrant, lef, halo, only):
+def check_top(report, top, placed, quadrant, lef, halo, only):
     quadrant_size = (quadrant.die[2] - quadrant.die[0], quadrant.die[3] - quadrant.die[1])
     sizes = {"eoc_quadrant": quadrant_size}
     blocks = {}
@@ -319,7 +362,7 @@ def check_top(report, top, quadrant, lef, halo, only):
     center = (q[1][2], bottom, q[2][0], top_edge)
 
     if "utilization" in only:
-        check_utilization(report, "recife_eoc top center", center, top, lef, sizes)
+        check_utilization(report, "recife_eoc top center", center, placed, top, lef, sizes)
     if "keepouts" in only:
         check_keepouts(report, "recife_eoc", top, lef, halo)
         middle = (center[1] + center[3]) / 2
@@ -345,10 +388,12 @@ def check_top(report, top, quadrant, lef, halo, only):
         report.result("macros", len(srams) == 4, f"recife_eoc has {len(srams)} link FIFO SRAMs (4 expected)")
         for name in srams:
             down = pins_down(top, lef, name)
+            open_side = pins_open(top, lef, name, srams, 2 * halo)
             box = top.box(name, lef)
             inside = center[0] <= box[0] and box[2] <= center[2] and center[1] <= box[1] and box[3] <= center[3]
-            report.result("macros", bool(down) and inside, f"recife_eoc {name} placed {top.components[name][2]}, pins "
-                          + ("down" if down else "not down") + (", in the top center" if inside else ", outside the top center"))
+            report.result("macros", open_side and inside, f"recife_eoc {name} placed {top.components[name][2]}, pins "
+                          + ("down" if down else "up") + (" into open area" if open_side else " against another SRAM")
+                          + (", in the top center" if inside else ", outside the top center"))
 
     if "pins" in only:
         matrix = collections.defaultdict(list)
@@ -362,7 +407,8 @@ def check_top(report, top, quadrant, lef, halo, only):
             if bit:
                 region = int(bit.group(2)) // (32 if bit.group(1) == "mx_data" else 1)
                 matrix[region].append(point[0])
-                span = (COLUMN_SPAN_UM * region, COLUMN_SPAN_UM * (region + 1))
+                column_span = (top.die[2] - top.die[0]) / REGIONS
+                span = (top.die[0] + column_span * region, top.die[0] + column_span * (region + 1))
                 if side != "top" or not span[0] <= point[0] <= span[1]:
                     misplaced.append(f"{name} on the {side} edge at x {point[0]:.1f} (columns {span[0]:.1f} to {span[1]:.1f})")
             elif side != "bottom" or not center[0] <= point[0] <= center[2]:
@@ -392,10 +438,21 @@ def check_top(report, top, quadrant, lef, halo, only):
                 x = centre(box)[0]
                 found[next((span for span, (low, high) in spans.items() if low <= x <= high), "outside every span")] += 1
             report.result("taps", dict(found) == counts, f"{net}: {dict(sorted(found.items())) or 'none'} ({counts} expected)")
-        supply = sum(len(taps.get(net, [])) for net in wanted)
+        supply = [box for net in wanted for box in taps.get(net, [])]
         ground = [box for box in taps.get("VSS", []) if top.edge(box) == "bottom"]
-        report.result("taps", len(ground) == supply and len(ground) == len(taps.get("VSS", [])),
-                      f"VSS: {len(ground)} pins on the bottom edge, beside {supply} supply taps")
+        report.result("taps", len(ground) == len(supply) and len(ground) == len(taps.get("VSS", [])),
+                      f"VSS: {len(ground)} pins on the bottom edge, for {len(supply)} supply taps")
+        # each supply tap gets its own VSS tap, the nearest free one within reach
+        lonely, free = [], sorted(centre(box)[0] for box in ground)
+        for box in sorted(supply, key=lambda box: centre(box)[0]):
+            x = centre(box)[0]
+            near = [other for other in free if abs(other - x) <= TAP_NEIGHBOUR_UM]
+            if near:
+                free.remove(min(near, key=lambda other: abs(other - x)))
+            else:
+                lonely.append(f"x {x:.1f}")
+        report.result("taps", not lonely, f"every supply tap has a VSS tap within {TAP_NEIGHBOUR_UM:g} um"
+                      + (": none beside " + ", ".join(lonely[:4]) if lonely else ""))
 
 
 def connections(layout, lef):
@@ -459,7 +516,7 @@ def check_chain_nets(report, label, layout, lef, chains):
                 break
             net = nets.get((flop, "Q"))
         else:
-            if ("PIN", f"scan_out[{chain}]") not in onward(layout, lef, loads, nets, net):
+            if ("PIN", f"scan_out[{chain}]") not in onward(layout, lef, loads, nets, net, SCAN_OUT_PATH):
                 broken.append(f"chain {chain} does not reach scan_out[{chain}]")
     report.result("chains", not broken, f"{label} chains follow the report in the layout" + (": " + "; ".join(broken[:4]) if broken else ""))
 
@@ -504,7 +561,6 @@ def check_chains(report, levels, lef):
     if top is not None:
         drivers, loads = connections(top, lef)
         nets = net_of(top)
-        clamp = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*|and2)_\d+$")
         missing = []
         for number in range(4):
             name = f"u_quadrant_{number}"
@@ -514,7 +570,7 @@ def check_chains(report, levels, lef):
                 if (name, f"scan_in[{local}]") not in onward(top, lef, loads, nets, entry):
                     missing.append(f"scan_in[{chain}] to {name}")
                 leaving = nets.get((name, f"scan_out[{local}]"))
-                if ("PIN", f"scan_out[{chain}]") not in onward(top, lef, loads, nets, leaving, clamp):
+                if ("PIN", f"scan_out[{chain}]") not in onward(top, lef, loads, nets, leaving, SCAN_OUT_PATH):
                     missing.append(f"{name} to scan_out[{chain}]")
         report.result("chains", not missing, "quadrant chains pass the top from scan_in[4q+k] to scan_out[4q+k]"
                       + (": missing " + ", ".join(missing[:4]) if missing else ""))
@@ -559,6 +615,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--quadrant", help="placed DEF of eoc_quadrant (default: its latest stage from detailed placement on)")
     parser.add_argument("--top", help="placed DEF of recife_eoc")
+    parser.add_argument("--quadrant-placed", help="DEF of eoc_quadrant for utilization (default: --quadrant if given, "
+                        "else its detailed placement)")
+    parser.add_argument("--top-placed", help="DEF of recife_eoc for utilization")
     parser.add_argument("--quadrant-chains", help="chain report of eoc_quadrant")
     parser.add_argument("--top-chains", help="chain report of recife_eoc")
     parser.add_argument("--only", default=",".join(groups), help="comma-separated groups: " + ", ".join(groups))
@@ -586,14 +645,23 @@ def main():
             top = Def(top_path)
             report.note("layout", f"recife_eoc from {os.path.relpath(top_path, ROOT)}")
 
+    placed = {}
+    for level, given, chosen, layout in (("eoc_quadrant", arguments.quadrant_placed, arguments.quadrant, quadrant),
+                                         ("recife_eoc", arguments.top_placed, arguments.top, top)):
+        path = given or chosen or detail_placed(level)
+        if layout is not None and path and os.path.exists(path):
+            placed[level] = layout if os.path.abspath(path) == os.path.abspath(layout.path) else Def(path)
+            if placed[level] is not layout:
+                report.note("layout", f"{level} utilization from {os.path.relpath(path, ROOT)}")
+
     halo = {level: halo_setting(level) for level in levels}
     if only & {"keepouts"} and None in halo.values():
         report.result("keepouts", False, "no 'set halo' in flow/LEVEL/macros.tcl to hold the layout to")
         only.discard("keepouts")
     if quadrant is not None and "eoc_quadrant" in levels:
-        check_quadrant(report, quadrant, lef, halo.get("eoc_quadrant"), only)
+        check_quadrant(report, quadrant, placed.get("eoc_quadrant"), lef, halo.get("eoc_quadrant"), only)
     if top is not None and quadrant is not None:
-        check_top(report, top, quadrant, lef, halo.get("recife_eoc"), only)
+        check_top(report, top, placed.get("recife_eoc"), quadrant, lef, halo.get("recife_eoc"), only)
     if "chains" in only:
         reports = {"eoc_quadrant": (arguments.quadrant_chains or chain_report("eoc_quadrant"), quadrant),
                    "recife_eoc": (arguments.top_chains or chain_report("recife_eoc"), top)}

@@ -6,8 +6,10 @@ read_verilog $::env(FLOW_NETLIST)
 link_design eoc_quadrant
 read_constraints
 
-# outline 3000 x 565 um, 147 rows of 3.78 um
-set die_width 3000
+# Outline 3211.68 x 565 um, 147 rows of 3.78 um. Four quadrants take the die's 14510 um less
+# two channels of 29.76 um and a top center of about 1650 um at 62%. The width is a multiple of
+# 0.96 um, so that the clock pin at the middle lies on a Metal4 track.
+set die_width 3211.68
 set die_height 565
 set core_x 2.88
 set core_y 3.78

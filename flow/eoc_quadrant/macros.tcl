@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# one buffer SRAM per region along the top edge, pins down into the region's logic
-set region_width 750
+# one buffer SRAM per region along the top edge, centred in its quarter, pins down into the
+# region's logic
+set region_width [expr {$die_width / 4.0}]
 set halo 20
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set placed {}

@@ -1,15 +1,22 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set center_left 6030
-set center_right 8480
+
+# quadrants by index, and the top center between Q1 and Q2
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eoc_quadrant" && [regexp {quadrant[^0-9]*([0-9]+)} [$inst getName] -> quadrant]} {
+    set quadrant_box($quadrant) [$inst getBBox]
+  }
+}
+set center_left [expr {[$quadrant_box(1) xMax] / double($dbu)}]
+set center_right [expr {[$quadrant_box(2) xMin] / double($dbu)}]
 set center_middle [expr {($center_left + $center_right) / 2.0}]
 
 # clk trunk in the bottom strip, on its middle row: from the root at the port to a tap under
-# each outer channel, then 1.5 mm each way to the quadrants' clock pins, every branch of the
-# same length. Repeaters stand about 500 um apart.
+# the middle of each outer channel, then the same length each way to the quadrants' clock
+# pins, every branch of the same length. Repeaters stand about 500 um apart.
 set trunk_y [expr {3.78 + 4 * 3.78}]
-set channel_taps {3015 11495}
-set branch_length 1500
+set channel_taps [list [expr {([$quadrant_box(0) xMax] + [$quadrant_box(1) xMin]) / 2.0 / $dbu}] \
+  [expr {([$quadrant_box(2) xMax] + [$quadrant_box(3) xMin]) / 2.0 / $dbu}]]
 set repeater_pitch 500
 set trunk_cell sg13g2_buf_16
 
@@ -52,6 +59,25 @@ foreach iterm [$clk_net getITerms] {
 }
 if {[llength $quadrant_pins] != 4} {
   error "expected the clock pins of 4 quadrants on clk, found [llength $quadrant_pins]"
+}
+
+# Both trunk halves and all four branches must come out of equal length: the channel taps lie
+# as far from the root as each other, and every quadrant clock pin as far from its tap.
+set clock_pin_x {}
+foreach iterm $quadrant_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend clock_pin_x [expr {$x / double($dbu)}]
+}
+set clock_pin_x [lsort -real $clock_pin_x]
+set branch_lengths [list [expr {[lindex $channel_taps 0] - [lindex $clock_pin_x 0]}] [expr {[lindex $clock_pin_x 1] - [lindex $channel_taps 0]}] \
+  [expr {[lindex $channel_taps 1] - [lindex $clock_pin_x 2]}] [expr {[lindex $clock_pin_x 3] - [lindex $channel_taps 1]}]]
+set branch_length [expr {([tcl::mathop::+ {*}$branch_lengths]) / 4.0}]
+set trunk_lengths [list [expr {$center_middle - [lindex $channel_taps 0]}] [expr {[lindex $channel_taps 1] - $center_middle}]]
+puts [format "clk trunk: %.2f and %.2f um to the channel taps, branches %s um" {*}$trunk_lengths \
+  [join [lmap length $branch_lengths {format %.2f $length}] " "]]
+if {abs([lindex $trunk_lengths 0] - [lindex $trunk_lengths 1]) > 1 || \
+    [tcl::mathfunc::max {*}$branch_lengths] - [tcl::mathfunc::min {*}$branch_lengths] > 1} {
+  error "the clk trunk's halves or branches differ by more than 1 um"
 }
 
 set trunk_cells {}

@@ -1,14 +1,26 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set center_left 6030
-set center_right 8480
 
-# quadrants: Q0 and Q1 as drawn, Q2 and Q3 mirrored so that every interface edge faces the center
-# Quadrant origins on the routing grid (0.48 um across, 0.42 um up), so that their pins meet
-# the top's tracks; channels come out 29.76 um wide.
-set quadrant_bottom 39.9
-set quadrant_height 565
-array set quadrant_x {0 0 1 3029.76 2 8480.16 3 11509.92}
+# Quadrants: Q0 and Q1 as drawn, Q2 and Q3 mirrored so that every interface edge faces the
+# center. Origins lie on the routing grid (0.48 um across, 0.42 um up), so that the pins meet
+# the top's tracks. The channels are the widest on that grid within 30 um, Q0 starts at the
+# die's west end and Q3 ends within one track of its east end, and the top center takes
+# what remains.
+set quadrant_master [[ord::get_db] findMaster eoc_quadrant]
+set quadrant_width [expr {[$quadrant_master getWidth] / double($dbu)}]
+set quadrant_height [expr {[$quadrant_master getHeight] / double($dbu)}]
+set channel_width [expr {floor(30 / 0.48) * 0.48}]
+set quadrant_bottom [expr {floor(40 / 0.42) * 0.42}]
+set quadrant_x(0) 0
+set quadrant_x(1) [expr {$quadrant_width + $channel_width}]
+set quadrant_x(3) [expr {floor(($die_width - $quadrant_width) / 0.48) * 0.48}]
+set quadrant_x(2) [expr {$quadrant_x(3) - $channel_width - $quadrant_width}]
+set center_left [expr {$quadrant_x(1) + $quadrant_width}]
+set center_right $quadrant_x(2)
+puts [format "quadrants %.2f x %.2f um at x %.2f %.2f %.2f %.2f, top center %.2f um wide from x %.2f" \
+  $quadrant_width $quadrant_height $quadrant_x(0) $quadrant_x(1) $quadrant_x(2) $quadrant_x(3) \
+  [expr {$center_right - $center_left}] $center_left]
+
 array set quadrant_orient {0 R0 1 R0 2 MY 3 MY}
 set placed {}
 foreach inst [$block getInsts] {
@@ -29,8 +41,6 @@ if {[lsort $placed] ne {0 1 2 3}} {
   error "expected quadrants 0 to 3, found: $placed"
 }
 
-# link FIFO SRAMs in a row across the lower half of the center, pins down to the link logic
-set fifo_y [expr {$core_y + 52 * 3.78}]
 set fifos {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram} {
@@ -44,22 +54,35 @@ foreach inst [$block getInsts] {
 if {[llength $fifos] != 4} {
   error "expected 4 link FIFO SRAMs, found [llength $fifos]"
 }
+
+# Link FIFO SRAMs in two rows of two at the middle of the center's lower half, back to back:
+# links 0 and 1 with their pins down to the link ports, links 2 and 3 mirrored with their pins
+# up into the logic above. Each left edge lies midway between two of the top's TopMetal1
+# straps (every 30 um from 15 um), because a strap across an SRAM's edge puts the core grid's
+# via stack against the SRAM grid's vias.
+set halo 20
 set sram_width [expr {[[[lindex $fifos 0 1] getMaster] getWidth] / double($dbu)}]
-set sram_gap [expr {($center_right - $center_left - 4 * $sram_width) / 5.0}]
-# Each left edge lies midway between two of the top's TopMetal1 straps (every 30 um from 15 um),
-# because a strap across an SRAM's edge puts the core grid's via stack against the SRAM grid's vias.
+set sram_height [expr {[[[lindex $fifos 0 1] getMaster] getHeight] / double($dbu)}]
+set center_middle [expr {($center_left + $center_right) / 2.0}]
+set column_x [list [expr {$center_middle - $halo - $sram_width}] [expr {$center_middle + $halo}]]
+set row_y [expr {$core_y + ceil(($quadrant_bottom + $halo - $core_y) / 3.78) * 3.78}]
+lappend row_y [expr {$core_y + ceil(($row_y + $sram_height - $core_y) / 3.78) * 3.78}]
+set upper_band [expr {$quadrant_bottom + $quadrant_height / 2}]
+if {[lindex $row_y 1] + $sram_height + $halo > $upper_band} {
+  error "the link FIFO SRAMs reach above y $upper_band, into the upper band of the center"
+}
 foreach fifo [lsort -index 0 -integer $fifos] {
   lassign $fifo link inst
-  set x [expr {30 * round(($center_left + $sram_gap + $link * ($sram_width + $sram_gap)) / 30.0)}]
+  set x [expr {30 * round([lindex $column_x [expr {$link % 2}]] / 30.0)}]
   set x [expr {round($x / 0.48) * 0.48}]
-  place_macro -macro_name [$inst getName] -location [list $x $fifo_y] -orientation R0 -exact
+  set orient [expr {$link < 2 ? "R0" : "MX"}]
+  place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y [expr {$link / 2}]]] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
 # Rows stop 1 um short of every macro, so that the strips keep theirs; the SRAMs get a
 # halo of placement blockage for their pin access.
 cut_rows -halo_width_x 1 -halo_width_y 1
-set halo 20
 foreach fifo $fifos {
   set box [[lindex $fifo 1] getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo * $dbu}] [expr {[$box yMin] - $halo * $dbu}] \
@@ -67,7 +90,8 @@ foreach fifo $fifos {
 }
 
 # channels between quadrants hold no cells
-foreach {left right} {3000 3029.76 11480.16 11509.92} {
-  odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($quadrant_bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round(($quadrant_bottom + $quadrant_height) * $dbu)}]
+foreach {left right} {0 1 2 3} {
+  odb::dbBlockage_create $block [expr {round(($quadrant_x($left) + $quadrant_width) * $dbu)}] \
+    [expr {round($quadrant_bottom * $dbu)}] [expr {round($quadrant_x($right) * $dbu)}] \
+    [expr {round(($quadrant_bottom + $quadrant_height) * $dbu)}]
 }

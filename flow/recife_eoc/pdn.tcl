@@ -4,9 +4,6 @@ load_stage 2_scan_replace
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
-set die_height 625
-set center_left 6030
-set center_right 8480
 set top_metal1 [$tech findLayer TopMetal1]
 
 # supplies: VDD always on, one rail for each quadrant, VSS common
@@ -31,17 +28,26 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 
 # Each quadrant rail rises from four taps through the gaps that the block leaves in its
-# TopMetal1 straps, 375 um and 1125 um from its middle on either side, on a riser 20 um wide.
-set gap_offsets {375 1125 1875 2625}
+# TopMetal1 straps at the middle of each quarter, on a riser 20 um wide. The gaps are
+# symmetric about the block's middle, so they lie at the same places in a mirrored quadrant.
 set riser_width 20
 set riser_zones {}
 foreach entry $quadrants {
   lassign $entry quadrant inst
-  set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
-  foreach offset $gap_offsets {
-    lappend riser_zones [list $quadrant [expr {$x0 + $offset}]]
+  set box [$inst getBBox]
+  set quarter [expr {[$box getDX] / 4.0 / $dbu}]
+  foreach index {0 1 2 3} {
+    lappend riser_zones [list $quadrant [expr {[$box xMin] / double($dbu) + ($index + 0.5) * $quarter}]]
   }
 }
+
+# the top center lies between Q1 and Q2
+foreach entry $quadrants {
+  lassign $entry quadrant inst
+  set quadrant_box($quadrant) [$inst getBBox]
+}
+set center_left [expr {[$quadrant_box(1) xMax] / double($dbu)}]
+set center_right [expr {[$quadrant_box(2) xMin] / double($dbu)}]
 
 # strips and center first, with the riser places held free: rails on Metal1, TopMetal1 straps
 # every 30 um, and TopMetal2 pairs every 60 um, one pair in each strip. The pairs also cross the
@@ -51,7 +57,7 @@ set obstructions {}
 foreach zone $riser_zones {
   set x [lindex $zone 1]
   lappend obstructions [odb::dbObstruction_create $block $top_metal1 [expr {round(($x - $zone_half) * $dbu)}] 0 \
-    [expr {round(($x + $zone_half) * $dbu)}] [expr {$die_height * $dbu}]]
+    [expr {round(($x + $zone_half) * $dbu)}] [[$block getDieArea] yMax]]
 }
 
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDD_Q0 VDD_Q1 VDD_Q2 VDD_Q3}
@@ -75,8 +81,9 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
-# supply taps on the bottom edge: VDD_Qn at each riser, and VDD with VSS on the nearest
-# core straps under the middle of each quadrant and at two places in the center
+# Supply taps on the bottom edge, each with a VSS tap beside it: VDD_Qn at each riser, VDD
+# on the core strap nearest the middle of each quadrant and of each outer third of the center,
+# and VSS on the nearest core VSS strap that reaches the bottom edge and has no tap yet.
 proc add_tap {net_name x0 x1} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -94,22 +101,54 @@ proc add_tap {net_name x0 x1} {
   $pin setPlacementStatus FIRM
 }
 
+# the TopMetal1 straps of a net that reach the bottom edge, as {x0 x1} in um
+proc bottom_straps {net_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set straps {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] == 0} {
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+  return [lsort -unique $straps]
+}
+
+set used_straps {}
+proc tap_on_strap {net_name x} {
+  set best ""
+  foreach strap [bottom_straps $net_name] {
+    if {[lsearch -exact $::used_straps $strap] >= 0} {
+      continue
+    }
+    set distance [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $strap]
+    }
+  }
+  if {$best eq ""} {
+    error "no free $net_name strap on the bottom edge for a tap at x $x"
+  }
+  lappend ::used_straps [lindex $best 1]
+  add_tap $net_name {*}[lindex $best 1]
+  return [expr {([lindex $best 1 0] + [lindex $best 1 1]) / 2}]
+}
+
 foreach zone $riser_zones {
   lassign $zone quadrant x
   add_tap VDD_Q$quadrant [expr {$x - $riser_width / 2.0}] [expr {$x + $riser_width / 2.0}]
+  tap_on_strap VSS $x
 }
 set always_on_taps {}
-foreach entry $quadrants {
-  set box [[lindex $entry 1] getBBox]
-  lappend always_on_taps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+foreach quadrant {0 1 2 3} {
+  lappend always_on_taps [expr {([$quadrant_box($quadrant) xMin] + [$quadrant_box($quadrant) xMax]) / 2.0 / $dbu}]
 }
 lappend always_on_taps [expr {$center_left + ($center_right - $center_left) / 3.0}]
 lappend always_on_taps [expr {$center_left + 2 * ($center_right - $center_left) / 3.0}]
 foreach x $always_on_taps {
-  # core straps: VDD at 15 + 60 k, VSS at 45 + 60 k
-  set vdd [expr {15 + 60 * round(($x - 15) / 60.0)}]
-  add_tap VDD [expr {$vdd - 3}] [expr {$vdd + 3}]
-  add_tap VSS [expr {$vdd + 27}] [expr {$vdd + 33}]
+  tap_on_strap VSS [tap_on_strap VDD $x]
 }
 
 # quadrant rails: risers from the taps, and TopMetal2 straps between the VSS pairs, 60 um
@@ -120,8 +159,9 @@ foreach entry $quadrants {
   lassign $entry quadrant inst
   define_pdn_grid -name quadrant_$quadrant -macro -instances "^[$inst getName]\$" -voltage_domains CORE -halo 0
   add_pdn_stripe -grid quadrant_$quadrant -layer TopMetal2 -width 5 -pitch 60 -offset 5 -nets VDD_Q$quadrant
-  add_pdn_stripe -grid quadrant_$quadrant -layer TopMetal1 -width $riser_width -pitch 750 \
-    -offset [lindex $gap_offsets 0] -nets VDD_Q$quadrant
+  set quarter [expr {[[$inst getBBox] getDX] / 4.0 / $dbu}]
+  add_pdn_stripe -grid quadrant_$quadrant -layer TopMetal1 -width $riser_width -pitch $quarter \
+    -offset [expr {$quarter / 2}] -nets VDD_Q$quadrant
   add_pdn_connect -grid quadrant_$quadrant -layers {TopMetal1 TopMetal2}
 }
 pdngen -dont_add_pins

@@ -43,20 +43,38 @@ check_placement -verbose
 
 # cuts for the congestion report: the bottom strip along its length, both channels where the
 # interface signals of Q0 and Q3 run down, and the top strip at the center
-set congestion_cuts {
-  {bottom_strip_q0_tap 3015 0 3015 40}
-  {bottom_strip_q1 4530 0 4530 40}
-  {bottom_strip_center_west 6030 0 6030 40}
-  {bottom_strip_center_east 8480 0 8480 40}
-  {bottom_strip_q2 9980 0 9980 40}
-  {bottom_strip_q3_tap 11495 0 11495 40}
-  {channel_q0_low 3000 80 3030 80}
-  {channel_q0_high 3000 400 3030 400}
-  {channel_q3_low 11480 80 11510 80}
-  {channel_q3_high 11480 400 11510 400}
-  {top_strip_q1 4530 605 4530 625}
-  {top_strip_center_west 6030 605 6030 625}
-  {top_strip_center 7255 605 7255 625}
-  {top_strip_center_east 8480 605 8480 625}
-  {top_strip_q2 9980 605 9980 625}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eoc_quadrant" && [regexp {quadrant[^0-9]*([0-9]+)} [$inst getName] -> quadrant]} {
+    set box [$inst getBBox]
+    set quadrant_span($quadrant) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    set strip_bottom [expr {[$box yMin] / double($dbu)}]
+    set strip_top [expr {[$box yMax] / double($dbu)}]
+  }
 }
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set middle(q1) [expr {([lindex $quadrant_span(1) 0] + [lindex $quadrant_span(1) 1]) / 2}]
+set middle(q2) [expr {([lindex $quadrant_span(2) 0] + [lindex $quadrant_span(2) 1]) / 2}]
+set channel_west [list [lindex $quadrant_span(0) 1] [lindex $quadrant_span(1) 0]]
+set channel_east [list [lindex $quadrant_span(2) 1] [lindex $quadrant_span(3) 0]]
+set center_left [lindex $quadrant_span(1) 1]
+set center_right [lindex $quadrant_span(2) 0]
+set tap_west [expr {([lindex $channel_west 0] + [lindex $channel_west 1]) / 2}]
+set tap_east [expr {([lindex $channel_east 0] + [lindex $channel_east 1]) / 2}]
+set low [expr {$strip_bottom + 40}]
+set high [expr {$strip_bottom + 360}]
+set congestion_cuts [list \
+  [list bottom_strip_q0_tap $tap_west 0 $tap_west $strip_bottom] \
+  [list bottom_strip_q1 $middle(q1) 0 $middle(q1) $strip_bottom] \
+  [list bottom_strip_center_west $center_left 0 $center_left $strip_bottom] \
+  [list bottom_strip_center_east $center_right 0 $center_right $strip_bottom] \
+  [list bottom_strip_q2 $middle(q2) 0 $middle(q2) $strip_bottom] \
+  [list bottom_strip_q3_tap $tap_east 0 $tap_east $strip_bottom] \
+  [list channel_q0_low [lindex $channel_west 0] $low [lindex $channel_west 1] $low] \
+  [list channel_q0_high [lindex $channel_west 0] $high [lindex $channel_west 1] $high] \
+  [list channel_q3_low [lindex $channel_east 0] $low [lindex $channel_east 1] $low] \
+  [list channel_q3_high [lindex $channel_east 0] $high [lindex $channel_east 1] $high] \
+  [list top_strip_q1 $middle(q1) $strip_top $middle(q1) $die_top] \
+  [list top_strip_center_west $center_left $strip_top $center_left $die_top] \
+  [list top_strip_center [expr {($center_left + $center_right) / 2}] $strip_top [expr {($center_left + $center_right) / 2}] $die_top] \
+  [list top_strip_center_east $center_right $strip_top $center_right $die_top] \
+  [list top_strip_q2 $middle(q2) $strip_top $middle(q2) $die_top]]
