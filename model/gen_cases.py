@@ -81,7 +81,9 @@ def ctx_overflow_case():
     # eight triggers fill the trigger queue exactly, so none is lost whenever the
     # builder frees its entry, while three of them find no free context
     count = 8
-    latency = 40
+    # Just under 64: a region at full rate then keeps about 140 words, and the
+    # same latency with bit 6 set would overrun the 256-word buffer.
+    latency = 63
     trig_start = 4 * (first_full_crossing(HIT_START) + latency + 40) + 4
     follow = trig_start + 2000
     return with_cycles(Case(

@@ -103,6 +103,7 @@ module recife_eoc_tb;
   int          traffic_start = 64;
   int unsigned traffic_seed = 32'h0000_0BE7;
   int          traffic_rate16 = 65536;
+  logic [15:0] traffic_regions = 16'hFFFF;
   logic [15:0] pending_valid = '0;
   logic [31:0] pending_word [REGIONS];
   int          trigger_period = 0;
@@ -165,6 +166,11 @@ module recife_eoc_tb;
   int          stored_count [REGIONS][CROSSINGS];
   logic [15:0] accepted_last = '0;
   longint      first_accept [REGIONS];
+  longint      ready_high_last [REGIONS];
+  longint      ready_grace_until = -1;
+  int          watch_region = -1;
+  longint      watch_low_from = -1;
+  int          watch_runs [$];
 
   // link capture
   logic [15:0] link_upper [LINKS];
@@ -182,6 +188,7 @@ module recife_eoc_tb;
   typedef enum int {PARSE_HEADER, PARSE_SECTION, PARSE_HITS, PARSE_TRAILER} parse_state_t;
   parse_state_t parse_state = PARSE_HEADER;
   logic [31:0] frame_words [$];
+  longint      frame_word_cycle [$];
   logic [3:0]  frame_links = 4'hF;
   int          frame_link = 0;
   logic [3:0]  parse_mask = '0;
@@ -207,6 +214,7 @@ module recife_eoc_tb;
     logic [3:0] buffer_overflow;
     logic [3:0] context_overflow;
     int         latency_used;
+    longint     section_end [4];
   } frame_record_t;
   frame_record_t frames [$];
 
@@ -403,7 +411,7 @@ module recife_eoc_tb;
       end
     end else if (traffic_on && t >= traffic_start) begin
       for (int g = 0; g < REGIONS; g++) begin
-        if (!pending_valid[g] && hit_due(traffic_seed, traffic_rate16, g, t)) begin
+        if (traffic_regions[g] && !pending_valid[g] && hit_due(traffic_seed, traffic_rate16, g, t)) begin
           pending_valid[g] = 1'b1;
           pending_word[g] = hit_of(traffic_seed, g, t);
         end
@@ -464,7 +472,7 @@ module recife_eoc_tb;
     end
 
     // matrix handshake
-    if ((t <= 0 || !rst_n || ready_quiet) && mx_ready !== 16'h0) begin
+    if ((t <= 0 || !rst_n || ready_quiet) && mx_ready !== 16'h0 && clk_cycle > ready_grace_until) begin
       fail($sformatf("mx_ready %h while the design is unaligned, in reset or in BIST", mx_ready));
     end
     if ((mx_ready & quiet_regions) !== 16'h0) begin
@@ -474,6 +482,17 @@ module recife_eoc_tb;
       fail($sformatf("mx_ready %h in the cycle after hits were accepted on %h", mx_ready, accepted_last));
     end
     accepted = mx_valid & mx_ready;
+    for (int g = 0; g < REGIONS; g++) begin
+      if (mx_ready[g] === 1'b1) ready_high_last[g] = clk_cycle;
+    end
+    if (watch_region >= 0) begin
+      if (mx_ready[watch_region] !== 1'b1 && watch_low_from < 0) begin
+        watch_low_from = clk_cycle;
+      end else if (mx_ready[watch_region] === 1'b1 && watch_low_from >= 0) begin
+        watch_runs.push_back(int'(clk_cycle - watch_low_from));
+        watch_low_from = -1;
+      end
+    end
     for (int g = 0; g < REGIONS; g++) begin
       if (accepted[g] === 1'b1 && t >= 1) begin
         if (stored_count[g][crossing] < 2) begin
@@ -499,6 +518,7 @@ module recife_eoc_tb;
     end
     first_half_seen = 1'b0;
     frame_words.delete();
+    frame_word_cycle.delete();
     parse_state = PARSE_HEADER;
   endfunction
 
@@ -584,6 +604,7 @@ module recife_eoc_tb;
 
   function automatic void take_frame_word(input logic [31:0] word);
     frame_words.push_back(word);
+    frame_word_cycle.push_back(clk_cycle);
     case (parse_state)
       PARSE_HEADER: begin
         parse_mask = word[7:4];
@@ -606,6 +627,7 @@ module recife_eoc_tb;
       default: begin
         frame_done();
         frame_words.delete();
+        frame_word_cycle.delete();
         parse_state = PARSE_HEADER;
       end
     endcase
@@ -659,6 +681,7 @@ module recife_eoc_tb;
     record.buffer_overflow = '0;
     record.context_overflow = '0;
     record.latency_used = -1;
+    for (int q = 0; q < 4; q++) record.section_end[q] = -1;
 
     // structure
     if (header[3:0] != 4'h0) fail($sformatf("frame %0d header %h has bits 3:0 set", record.number, header));
@@ -699,6 +722,8 @@ module recife_eoc_tb;
           end
         end
         record.filler[q] = filler_seen;
+        record.section_end[q] = frame_word_cycle[position + count];
+        if (section[10] && count != 0) fail($sformatf("frame %0d: truncated section header %h announces hits", record.number, section));
         position += 1 + count;
       end
     end
@@ -1209,6 +1234,31 @@ module recife_eoc_tb;
     end
   endtask
 
+  // Hits on one local region per quadrant: its scans take 16 cycles and the
+  // others' only a few, so a context must wait for its slowest region. Six
+  // triggers on consecutive crossings take every context; single ones reuse
+  // the context of the last scan.
+  task automatic region_scan_bursts();
+    bring_up(8, 1, 4'h0, 4'h0, 4'hF);
+    check_hits = 1'b1;
+    traffic_seed = 32'h0000_5CA1;
+    traffic_rate16 = 65536;
+    traffic_start = 64;
+    traffic_on = 1'b1;
+    for (int r = 0; r < 4; r++) begin
+      traffic_regions = '0;
+      for (int q = 0; q < 4; q++) traffic_regions[global_region(q, r)] = 1'b1;
+      wait_cycles(4 * (latency_now + 10) + ((r == 0) ? 64 : 0));
+      for (int k = 0; k < CONTEXTS; k++) trigger_at.push_back(port_cycle() + 4 + 4 * k);
+      wait_cycles(400);
+      for (int k = 0; k < 3; k++) trigger_at.push_back(port_cycle() + 4 + 100 * k);
+      wait_cycles(500);
+    end
+    traffic_regions = 16'hFFFF;
+    drain_and_account("scans of one region per quadrant");
+    if (frames_in_session != 4 * (CONTEXTS + 3)) fail($sformatf("%0d frames from one-region scans, %0d triggers", frames_in_session, 4 * (CONTEXTS + 3)));
+  endtask
+
   // raise the latency under traffic: frames reaching expired groups must carry the buffer overflow flag
   task automatic buffer_overflow_check();
     int first_frame;
@@ -1341,6 +1391,38 @@ module recife_eoc_tb;
     wait_cycles(400);
     drain_and_account("after a later count reset");
     expect_presence(first_frame, 4'hF, 12, 10);
+    scan_mode_reset();
+  endtask
+
+  // scan_mode bypasses the reset synchronizer and opens the clamps, so the
+  // quadrants' own reset path shows at mx_ready: the channel register clears at
+  // once, then the quadrant's input register and mx_ready take one edge each
+  task automatic scan_mode_reset();
+    longint asserted_cycle;
+    traffic_on = 1'b0;
+    trigger_period = 0;
+    wait_cycles(64);
+    if (mx_ready !== 16'hFFFF) fail($sformatf("mx_ready %h with all quadrants running and no hits", mx_ready));
+    scan_mode = 1'b1;
+    wait_cycles(8);
+    if (mx_ready !== 16'hFFFF) fail($sformatf("mx_ready %h in scan mode before the reset", mx_ready));
+    @(posedge clk);
+    #(2.2);
+    rst_n = 1'b0;
+    asserted_cycle = clk_cycle;
+    ready_grace_until = clk_cycle + 1;
+    clk_reset_begin();
+    @(posedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    if (mx_ready !== 16'h0) fail($sformatf("mx_ready %h two edges after rst_n in scan mode", mx_ready));
+    wait_cycles(8);
+    scan_mode = 1'b0;
+    wait_cycles(4);
+    release_clk_reset();
+    #(2000.0);
+    expect_applied(applied_word(24, 4, 4'h0, 4'h0, 4'hF, 1'b0), "after the reset in scan mode");
+    note($sformatf("reset in scan mode at cycle %0d", asserted_cycle));
   endtask
 
   // presetn alone in mid-traffic, at its minimum length
@@ -1649,6 +1731,7 @@ module recife_eoc_tb;
   task automatic isolate_with_queue(input int quadrant, input bit use_reset);
     int first_frame;
     int marked;
+    int absent;
     int after_crossing;
     int enabled_crossing;
     logic [3:0] bit_of;
@@ -1665,11 +1748,13 @@ module recife_eoc_tb;
     wait_cycles(1200);
 
     marked = 0;
+    absent = 0;
     for (int k = first_frame; k < frames.size(); k++) begin
       if (frames[k].truncated[quadrant]) begin
         marked++;
+        if (!frames[k].present[quadrant]) absent++;
         if (frames[k].present[quadrant] && !frames[k].filler[quadrant] && !frames[k].section_truncated[quadrant]) begin
-          note($sformatf("frame %0d: quadrant %0d complete but marked truncated", frames[k].number, quadrant));
+          fail($sformatf("frame %0d: quadrant %0d section complete but marked truncated", frames[k].number, quadrant));
         end
       end
       if (frames[k].crossing > after_crossing) begin
@@ -1680,6 +1765,7 @@ module recife_eoc_tb;
       end
     end
     if (marked < 3) fail($sformatf("%0d frames mark quadrant %0d truncated, expected at least 3 queued", marked, quadrant));
+    if (absent == 0) fail($sformatf("no frame queued at the isolation of quadrant %0d left it out and marked it truncated", quadrant));
     if (use_reset) note($sformatf("quadrant %0d reset with triggers queued: %0d frames marked truncated", quadrant, marked));
     else note($sformatf("quadrant %0d isolated with triggers queued: %0d frames marked truncated", quadrant, marked));
 
@@ -1694,6 +1780,91 @@ module recife_eoc_tb;
     wait_cycles(4 * (latency_now + 12) + 800);
     trigger_period = 0;
     wait_cycles(400);
+    expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
+  endtask
+
+  // isolate quadrant 0 after its section of the frame being built has arrived
+  task automatic isolate_after_section();
+    int first_frame;
+    int landed;
+    longint isolated_cycle;
+    landed = 0;
+    traffic_regions = 16'hFFFF;
+    for (int attempt = 0; attempt < 6 && landed == 0; attempt++) begin
+      apb_write(ADDR_ISOLATE, 4'h0);
+      quiet_regions = '0;
+      #(1000.0);
+      wait_cycles(4 * (latency_now + 12));
+      first_frame = frames_total();
+      start_triggers(170, 4);
+      wait_cycles(250 + 29 * attempt);
+      apb_write(ADDR_ISOLATE, 4'h1);
+      #(1000.0);
+      quiet_regions = regions_of(4'h1);
+      trigger_period = 0;
+      wait_cycles(900);
+
+      // the clamp closed right after the last cycle with mx_ready high
+      isolated_cycle = ready_high_last[0];
+      for (int g = 1; g < 4; g++) begin
+        if (ready_high_last[g] > isolated_cycle) isolated_cycle = ready_high_last[g];
+      end
+      for (int k = first_frame; k < frames.size(); k++) begin
+        if (frames[k].present[0] && !frames[k].filler[0] && !frames[k].section_truncated[0]) begin
+          if (frames[k].truncated[0]) begin
+            fail($sformatf("frame %0d: quadrant 0 section complete but marked truncated", frames[k].number));
+          end
+          if (isolated_cycle > frames[k].section_end[0] + 16 && isolated_cycle + 16 < frames[k].done_cycle) landed++;
+        end
+      end
+      note($sformatf("isolation after a complete section, attempt %0d: isolated at cycle %0d, %0d frames", attempt,
+                     isolated_cycle, landed));
+    end
+    if (landed == 0) fail("isolation never fell between the end of quadrant 0's section and its trailer");
+    apb_write(ADDR_ISOLATE, 4'h0);
+    quiet_regions = '0;
+    #(1000.0);
+  endtask
+
+  // isolate a quadrant and enable it again at once while its start words stream
+  // out: words past the clamp must be flushed, and the quadrant stays in step
+  task automatic isolate_flicker(input int quadrant);
+    int first_frame;
+    int quick;
+    int enabled_crossing;
+    logic [3:0] bit_of;
+    bit_of = 4'h1 << quadrant;
+    traffic_regions = '0;
+    wait_cycles(4 * (latency_now + 12));
+    watch_region = 4 * quadrant;
+    watch_low_from = -1;
+    watch_runs.delete();
+    first_frame = frames_total();
+    start_triggers(8, 4);
+    for (int gap = 0; gap < 8; gap++) begin
+      wait_cycles(37 + 13 * gap);
+      apb_write(ADDR_ISOLATE, bit_of);
+      repeat (gap % 4) @(posedge pclk);
+      apb_write(ADDR_ISOLATE, 4'h0);
+      wait_cycles(4 * (latency_now + 4));
+    end
+    trigger_period = 0;
+    drain_and_account("quick isolations");
+    watch_region = -1;
+    quick = 0;
+    foreach (watch_runs[k]) begin
+      if (watch_runs[k] < 160) quick++;
+    end
+    note($sformatf("quick isolations of quadrant %0d: %0d in force, %0d shorter than 160 cycles", quadrant, watch_runs.size(), quick));
+    if (quick == 0) fail($sformatf("no isolation of quadrant %0d was both in force and short", quadrant));
+
+    // in step afterwards, with hits
+    traffic_regions = 16'hFFFF;
+    enabled_crossing = crossing_of(port_cycle());
+    first_frame = frames_total();
+    start_triggers(100, 4 * (latency_now + 4));
+    wait_cycles(4 * (latency_now + 4) + 700);
+    drain_and_account("after quick isolations");
     expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
   endtask
 
@@ -1742,6 +1913,9 @@ module recife_eoc_tb;
       apb_write(ADDR_ISOLATE, 4'h7);
     end
     if (!caught) fail("isolation never landed within a section");
+
+    isolate_after_section();
+    isolate_flicker(2);
 
     // all quadrants again, in step
     apb_write(ADDR_ISOLATE, 4'h0);
@@ -1858,6 +2032,7 @@ module recife_eoc_tb;
     for (int g = 0; g < REGIONS; g++) begin
       pending_word[g] = '0;
       first_accept[g] = -1;
+      ready_high_last[g] = -1;
       for (int c = 0; c < CROSSINGS; c++) stored_count[g][c] = 0;
     end
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, run_seed, clk_period));
@@ -1865,7 +2040,10 @@ module recife_eoc_tb;
     case (test_name)
       "workload": run_case("workload");
       "random": run_case($sformatf("random_%0d", run_seed));
-      "burst": run_case("burst");
+      "burst": begin
+        run_case("burst");
+        region_scan_bursts();
+      end
       "ctx_overflow": begin
         run_case("ctx_overflow");
         buffer_overflow_check();
