@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25}
+    {
+      "port": "clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "recife_eoc_tb",
     "files": [
@@ -36,15 +44,38 @@
       "tb/recife_eoc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_quadrant_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=burst",
+      "+test=ctx_overflow",
+      "+test=reset_clk",
+      "+test=reset_pclk",
+      "+test=reset_both +seed=3",
+      "+test=apb_clk_held",
+      "+test=enable_midtraffic",
+      "+test=isolate_queued",
+      "+test=bist +sram_fault=9,37,13 +sram_fault_from_ns=150000"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eoc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": null,
-  "goal": {"figure": "bench_trigger_period_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_trigger_period_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
