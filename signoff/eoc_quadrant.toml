@@ -12,3 +12,6 @@ model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 synth = "$final/synth.v"
 def = "$final/final.def"
 gds = "$final/final.gds"
+
+[decks]
+extra_rules = false

@@ -19,3 +19,6 @@ lib = { slow = "$quadrant_views/eoc_quadrant_slow.lib", typical = "$quadrant_vie
 synth = "$final/synth.v"
 def = "$final/final.def"
 gds = "$final/final.gds"
+
+[decks]
+extra_rules = false
