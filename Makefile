@@ -244,24 +244,37 @@ CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 XPROP_BENCHES := eoc_xprop_isolated_tb eoc_xprop_reset_tb
 
+# whole sign-off of both levels from a clean build, then the own checks; outside CI
+signoff: flow
+	signoff run signoff/$(QUADRANT).toml -j 8
+	signoff run signoff/$(TOP).toml -j 8
+	$(MAKE) own-checks
+
 # the Murphi models run outside CI
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: model ci check-model check-function check-mutants check-early check-floorplan xprop
+.PHONY: signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
-ci: check-model check-function flow check-early check-floorplan xprop
+ci: check-model check-function check-mutants flow check-early check-layout check-floorplan xprop equivalence
 
 check-model:
 	python3 model/gen_cases.py --check
 	python3 -m pytest -q -p no:cacheprovider model/
 
 check-function:
-	signoff run signoff/$(QUADRANT).toml --only lock,design,bench --out $(CHECKS)/$(QUADRANT).function
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CHECKS)/$(TOP).function
+	signoff run signoff/$(QUADRANT).toml --only lock,design,bench,coverage --out $(CHECKS)/$(QUADRANT).function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(CHECKS)/$(TOP).function
 
 check-mutants:
-	signoff run signoff/$(TOP).toml --only mutants --out $(CHECKS)/$(TOP).mutants
+	signoff run signoff/$(QUADRANT).toml --only mutants -j 8 --out $(CHECKS)/$(QUADRANT).mutants
+	signoff run signoff/$(TOP).toml --only mutants -j 8 --out $(CHECKS)/$(TOP).mutants
+
+# the routed layouts against constraints, macros, supplies, routing and slack; a miss fails
+# unless signoff/pending lists it
+check-layout: signoff-files views-quadrant
+	signoff run signoff/$(QUADRANT).toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(CHECKS)/$(QUADRANT).layout
+	signoff run signoff/$(TOP).toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(CHECKS)/$(TOP).layout
 
 check-early: signoff-files
 	signoff run signoff/$(QUADRANT).toml --early $(BUILD)/$(QUADRANT)/6_detail_place.def --out $(CHECKS)/$(QUADRANT).early

@@ -1992,7 +1992,7 @@ module recife_eoc_tb;
     expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
     traffic_on = 1'b0;
 
-    // planted stuck-at-0 bit
+    // planted stuck bit
     if ($realtime + 2000.0 > fault_from) fail($sformatf("the fault is planted at %0.0f ns, before the clean BIST ended", fault_from));
     while ($realtime < fault_from) #(1000.0);
     apb_write(ADDR_BIST_CTRL, 1);

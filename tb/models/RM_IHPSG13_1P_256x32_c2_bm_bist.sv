@@ -23,12 +23,13 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   logic [31:0] memory [256];
   logic [31:0] read_data;
 
-  // fault injection: +sram_fault=INDEX,ADDRESS,BIT plants a bit stuck at 0 in the macro
-  // whose BIST_PASS flag is INDEX, from +sram_fault_from_ns on
+  // fault injection: +sram_fault=INDEX,ADDRESS,BIT[,VALUE] plants a bit stuck at VALUE (default 0)
+  // in the macro whose BIST_PASS flag is INDEX, from +sram_fault_from_ns on
   int      own_index = -1;
   int      fault_index = -1;
   int      fault_address = 0;
   int      fault_bit = 0;
+  int      fault_value = 0;
   realtime fault_from = 0.0;
   bit      faulty = 1'b0;
 
@@ -81,10 +82,10 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   initial begin
     string text;
     own_index = index_from_path($sformatf("%m"));
-    if ($value$plusargs("sram_fault=%s", text)) void'($sscanf(text, "%d,%d,%d", fault_index, fault_address, fault_bit));
+    if ($value$plusargs("sram_fault=%s", text)) void'($sscanf(text, "%d,%d,%d,%d", fault_index, fault_address, fault_bit, fault_value));
     if ($value$plusargs("sram_fault_from_ns=%s", text)) fault_from = text.atoreal();
     if (fault_index >= 0 && fault_index == own_index) begin
-      $display("%m: bit %0d of word %0d stuck at 0 from %0.0f ns", fault_bit, fault_address, fault_from);
+      $display("%m: bit %0d of word %0d stuck at %0d from %0.0f ns", fault_bit, fault_address, fault_value, fault_from);
       #(fault_from);
       faulty = 1'b1;
     end
@@ -93,7 +94,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   function automatic logic [31:0] stored(input logic [7:0] address, input logic [31:0] word);
     logic [31:0] value;
     value = word;
-    if (faulty && int'(address) == fault_address) value[fault_bit] = 1'b0;
+    if (faulty && int'(address) == fault_address) value[fault_bit] = fault_value[0];
     return value;
   endfunction
 

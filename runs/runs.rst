@@ -1,0 +1,100 @@
+Runs
+====
+
+Every layout run that decided something, at the slow corner unless noted. Slack is in ns
+after extraction where the stage is routed, and against ideal clocks at placement. Overflow
+counts global-route edges over their derated capacity (all of them kept free tracks). DRC is
+the router's checker after detailed routing. Area is the design area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold (fast)
+     - overflow
+     - DRC
+     - area
+   * - place-5ctx
+     - eoc_quadrant
+     - detailed placement
+     - +1.535
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 65%
+   * - place-5ctx
+     - recife_eoc
+     - detailed placement
+     - -0.084
+     - -0.084
+     - n/a
+     - n/a
+     - n/a
+     - center 42%
+   * - route-5ctx
+     - eoc_quadrant
+     - GDS
+     - +1.004
+     - 0
+     - +0.025
+     - 19 edges
+     - 0
+     - 68%
+   * - route-5ctx
+     - recife_eoc
+     - GDS
+     - +0.259
+     - 0
+     - +0.033
+     - 57 edges
+     - 0
+     - 82%
+   * - route-6ctx
+     - eoc_quadrant
+     - GDS
+     - +0.570
+     - 0
+     - +0.028
+     - n/a
+     - 0
+     - 76%
+   * - route-aligned
+     - recife_eoc
+     - GDS
+     - +0.136
+     - 0
+     - +0.048
+     - 84 edges
+     - 0
+     - 83%
+   * - rebalanced
+     - eoc_quadrant
+     - GDS
+     - +0.762
+     - 0
+     - +0.024
+     - n/a
+     - 0
+     - 70.7% (64.9% placed)
+   * - rebalanced
+     - recife_eoc
+     - GDS
+     - +0.229
+     - 0
+     - +0.053
+     - 41 edges
+     - 0
+     - center 63.9% (61.8% placed)
+
+Records
+-------
+
+Each record below gives the failing paths or report lines, the diagnosis, the fix and the
+figures before and after: ``place_5ctx.rst``, ``n_contexts.rst``, ``aligned_pins.rst``,
+``signoff_quadrant_1.rst`` and ``rebalance.rst``. The cell counts of the first synthesis are in
+``cell_counts.rst`` and the project's own checks in ``own_checks.rst``.
