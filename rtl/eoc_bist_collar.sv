@@ -1,6 +1,7 @@
 module eoc_bist_collar (
   input  logic        clk,
   input  logic        flag_clear_n,
+  input  logic        check_enable,
   input  logic        bist_active,
   input  logic        bist_clear,
   input  logic        bist_write,
@@ -95,8 +96,9 @@ module eoc_bist_collar (
     end
   end
 
-  // read slots
-  no_consecutive_reads: assert property (@(posedge clk) read_issued |=> !read_issued)
+  // read slots; check_enable is low until a reset or a BIST run reaches the block pins,
+  // because the op registers hold arbitrary values from a random start until then
+  no_consecutive_reads: assert property (@(posedge clk) disable iff (!check_enable) read_issued |=> !read_issued)
     else $error("eoc_bist_collar: read enable in two consecutive cycles");
 
   // The tracking registers have no reset, so each check looks one cycle

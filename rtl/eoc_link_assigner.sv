@@ -314,6 +314,7 @@ module eoc_link_assigner (
   eoc_bist_collar u_collar_0 (
     .clk         (clk),
     .flag_clear_n(flag_clear_n),
+    .check_enable(rst_n),
     .bist_active (collar_active),
     .bist_clear  (collar_clear),
     .bist_write  (collar_write),
@@ -332,6 +333,7 @@ module eoc_link_assigner (
   eoc_bist_collar u_collar_1 (
     .clk         (clk),
     .flag_clear_n(flag_clear_n),
+    .check_enable(rst_n),
     .bist_active (collar_active),
     .bist_clear  (collar_clear),
     .bist_write  (collar_write),
@@ -350,6 +352,7 @@ module eoc_link_assigner (
   eoc_bist_collar u_collar_2 (
     .clk         (clk),
     .flag_clear_n(flag_clear_n),
+    .check_enable(rst_n),
     .bist_active (collar_active),
     .bist_clear  (collar_clear),
     .bist_write  (collar_write),
@@ -368,6 +371,7 @@ module eoc_link_assigner (
   eoc_bist_collar u_collar_3 (
     .clk         (clk),
     .flag_clear_n(flag_clear_n),
+    .check_enable(rst_n),
     .bist_active (collar_active),
     .bist_clear  (collar_clear),
     .bist_write  (collar_write),

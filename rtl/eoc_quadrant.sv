@@ -110,6 +110,7 @@ module eoc_quadrant #(
     ) u_region (
       .clk          (clk),
       .rst_n        (quad_rst_n),
+      .check_enable (rst_n | bist_active),
       .aligned      (quad_aligned),
       .phase        (quad_phase),
       .crossing     (quad_crossing),

@@ -5,6 +5,7 @@ module eoc_region #(
 
   // quadrant stage
   input  logic        rst_n,
+  input  logic        check_enable,
   input  logic        aligned,
   input  logic [1:0]  phase,
   input  logic [11:0] crossing,
@@ -131,6 +132,7 @@ module eoc_region #(
   eoc_bist_collar u_collar (
     .clk         (clk),
     .flag_clear_n(region_rst_n | region_bist_active),
+    .check_enable(check_enable),
     .bist_active (region_bist_active),
     .bist_clear  (region_bist_clear),
     .bist_write  (region_bist_write),
