@@ -178,6 +178,7 @@ $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/11_eco.odb flow/gds.py $(4)
 	$$(call merge_gds,$(BUILD)/$(1)/11_eco.def,$(5),$(6),$$@,$(BUILD)/$(1)/logs/gds.log)
 
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/final.gds
+	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(BUILD)/$(1)/final/final.def: $(BUILD)/$(1)/11_eco.odb

@@ -80,6 +80,15 @@ proc set_hold_margins {} {
   if {[llength $srams] > 0} {
     set_clock_uncertainty -hold 0.15 [get_pins -of_objects $srams -filter "name == A_CLK"]
   }
+
+  # The top's link outputs are timed flat against the mean arrival of every register, the
+  # quadrants' too, with no credit for a clock path shared with that reference. Here the mean
+  # takes the top's registers alone and the reference shares the center tap's tree, which hid
+  # about 0.15 ns of hold at the fast corner, so these outputs keep 0.2 ns more.
+  set links [get_ports -quiet {link_data[*] link_valid[*] link_phase}]
+  if {[llength $links] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_output_delay {*}[at_mean_arrival clk] -min -0.2 $links
+  }
 }
 
 proc save_stage {name} {
@@ -254,9 +263,69 @@ proc mend_route_violations {report} {
 # and a second route.
 proc route_in_detail {report} {
   detailed_route -output_drc $report -verbose 1
-  if {[check_antennas] > 0} {
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     detailed_route -output_drc $report -verbose 1
   }
   mend_route_violations $report
+}
+
+# Ports whose net reaches anything but exactly one buffer, besides clock inputs, which the tree's
+# root buffer serves. Antenna diodes don't count, and a quadrant pin stands for the buffer that
+# the quadrant has at each of its own ports, unless the pin has no arc in its timing view
+# beyond the wire to it, as an unread input has.
+proc bare_ports {} {
+  set bare {}
+  foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {[llength $pins] != 1 || ![regexp {^(sg13g2_(buf|dlygate)|eoc_quadrant$)} [get_property [get_cells -of_objects $pins] ref_name]]} {
+      lappend bare $port
+    } elseif {[get_property [get_cells -of_objects $pins] ref_name] eq "eoc_quadrant"
+        && [llength [get_timing_edges -from $pins]] + [llength [get_timing_edges -to $pins]] <= 1} {
+      lappend bare $port
+    }
+  }
+  return $bare
+}
+
+# a buffer at every port that still lacks one, such as ports under case analysis, which
+# buffer_ports leaves out
+proc buffer_bare_ports {} {
+  set count 0
+  foreach port [bare_ports] {
+    set net [get_name [get_nets -of_objects $port]]
+    if {[get_property $port direction] eq "input"} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $port -buffer_name port_buffer -net_name port_net
+    }
+    incr count
+  }
+  puts "port buffers added: $count"
+  return $count
+}
+
+# The functional constraints hold scan_en and scan_mode at 0, which leaves the nets behind them
+# constant and unchecked, but shift switches them. Slew and load are repaired a second time with
+# that hold lifted.
+proc repair_electrical {} {
+  repair_design -slew_margin 20 -cap_margin 20
+  set held [get_ports -quiet {scan_en scan_mode}]
+  if {[llength $held] > 0} {
+    unset_case_analysis $held
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 $held
+  }
 }

@@ -11,9 +11,10 @@ set_propagated_clock [all_clocks]
 set_hold_margins
 
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_setup
 repair_timing -hold -hold_margin 0.03
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

@@ -6,45 +6,47 @@ set_hold_margins
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 11_eco_before
 
-# Repair only what still fails. Cells that the repair leaves alone are locked while the new and
-# resized ones are legalized, and their wires stay; the router then mends the nets that changed.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  set block [ord::get_db_block]
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  remove_fillers
-  global_route -start_incremental
-  if {[sta::worst_slack -max] < 0} {
-    repair_setup -few_cells
-  }
-  if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 0.03
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  route_in_detail $reports/11_eco_drc.rpt
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
-  puts "route violations [detailed_route_num_drvs]"
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
-  puts "eco: setup and hold are met, nothing to repair"
+# Slew and load are repaired on the extracted wires in every run, and timing where it still
+# fails. Cells that the repair leaves alone are locked while the new and resized ones are
+# legalized, and their wires stay; the router then mends the nets that changed.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical slew, load and fanout violations, [llength [bare_ports]] ports without a buffer"
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+remove_fillers
+global_route -start_incremental
+repair_electrical
+if {[sta::worst_slack -max] < 0} {
+  repair_setup -few_cells
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 0.03
+}
+buffer_bare_ports
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+route_in_detail $reports/11_eco_drc.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+puts "route violations [detailed_route_num_drvs]"
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 report_stage 11_eco
 save_stage 11_eco

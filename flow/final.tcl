@@ -8,6 +8,7 @@ detailed_route -check_only -output_drc $reports/12_final_drc.rpt
 puts "route violations [detailed_route_num_drvs]"
 check_antennas -report_file $reports/12_final_antennas.rpt
 check_placement -verbose
+puts "ports without a buffer: [llength [bare_ports]]"
 
 # netlist without fill, and the constraints as the routed level reads them
 set views $::env(FLOW_VIEWS)

@@ -22,16 +22,21 @@ global_route {*}$route_options
 
 # Repair on the routes' parasitics and route the changed design again in full, which takes
 # seconds, until timing holds; a second route can lead a repaired net round an SRAM. Setup
-# keeps 0.1 ns in hand for what extraction adds.
+# keeps 0.1 ns in hand for what extraction adds. The first round always runs, because nets
+# that placement took as short can break slew limits once routed.
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= 0.1 && [sta::worst_slack -min] >= 0} {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts "global route: $electrical slew, load and fanout violations"
+  if {$round > 1 && $electrical == 0 && [sta::worst_slack -max] >= 0.1 && [sta::worst_slack -min] >= 0} {
     break
   }
   puts "global route repair round $round"
-  repair_design
+  repair_electrical
   repair_setup -setup_margin 0.1
   repair_timing -hold -hold_margin 0.03
+  buffer_bare_ports
   detailed_placement
   global_route {*}$route_options
   estimate_parasitics -global_routing
