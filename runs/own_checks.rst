@@ -99,3 +99,24 @@ Not run
 The flat checks run the functional mode only. Shift-mode timing and the full testbench on the
 netlists were not run. The four-state benches on the netlists run without cell delays, so a race
 behind the clock tree could hide an unknown value.
+
+Run on the final layouts
+------------------------
+
+After the scan fixes (every clock gate's test enable on scan_en, scan outputs held low outside
+scan mode) and the flow's electrical and hold repairs, ``make own-checks`` passed every check on
+commit d9dfa2e's layouts (both levels rebuilt by ``make flow``)::
+
+  FLAT TIMING slow PASS: setup worst slack 0.185 ns, TNS 0.000 ns, hold worst slack 0.232 ns, TNS 0.000 ns
+  CLK SKEW slow PASS: 0.483 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING fast PASS: setup worst slack 1.868 ns, TNS 0.000 ns, hold worst slack 0.063 ns, TNS 0.000 ns
+  CLK SKEW fast PASS: 0.191 ns across 51660 registers, limit 0.7 ns
+  SCAN PASS: 19 chains shift their length, 3031 edges at 50 ns
+  NETLIST BIST PASS: BENCH PASS
+  XPROP PASS: 12 frames without quadrant 1, no unknown output
+  XPROP PASS: no control output unknown after reset
+  EQUIVALENCE eoc_quadrant PASS: exit 0 after 7 s
+  EQUIVALENCE recife_eoc PASS: exit 0 after 4 s
+
+Not run: timing in shift mode across the hierarchy, and the full testbench on the netlists (the
+sign-off command's gatesim runs it).

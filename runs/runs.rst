@@ -90,11 +90,29 @@ the router's checker after detailed routing. Area is the design area over the co
      - 41 edges
      - 0
      - center 63.9% (61.8% placed)
+   * - final
+     - eoc_quadrant
+     - GDS
+     - +0.793
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 72%
+   * - final
+     - recife_eoc
+     - GDS
+     - +0.147
+     - 0
+     - +0.068
+     - see report
+     - 0
+     - 88% with the quadrants
 
 Records
 -------
 
 Each record below gives the failing paths or report lines, the diagnosis, the fix and the
 figures before and after: ``place_5ctx.rst``, ``n_contexts.rst``, ``aligned_pins.rst``,
-``signoff_quadrant_1.rst`` and ``rebalance.rst``. The cell counts of the first synthesis are in
+``signoff_quadrant_1.rst``, ``rebalance.rst``, ``signoff_top_1.rst`` and ``flow_repairs.rst``. The cell counts of the first synthesis are in
 ``cell_counts.rst`` and the project's own checks in ``own_checks.rst``.

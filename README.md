@@ -18,11 +18,50 @@ Figures come from the runs named in the last column, on commit FIGURES_COMMIT. S
 at the slow corner (1.08 V, 125 C) with 5% OCV and 0.19 ns uncertainty after extraction, hold
 at the fast corner, unless noted.
 
-RESULTS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| clock `clk` | 6.25 ns (160 MHz) | setup +0.692 ns quadrant, +0.345 ns top; hold +0.072 / +0.059 ns | sign-off slack, flow repairs (`runs/flow_repairs.rst`) |
+| flat timing across the hierarchy | met | setup +0.185 ns slow, hold +0.063 ns fast | own checks, final layouts (`runs/own_checks.rst`) |
+| setup / hold uncertainty | 190 / 50 ps | as set in every SDC (sign-off `sdc` passes) | first whole sign-off of each level |
+| port budgets (matrix, TTC, links, APB) | 2.5, 3.1, 2.8, 25 ns | as set, against the mean clock arrival (`sdc` passes) | first whole sign-off of each level |
+| skew on `clk` across the strip | 0.7 ns | 0.483 ns slow, 0.191 ns fast, 51,660 registers | own checks, final layouts |
+| utilization | 62% | quadrant 64.9% placed (70.5% final), top center 61.8% placed (63.2% final) | floorplan check, final layouts |
+| channels between partitions | at most 30 um | 29.76 um, no cells | floorplan check, final layouts |
+| IR drop, quadrant rail | 0.7% at workload power | 0.077% | first whole sign-off of the quadrant |
+| IR drop, always-on rail | 0.8% at workload power | 0.45% (quadrant power from Liberty only, an estimate) | first whole sign-off of the top |
+| trigger period at full occupancy | at most 160 cycles | 160 (134 words a frame) | bench, workload run |
+| cells | 54,000 quadrant, 50,000 top | 27,926 and 18,247 synthesized | sign-off `size` |
+| bench | all runs pass | 12 of 12, 24 s | sign-off `bench` |
+| coverage | 90% lines and branches | 98.25% and 97.24% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | quadrant 26 of 30 and 16 of 20; top 28 of 30 and 16 of 20 | sign-off `mutants`, trial CI run of commit 8912171 |
+| router DRC, antennas | none | 0 and 0 at both levels | flow, final layouts |
+| kit DRC and LVS | no marker | quadrant passes both; top: see State | whole sign-off runs |
 
 ## State
 
-STATE_TEXT
+Both levels are taken from RTL to GDS and the hand-off views by `make flow`, on the designed
+floorplan at 6.25 ns, with scan stitched into 19 chains, designed clock trunk, power grids with
+supply pins only at the taps, and the UPF in `upf/`. Six contexts per quadrant come nearest the
+planned 27,000 cells (`runs/n_contexts.rst`).
+
+The RTL is frozen at commit a7fbbd9 (see the specification, RTL freeze).
+
+**Not signed off.** A whole `signoff run` has finished at each level (`runs/signoff_quadrant_1.rst`,
+`runs/signoff_top_1.rst`, and the second quadrant run below). What was open after them, and what
+stands now:
+
+| item | state |
+|---|---|
+| quadrant electrical (slew, port buffers) | fixed in the flow; `slack,electrical,clocks` pass at both levels |
+| quadrant coverage and mutants | fixed by running all twelve bench runs at the quadrant and a stronger bench |
+| top slack, electrical | fixed in the flow (top setup +0.345 ns); not yet confirmed by a whole run |
+| top gatesim | fixed (the slot assertion waits for a reset at the block pins); 24 of 24 pass |
+| top DRC `metal1_pin_Offgrid` | open, listed as a tool item in `signoff/pending`: the markers are the kit SRAM's own 1 nm pin shapes inside the quadrants, which sign-off does not leave out there; `make check-pin-grid` stands in |
+| top LVS of the quadrant macro, `levels` | open until the quadrant's own whole run passes on the same GDS and the top is run again |
+| `record` | open until figures are recorded with `--record` on a passing run |
+| IR drop on the quadrant rails at the top | an estimate until the quadrant's own run supplies its power |
+
+QUADRANT_RUN_2
 
 ## Building and testing
 
