@@ -14,7 +14,7 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit FIGURES_COMMIT. Slack is
+Figures come from the runs named in the last column, on commit d9dfa2e (layouts) and a7fbbd9 (RTL). Slack is
 at the slow corner (1.08 V, 125 C) with 5% OCV and 0.19 ns uncertainty after extraction, hold
 at the fast corner, unless noted.
 
@@ -61,7 +61,12 @@ stands now:
 | `record` | open until figures are recorded with `--record` on a passing run |
 | IR drop on the quadrant rails at the top | an estimate until the quadrant's own run supplies its power |
 
-QUADRANT_RUN_2
+The second whole run of the quadrant, on the final layout of d9dfa2e, passed 26 checks (slack
++0.595 / +0.077 ns, DRC, gatesim, IR drop 0.052%, mutants, coverage) and failed two, listed in
+`signoff/pending`: electrical (13 clock-gate enable pins at 2.708 ns slew against 2.507) and LVS
+(4,340 opens and 2,273 shorts, first at an antenna cell; the GDS under test is suspected to be
+older than the database, since the flow's own checks found none, and this is not yet diagnosed).
+The top has not been run whole again after the repairs.
 
 ## Building and testing
 
