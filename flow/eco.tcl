@@ -23,7 +23,9 @@ repair_electrical
 if {[sta::worst_slack -max] < 0} {
   repair_setup -few_cells
 }
-if {[sta::worst_slack -min] < 0} {
+# hold is repaired to the margin of the routing stages, not only where it fails: a routed
+# quadrant with 0.003 ns left kept it, and sign-off reads a few ps either way
+if {[sta::worst_slack -min] < 0.03} {
   repair_timing -hold -hold_margin 0.03
 }
 buffer_bare_ports

@@ -1,6 +1,10 @@
-# Pins reach 2 um into the block, so that the top's wires find them clear of the block's own
-# wiring behind them, which its abstract shows as obstruction.
+# Pins reach into the block, so that the top's wires find them clear of the block's own wiring
+# behind them, which its abstract shows as obstruction. The block's router reaches an interface
+# pin at its middle, by a via with a patch of Metal3 for the minimum area that runs 0.4 um
+# further out: with 2 um pins that patch ended 0.6 um short of the edge, and the top's wires
+# broke Metal3 spacing to it at four of Q0's pins. Interface pins are 4 um deep.
 set pin_depth 2.0
+set interface_depth 4.0
 
 # matrix pins on the top edge, right of their region's SRAM, towards the region's matrix columns
 set pin_pitch 2.4
@@ -34,7 +38,7 @@ foreach pattern {out_valid out_start out_data* out_ready rst_n bx_start bx_count
 }
 set y 6.3
 foreach name $interface {
-  place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -pin_size [list $pin_depth 0.2] \
+  place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -pin_size [list $interface_depth 0.2] \
     -force_to_die_boundary
   set y [expr {$y + 0.84}]
 }
