@@ -120,3 +120,23 @@ commit d9dfa2e's layouts (both levels rebuilt by ``make flow``)::
 
 Not run: timing in shift mode across the hierarchy, and the full testbench on the netlists (the
 sign-off command's gatesim runs it).
+
+Run on the layouts of commit 2763718
+------------------------------------
+
+With 4 um interface pins on the quadrant and hold repaired to its margin in the ECO stage,
+``make own-checks`` passed every check on the layouts that ``make flow`` built from commit 2763718
+(the layouts that the third and fourth whole sign-off runs judged)::
+
+  FLAT TIMING slow PASS: setup worst slack 0.413 ns, TNS 0.000 ns, hold worst slack 0.198 ns, TNS 0.000 ns
+  CLK SKEW slow PASS: 0.458 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING fast PASS: setup worst slack 1.868 ns, TNS 0.000 ns, hold worst slack 0.051 ns, TNS 0.000 ns
+  CLK SKEW fast PASS: 0.187 ns across 51660 registers, limit 0.7 ns
+  SCAN PASS: 19 chains shift their length, 3031 edges at 50 ns
+  NETLIST BIST PASS: BENCH PASS
+  XPROP PASS: 12 frames without quadrant 1, no unknown output
+  XPROP PASS: no control output unknown after reset
+  EQUIVALENCE eoc_quadrant PASS: exit 0 after 8 s
+  EQUIVALENCE recife_eoc PASS: exit 0 after 8 s
+
+Not run, as before: timing in shift mode across the hierarchy.
