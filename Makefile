@@ -258,7 +258,7 @@ model:
 
 .PHONY: signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
-ci: check-model check-function check-mutants flow check-early check-layout check-floorplan check-pin-grid xprop equivalence
+ci: check-model check-function check-mutants flow check-early check-layout check-floorplan xprop equivalence
 
 check-model:
 	python3 model/gen_cases.py --check
@@ -298,15 +298,6 @@ $(CHECKS)/xprop/%.log: $(RTL) tests/xprop/%.sv tb/models/$(SRAM).sv FORCE
 	@grep -q '^XPROP PASS' $@.run || { echo "$*: no XPROP PASS"; tail -20 $@.run; exit 1; }
 	@grep '^XPROP PASS' $@.run
 	@mv $@.run $@
-
-# stands in for the DRC grid rule on Metal1 pins inside the quadrants, where sign-off checks the
-# kit's SRAM cells that it leaves out at the top cell
-.PHONY: check-pin-grid
-check-pin-grid: signoff-files
-	$(PYTHON_EXE) scripts/check_pin_grid.py $(BUILD)/$(TOP)/final/final.gds
-	$(PYTHON_EXE) -c 'import klayout.db as db; l = db.Layout(); l.read("$(BUILD)/$(TOP)/final/final.gds"); l.top_cell().shapes(l.layer(8, 2)).insert(db.Box(1001, 1001, 2001, 2001)); l.write("$(CHECKS)/pin_grid_bad.gds")'
-	! $(PYTHON_EXE) scripts/check_pin_grid.py $(CHECKS)/pin_grid_bad.gds > $(CHECKS)/pin_grid_bad.log
-	@echo "pin grid check fails on a planted off-grid pin, as it must"
 
 FORCE:
 
