@@ -108,11 +108,30 @@ the router's checker after detailed routing. Area is the design area over the co
      - see report
      - 0
      - 88% with the quadrants
+   * - deep-pins
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +0.504
+     - 0
+     - +0.058
+     - 894 edges
+     - 0
+     - 70.3% (65.2% placed)
+   * - deep-pins
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.414
+     - 0
+     - +0.042
+     - 59 edges
+     - 0
+     - center 63.8% (61.7% placed)
 
 Records
 -------
 
 Each record below gives the failing paths or report lines, the diagnosis, the fix and the
 figures before and after: ``place_5ctx.rst``, ``n_contexts.rst``, ``aligned_pins.rst``,
-``signoff_quadrant_1.rst``, ``rebalance.rst``, ``signoff_top_1.rst`` and ``flow_repairs.rst``. The cell counts of the first synthesis are in
+``signoff_quadrant_1.rst``, ``rebalance.rst``, ``signoff_top_1.rst``, ``flow_repairs.rst``,
+``signoff_quadrant_2.rst`` and ``signoff_top_2.rst``. The cell counts of the first synthesis are in
 ``cell_counts.rst`` and the project's own checks in ``own_checks.rst``.

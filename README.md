@@ -14,59 +14,50 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit d9dfa2e (layouts) and a7fbbd9 (RTL). Slack is
-at the slow corner (1.08 V, 125 C) with 5% OCV and 0.19 ns uncertainty after extraction, hold
-at the fast corner, unless noted.
+Figures come from the runs named in the last column, on the layouts that `make flow` builds from
+commit 2763718 (RTL frozen at a7fbbd9). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
+and 0.19 ns uncertainty after extraction, hold at the fast corner, unless noted.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 6.25 ns (160 MHz) | setup +0.692 ns quadrant, +0.345 ns top; hold +0.072 / +0.059 ns | sign-off slack, flow repairs (`runs/flow_repairs.rst`) |
-| flat timing across the hierarchy | met | setup +0.185 ns slow, hold +0.063 ns fast | own checks, final layouts (`runs/own_checks.rst`) |
-| setup / hold uncertainty | 190 / 50 ps | as set in every SDC (sign-off `sdc` passes) | first whole sign-off of each level |
-| port budgets (matrix, TTC, links, APB) | 2.5, 3.1, 2.8, 25 ns | as set, against the mean clock arrival (`sdc` passes) | first whole sign-off of each level |
-| skew on `clk` across the strip | 0.7 ns | 0.483 ns slow, 0.191 ns fast, 51,660 registers | own checks, final layouts |
-| utilization | 62% | quadrant 64.9% placed (70.5% final), top center 61.8% placed (63.2% final) | floorplan check, final layouts |
-| channels between partitions | at most 30 um | 29.76 um, no cells | floorplan check, final layouts |
-| IR drop, quadrant rail | 0.7% at workload power | 0.077% | first whole sign-off of the quadrant |
-| IR drop, always-on rail | 0.8% at workload power | 0.45% (quadrant power from Liberty only, an estimate) | first whole sign-off of the top |
+| clock `clk` | 6.25 ns (160 MHz) | setup +0.312 ns quadrant, +0.047 ns top (quadrant as its Liberty view); hold +0.085 / +0.067 ns | whole sign-off, `runs/signoff_quadrant_2.rst` (run 4), `runs/signoff_top_2.rst` |
+| flat timing across the hierarchy | met | setup +0.413 ns slow, hold +0.051 ns fast | own checks (`runs/own_checks.rst`) |
+| setup / hold uncertainty | 190 / 50 ps | as set in every SDC (sign-off `sdc` passes) | whole sign-off |
+| port budgets (matrix, TTC, links, APB) | 2.5, 3.1, 2.8, 25 ns | as set, against the mean clock arrival (`sdc` passes) | whole sign-off |
+| skew on `clk` across the strip | 0.7 ns | 0.458 ns slow, 0.187 ns fast, 51,660 registers | own checks |
+| utilization | 62% | quadrant 65.2% placed (70.3% final), top center 61.7% placed (63.8% final) | floorplan check |
+| channels between partitions | at most 30 um | 29.76 um, no cells | floorplan check |
+| IR drop, quadrant rail | 0.7% at workload power | 0.051% in the quadrant, 0.114% at the top up to its pins | whole sign-off, both levels |
+| IR drop, always-on rail | 0.8% at workload power | VDD 0.436%, VSS 0.579% | whole sign-off of the top |
+| power at the workload | | 33.4 mW a quadrant, 178.5 mW in all (typical corner) | whole sign-off |
 | trigger period at full occupancy | at most 160 cycles | 160 (134 words a frame) | bench, workload run |
 | cells | 54,000 quadrant, 50,000 top | 27,926 and 18,247 synthesized | sign-off `size` |
-| bench | all runs pass | 12 of 12, 24 s | sign-off `bench` |
+| bench | all runs pass | 12 of 12 at both levels | sign-off `bench` |
 | coverage | 90% lines and branches | 98.25% and 97.24% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | quadrant 26 of 30 and 16 of 20; top 28 of 30 and 16 of 20 | sign-off `mutants`, trial CI run of commit 8912171 |
-| router DRC, antennas | none | 0 and 0 at both levels | flow, final layouts |
-| kit DRC and LVS | no marker | quadrant passes both; top: see State | whole sign-off runs |
+| mutants | 85% of 30, 70% of 20 in control | quadrant 26 of 30 and 16 of 20; top 28 of 30 and 16 of 20 | sign-off `mutants` |
+| router DRC, antennas | none | 0 and 0 at both levels | flow, sign-off `routing` and `antenna` |
+| kit DRC and LVS | no marker | clean at both levels (main rules) | whole sign-off |
 
 ## State
 
 Both levels are taken from RTL to GDS and the hand-off views by `make flow`, on the designed
-floorplan at 6.25 ns, with scan stitched into 19 chains, designed clock trunk, power grids with
-supply pins only at the taps, and the UPF in `upf/`. Six contexts per quadrant come nearest the
-planned 27,000 cells (`runs/n_contexts.rst`).
+floorplan at 6.25 ns, with scan stitched into 19 chains, the designed clock trunk, power grids
+with supply pins only at the taps, and the UPF in `upf/`. Six contexts per quadrant come nearest
+the planned 27,000 cells (`runs/n_contexts.rst`). The RTL is frozen at commit a7fbbd9 (see the
+specification, RTL freeze).
 
-The RTL is frozen at commit a7fbbd9 (see the specification, RTL freeze).
+**Signed off.** On the layouts of commit 2763718, `signoff run` passed whole at both levels:
+SIGNOFF PASS for `eoc_quadrant` (28 checks) and then for `recife_eoc` (30 checks, the
+quadrant's LVS and DRC taken from its own passing run on the same GDS). The figures are
+recorded in `runs/signoff.csv`, and `signoff/pending` is empty and removed. The project's own
+checks (flat timing, skew, scan shift, netlist BIST, four-state runs, equivalence) pass on the
+same layouts.
 
-**Not signed off.** A whole `signoff run` has finished at each level (`runs/signoff_quadrant_1.rst`,
-`runs/signoff_top_1.rst`, and the second quadrant run below). What was open after them, and what
-stands now:
-
-| item | state |
-|---|---|
-| quadrant electrical (slew, port buffers) | fixed in the flow; `slack,electrical,clocks` pass at both levels |
-| quadrant coverage and mutants | fixed by running all twelve bench runs at the quadrant and a stronger bench |
-| top slack, electrical | fixed in the flow (top setup +0.345 ns); not yet confirmed by a whole run |
-| top gatesim | fixed (the slot assertion waits for a reset at the block pins); 24 of 24 pass |
-| top DRC `metal1_pin_Offgrid` | open, listed as a tool item in `signoff/pending`: the markers are the kit SRAM's own 1 nm pin shapes inside the quadrants, which sign-off does not leave out there; `make check-pin-grid` stands in |
-| top LVS of the quadrant macro, `levels` | open until the quadrant's own whole run passes on the same GDS and the top is run again |
-| `record` | open until figures are recorded with `--record` on a passing run |
-| IR drop on the quadrant rails at the top | an estimate until the quadrant's own run supplies its power |
-
-The second whole run of the quadrant, on the final layout of d9dfa2e, passed 26 checks (slack
-+0.595 / +0.077 ns, DRC, gatesim, IR drop 0.052%, mutants, coverage) and failed two, listed in
-`signoff/pending`: electrical (13 clock-gate enable pins at 2.708 ns slew against 2.507) and LVS
-(4,340 opens and 2,273 shorts, first at an antenna cell; the GDS under test is suspected to be
-older than the database, since the flow's own checks found none, and this is not yet diagnosed).
-The top has not been run whole again after the repairs.
+Left out by the sign-off configuration, and so not signed off: the kit's extra DRC rules and
+metal density (`[decks] extra_rules = false`, which the command allows above 10,000 cells), and
+timing in shift mode across the hierarchy. Mutants that survive (the check passes with them)
+are listed in the sign-off reports and in `runs/signoff_quadrant_2.rst`. Setup at the top
+reads +0.047 ns against the quadrant's Liberty view, where flat timing reads +0.413 ns.
 
 ## Building and testing
 
