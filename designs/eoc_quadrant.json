@@ -60,7 +60,7 @@
       "+test=apb_clk_held",
       "+test=enable_midtraffic",
       "+test=isolate_queued",
-      "+test=bist +sram_fault=9,37,13,1 +sram_fault_from_ns=150000"
+      "+test=bist +sram_fault=3,37,13,1 +sram_fault_from_ns=150000"
     ]
   },
   "spec": "doc/specification.rst",

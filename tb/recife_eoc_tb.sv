@@ -11,6 +11,12 @@ module recife_eoc_tb;
   localparam int ERRORS_MAX = 40;
   localparam realtime DRIVE_NS = 1.0;
   localparam realtime PCLK_HALF_NS = 25.0;
+  localparam int STATUS_SAMPLE_CYCLES = 19;
+  localparam int BIST_DONE_MARGIN = 10;
+
+  // STATUS.done after mx_ready falls at the start of BIST: 1 + 16 + 6144 + 32 cycles
+  // from bist_clear, which leaves the engine 3 cycles before mx_ready falls
+  localparam int BIST_DONE_CYCLES = 6190;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_LATENCY = 12'h004;
@@ -171,6 +177,8 @@ module recife_eoc_tb;
   int          watch_region = -1;
   longint      watch_low_from = -1;
   int          watch_runs [$];
+  bit          bist_start_armed = 1'b0;
+  longint      bist_start_cycle = -1;
 
   // link capture
   logic [15:0] link_upper [LINKS];
@@ -484,6 +492,10 @@ module recife_eoc_tb;
     accepted = mx_valid & mx_ready;
     for (int g = 0; g < REGIONS; g++) begin
       if (mx_ready[g] === 1'b1) ready_high_last[g] = clk_cycle;
+    end
+    if (bist_start_armed && mx_ready[0] !== 1'b1) begin
+      bist_start_armed = 1'b0;
+      bist_start_cycle = clk_cycle;
     end
     if (watch_region >= 0) begin
       if (mx_ready[watch_region] !== 1'b1 && watch_low_from < 0) begin
@@ -1653,6 +1665,33 @@ module recife_eoc_tb;
     for (int k = first_frame; k < frames.size(); k++) begin
       if (frames[k].present != 4'hF) fail($sformatf("frame %0d after clk resumed: present %b", frames[k].number, frames[k].present));
     end
+    full_turn_traffic();
+  endtask
+
+  // The expiry must pass every one of the 1024 group numbers once, so traffic and
+  // triggers run for a whole turn of the crossing counter and a little more. A group
+  // that stayed held would stop the expiry, fill the buffer and flag later frames.
+  task automatic full_turn_traffic();
+    int first_frame;
+    int turn_cycles;
+    turn_cycles = 4 * (CROSSINGS + 160);
+    traffic_regions = 16'hFFFF;
+    traffic_rate16 = 65536;
+    traffic_on = 1'b1;
+    first_frame = frames_total();
+    start_triggers(100, 8);
+    wait_cycles(turn_cycles);
+    drain_and_account("a full turn of the crossing counter");
+    if (frames_total() - first_frame < turn_cycles / 100 - 2) begin
+      fail($sformatf("only %0d frames over a full turn of the crossing counter", frames_total() - first_frame));
+    end
+    for (int k = first_frame; k < frames.size(); k++) begin
+      if (frames[k].present != 4'hF || frames[k].truncated != 4'h0 || frames[k].lost != 0) begin
+        fail($sformatf("frame %0d in the full turn: present %b truncated %b lost %0d", frames[k].number,
+                       frames[k].present, frames[k].truncated, frames[k].lost));
+      end
+    end
+    traffic_on = 1'b0;
   endtask
 
   // enable a quadrant while the matrix holds a hit on it
@@ -1929,6 +1968,73 @@ module recife_eoc_tb;
     expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
   endtask
 
+  // A status read samples the clk side at the third clk edge after its request
+  // rises, which is two pclk edges after the bench drives psel.
+  task automatic status_read_at(input longint cycle, output logic [31:0] data, output longint sampled);
+    bit error;
+    int waits;
+    while (clk_cycle + STATUS_SAMPLE_CYCLES + 9 < cycle) @(posedge clk);
+    @(posedge pclk);
+    #(DRIVE_NS);
+    sampled = clk_cycle + STATUS_SAMPLE_CYCLES;
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, 1'b1);
+    if (error) fail("STATUS read during BIST ended with pslverr");
+  endtask
+
+  // STATUS.done rises a fixed number of cycles after mx_ready falls at the start of
+  // BIST, so one read lands just before that cycle or just after it
+  task automatic check_bist_length(input bit read_early);
+    logic [31:0] data;
+    longint sampled;
+    if (bist_start_cycle < 0) begin
+      fail("mx_ready did not fall when BIST came into force");
+      return;
+    end
+    if (read_early) begin
+      status_read_at(bist_start_cycle + BIST_DONE_CYCLES - BIST_DONE_MARGIN, data, sampled);
+      if (data[1] !== 1'b0 || sampled > bist_start_cycle + BIST_DONE_CYCLES - 4) begin
+        fail($sformatf("STATUS %h sampled %0d cycles after mx_ready fell: BIST done too early",
+                       data, sampled - bist_start_cycle));
+      end
+    end else begin
+      status_read_at(bist_start_cycle + BIST_DONE_CYCLES + BIST_DONE_MARGIN, data, sampled);
+      if (data[1] !== 1'b1 || sampled < bist_start_cycle + BIST_DONE_CYCLES + 4) begin
+        fail($sformatf("STATUS %h sampled %0d cycles after mx_ready fell: BIST not done in time",
+                       data, sampled - bist_start_cycle));
+      end
+    end
+  endtask
+
+  // stop BIST, let the quadrants run again, and start a new run
+  task automatic bist_restart(input bit read_early, input logic [19:0] pass_flags);
+    logic [31:0] data;
+    int polls;
+    ready_quiet = 1'b0;
+    apb_write(ADDR_BIST_CTRL, 0);
+    #(1500.0);
+    polls = 0;
+    while (mx_ready[0] !== 1'b1 && polls < 200) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (mx_ready[0] !== 1'b1) fail("mx_ready[0] stayed low after BIST was stopped");
+    wait_cycles(8);
+    bist_start_cycle = -1;
+    bist_start_armed = 1'b1;
+    apb_write(ADDR_BIST_CTRL, 1);
+    #(1500.0);
+    ready_quiet = 1'b1;
+    check_bist_length(read_early);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+      if (!data[1]) #(2000.0);
+    end while (!data[1] && polls < 50);
+    if (data[3:1] != {&pass_flags, 2'b11}) fail($sformatf("STATUS %h after a restarted BIST, pass flags %h", data, pass_flags));
+    expect_register(ADDR_BIST_PASS, {12'h0, pass_flags});
+  endtask
+
   // memory BIST, then a planted fault in one macro's model
   task automatic test_bist();
     logic [31:0] data;
@@ -1953,12 +2059,15 @@ module recife_eoc_tb;
     if (data[2:1] != 2'b00) fail($sformatf("STATUS %h before BIST", data));
 
     start = $realtime;
+    bist_start_cycle = -1;
+    bist_start_armed = 1'b1;
     apb_write(ADDR_BIST_CTRL, 1);
     #(1500.0);
     ready_quiet = 1'b1;
     apb_read(ADDR_STATUS, data);
     if (!data[2]) fail($sformatf("STATUS %h: BIST not in force", data));
     trigger_at.push_back(port_cycle() + 8);
+    check_bist_length(1'b1);
     polls = 0;
     do begin
       #(2000.0);
@@ -1971,6 +2080,7 @@ module recife_eoc_tb;
     expect_register(ADDR_BIST_PASS, 32'h000F_FFFF);
     apb_read(ADDR_TRIGGERS, data);
     if (data[31:16] != 16'd1) fail($sformatf("TRIGGERS %h: the trigger during BIST is not counted lost", data));
+    bist_restart(1'b0, 20'hF_FFFF);
     ready_quiet = 1'b0;
     apb_write(ADDR_BIST_CTRL, 0);
     #(1500.0);
@@ -1995,10 +2105,13 @@ module recife_eoc_tb;
     // planted stuck bit
     if ($realtime + 2000.0 > fault_from) fail($sformatf("the fault is planted at %0.0f ns, before the clean BIST ended", fault_from));
     while ($realtime < fault_from) #(1000.0);
+    bist_start_cycle = -1;
+    bist_start_armed = 1'b1;
     apb_write(ADDR_BIST_CTRL, 1);
     #(1500.0);
     ready_quiet = 1'b1;
-    #(bist_time + 1500.0);
+    check_bist_length(1'b0);
+    #(1500.0);
     polls = 0;
     do begin
       apb_read(ADDR_STATUS, data);
@@ -2007,6 +2120,7 @@ module recife_eoc_tb;
     end while (!data[1] && polls < 50);
     if (data[3:1] != 3'b011) fail($sformatf("STATUS %h with a planted fault: done, in force and failed expected", data));
     expect_register(ADDR_BIST_PASS, 32'h000F_FFFF & ~(32'h1 << fault_index));
+    bist_restart(1'b1, 20'hF_FFFF & ~(20'h1 << fault_index));
     ready_quiet = 1'b0;
     apb_write(ADDR_BIST_CTRL, 0);
     #(1500.0);
