@@ -55,6 +55,6 @@ Setup at sign-off (+0.312 ns) reads less than the flow's last extraction (+0.504
 layout; on run 3's layout the two were +0.692 and +0.793. Not diagnosed further, since both
 pass. Left out by the configuration, and so not signed off by these runs: the kit's extra DRC
 rules (``[decks] extra_rules = false``, as the command allows above 10,000 cells) and metal
-density. Surviving mutants (the mutants check passes with them): 14, 18, 22 and 27 of the 30,
-and 91, 97, 104 and 110 of the control set; each is listed with its reason in the closing notes
-of the specification's verification section.
+density. Surviving mutants of this run (the mutants check passes with them): 14, 18, 22 and 27
+of the 30, and 91, 97, 104 and 110 of the control set. ``mutants.rst`` gives the tests that
+were added for three of them and the reasons for the rest.

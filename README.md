@@ -15,7 +15,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Targets and results
 
 Figures come from the runs named in the last column, on the layouts that `make flow` builds from
-commit 2763718 (RTL frozen at a7fbbd9). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
+commit 2763718 (RTL frozen at a7fbbd9), and on the testbench of commit 64edad4, with which both
+levels passed whole again on the same layouts. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.19 ns uncertainty after extraction, hold at the fast corner, unless noted.
 
 | target | limit | measured | run |
@@ -34,7 +35,7 @@ and 0.19 ns uncertainty after extraction, hold at the fast corner, unless noted.
 | cells | 54,000 quadrant, 50,000 top | 27,926 and 18,247 synthesized | sign-off `size` |
 | bench | all runs pass | 12 of 12 at both levels | sign-off `bench` |
 | coverage | 90% lines and branches | 98.25% and 97.24% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | quadrant 26 of 30 and 16 of 20; top 28 of 30 and 16 of 20 | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | quadrant 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`, `runs/mutants.rst` |
 | router DRC, antennas | none | 0 and 0 at both levels | flow, sign-off `routing` and `antenna` |
 | kit DRC and LVS | no marker | clean at both levels (main rules) | whole sign-off |
 
@@ -46,7 +47,8 @@ with supply pins only at the taps, and the UPF in `upf/`. Six contexts per quadr
 the planned 27,000 cells (`runs/n_contexts.rst`). The RTL is frozen at commit a7fbbd9 (see the
 specification, RTL freeze).
 
-**Signed off.** On the layouts of commit 2763718, `signoff run` passed whole at both levels:
+**Signed off.** On the layouts of commit 2763718, `signoff run` passed whole at both levels, and
+again with the testbench of commit 64edad4:
 SIGNOFF PASS for `eoc_quadrant` (28 checks) and then for `recife_eoc` (30 checks, the
 quadrant's LVS and DRC taken from its own passing run on the same GDS). The figures are
 recorded in `runs/signoff.csv`, and `signoff/pending` is empty and removed. The project's own
@@ -55,8 +57,8 @@ same layouts.
 
 Left out by the sign-off configuration, and so not signed off: the kit's extra DRC rules and
 metal density (`[decks] extra_rules = false`, which the command allows above 10,000 cells), and
-timing in shift mode across the hierarchy. Mutants that survive (the check passes with them)
-are listed in the sign-off reports and in `runs/signoff_quadrant_2.rst`. Setup at the top
+timing in shift mode across the hierarchy. The eleven mutants that survive (the check passes
+with them) are listed in `runs/mutants.rst`, each with the reason why no port can show it. Setup at the top
 reads +0.047 ns against the quadrant's Liberty view, where flat timing reads +0.413 ns.
 
 ## Building and testing
