@@ -16,6 +16,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# Data transitions within 1.0 ns, well inside the kit's 2.5 ns: a weak driver on a long net
+# otherwise stretches its edge to 1.7 ns, and sign-off's extraction stretches it further.
+# Nets held constant by tie cells switch never and keep the kit's limit.
+set_max_transition -data_path 1.0 [all_clocks]
 
 source /opt/signoff/sdc.tcl
 set clk_at [at_mean_arrival clk]

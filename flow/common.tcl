@@ -85,10 +85,52 @@ proc set_hold_margins {} {
   # quadrants' too, with no credit for a clock path shared with that reference. Here the mean
   # takes the top's registers alone and the reference shares the center tap's tree, which hid
   # about 0.15 ns of hold at the fast corner, so these outputs keep 0.2 ns more.
+  # The scan outputs of the top's own clk chains, 16 and 17, are timed so too in shift mode,
+  # where flat timing read them 0.016 ns short at the fast corner.
   set links [get_ports -quiet {link_data[*] link_valid[*] link_phase}]
   if {[llength $links] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend links {*}[get_ports -quiet {scan_out[16] scan_out[17]}]
     set_output_delay {*}[at_mean_arrival clk] -min -0.2 $links
   }
+}
+
+# The functional constraints hold scan_en and scan_mode at 0, which leaves the shift paths,
+# scan data pins and the scan outputs behind their gates, untimed. Hold is worst of the two
+# modes, and is repaired in each: shift differs only in its period, which hold does not read.
+proc scan_held_ports {} {
+  return [get_ports -quiet {scan_en scan_mode}]
+}
+
+proc worst_hold {} {
+  set worst [sta::worst_slack -min]
+  set held [scan_held_ports]
+  if {[llength $held] > 0} {
+    set_case_analysis 1 $held
+    set worst [expr {min($worst, [sta::worst_slack -min])}]
+    set_case_analysis 0 $held
+  }
+  return $worst
+}
+
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+  set held [scan_held_ports]
+  if {[llength $held] > 0} {
+    set_case_analysis 1 $held
+    puts "shift mode: worst hold [format %.3f [sta::worst_slack -min]] ns before repair"
+    repair_timing -hold -hold_margin $margin
+    set_case_analysis 0 $held
+  }
+}
+
+# Wires of the routed layout, extracted with their coupling and read back as a SPEF, as the
+# hand-off views and sign-off take them. Extraction for timing alone gave about 10% less load
+# on long nets, and a routed quadrant 0.19 ns more setup slack than sign-off read.
+proc extract_wires {} {
+  global platform results
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/wires.spef
+  read_spef $results/wires.spef
 }
 
 proc save_stage {name} {
@@ -271,9 +313,11 @@ proc route_in_detail {report} {
 }
 
 # Ports whose net reaches anything but exactly one buffer, besides clock inputs, which the tree's
-# root buffer serves. Antenna diodes don't count, and a quadrant pin stands for the buffer that
-# the quadrant has at each of its own ports, unless the pin has no arc in its timing view
-# beyond the wire to it, as an unread input has.
+# root buffer serves. Antenna diodes don't count beside a buffer, and a quadrant pin stands for
+# the buffer that the quadrant has at each of its own ports, unless the pin has no arc in its
+# timing view beyond the wire to it, as an unread input has, or an antenna diode shares its
+# net: sign-off, which sees the quadrant as a timing view, then finds the port meeting a cell
+# that is no buffer.
 proc bare_ports {} {
   set bare {}
   foreach port [get_ports *] {
@@ -282,9 +326,12 @@ proc bare_ports {} {
       continue
     }
     set pins {}
+    set diodes 0
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
         lappend pins $pin
+      } else {
+        incr diodes
       }
     }
     if {[llength $pins] == 0} {
@@ -293,7 +340,7 @@ proc bare_ports {} {
     if {[llength $pins] != 1 || ![regexp {^(sg13g2_(buf|dlygate)|eoc_quadrant$)} [get_property [get_cells -of_objects $pins] ref_name]]} {
       lappend bare $port
     } elseif {[get_property [get_cells -of_objects $pins] ref_name] eq "eoc_quadrant"
-        && [llength [get_timing_edges -from $pins]] + [llength [get_timing_edges -to $pins]] <= 1} {
+        && ($diodes > 0 || [llength [get_timing_edges -from $pins]] + [llength [get_timing_edges -to $pins]] <= 1)} {
       lappend bare $port
     }
   }

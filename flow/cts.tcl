@@ -13,7 +13,7 @@ set_hold_margins
 estimate_parasitics -placement
 repair_electrical
 repair_setup
-repair_timing -hold -hold_margin 0.03
+repair_hold 0.03
 buffer_bare_ports
 detailed_placement
 check_placement -verbose

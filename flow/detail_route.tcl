@@ -6,6 +6,6 @@ route_in_detail $reports/9_detail_route_drc.rpt
 puts "route violations [detailed_route_num_drvs]"
 check_antennas -report_file $reports/9_detail_route_antennas.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 report_stage 9_detail_route
 save_stage 9_detail_route

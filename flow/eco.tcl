@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 load_stage 10_fill {slow fast}
 set_hold_margins
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 report_stage 11_eco_before
 
 # Slew and load are repaired on the extracted wires in every run, and timing where it still
@@ -25,8 +25,8 @@ if {[sta::worst_slack -max] < 0} {
 }
 # hold is repaired to the margin of the routing stages, not only where it fails: a routed
 # quadrant with 0.003 ns left kept it, and sign-off reads a few ps either way
-if {[sta::worst_slack -min] < 0.03} {
-  repair_timing -hold -hold_margin 0.03
+if {[worst_hold] < 0.03} {
+  repair_hold 0.03
 }
 buffer_bare_ports
 set locked {}
@@ -48,7 +48,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 puts "route violations [detailed_route_num_drvs]"
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 
 report_stage 11_eco
 save_stage 11_eco

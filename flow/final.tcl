@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
 load_stage 11_eco {slow fast}
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 report_stage 12_final
 detailed_route -check_only -output_drc $reports/12_final_drc.rpt
 puts "route violations [detailed_route_num_drvs]"

@@ -29,13 +29,13 @@ for {set round 1} {$round <= 3} {incr round} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   puts "global route: $electrical slew, load and fanout violations"
-  if {$round > 1 && $electrical == 0 && [sta::worst_slack -max] >= 0.1 && [sta::worst_slack -min] >= 0} {
+  if {$round > 1 && $electrical == 0 && [sta::worst_slack -max] >= 0.1 && [worst_hold] >= 0} {
     break
   }
   puts "global route repair round $round"
   repair_electrical
   repair_setup -setup_margin 0.1
-  repair_timing -hold -hold_margin 0.03
+  repair_hold 0.03
   buffer_bare_ports
   detailed_placement
   global_route {*}$route_options

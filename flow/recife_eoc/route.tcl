@@ -37,6 +37,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "antenna diodes at the quadrants: $diodes"
+# a port whose net now holds a diode beside the quadrant pin gets its own buffer
+buffer_bare_ports
 global_connect
 detailed_placement
 check_placement -verbose
