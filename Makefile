@@ -21,6 +21,7 @@ TOP := recife_eoc
 QUADRANT_RTL := $(filter-out rtl/$(TOP).sv,$(RTL))
 QUADRANT_SDC := constraints/$(QUADRANT)_func.sdc
 TOP_SDC := constraints/$(TOP)_func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 VIEWS := $(BUILD)/$(QUADRANT)/views
 TOP_VIEWS := $(BUILD)/$(TOP)/views
 QUADRANT_VIEWS := $(VIEWS)/$(QUADRANT).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(QUADRANT)_$(corner).lib)
@@ -258,7 +259,7 @@ model:
 
 .PHONY: signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
-ci: check-model check-function check-mutants flow check-early check-layout check-floorplan xprop equivalence
+ci: check-model check-function check-mutants flow check-early check-layout check-floorplan flat-timing xprop equivalence
 
 check-model:
 	python3 model/gen_cases.py --check
@@ -328,7 +329,15 @@ flat_settings = CHECK_CORNER=$(1) CHECK_OUTPUT=$(CURDIR)/$(4) CHECK_SDC=$(TOP_SD
   CHECK_QUADRANT_NETLIST=$(3) CHECK_TOP_SPEF=$(TOP_VIEWS)/$(TOP)_$(1).spef \
   CHECK_QUADRANT_SPEF=$(VIEWS)/$(QUADRANT)_$(1).spef
 
-flat-timing: $(foreach corner,$(OWN_CORNERS),$(OWN)/flat/$(corner).check)
+flat-timing: $(foreach corner,$(OWN_CORNERS),$(OWN)/flat/$(corner).check $(OWN)/flat/shift_$(corner).check)
+
+# shift mode across the hierarchy, which the top's sign-off times only against the quadrant's
+# functional Liberty view
+$(OWN)/flat/shift_%.check: FORCE
+	@mkdir -p $(@D)
+	@$(call time_flat,$(call flat_settings,$*,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(@D)/shift_$*.rpt) \
+	  CHECK_MODE=shift CHECK_SDC=$(TOP_SHIFT_SDC),$(@D)/shift_$*.log); status=$$?; \
+	  $(call verdict,$(@D)/shift_$*.log,^FLAT TIMING,FLAT TIMING shift $*); exit $$status
 
 $(OWN)/flat/%.check: FORCE
 	@mkdir -p $(@D)
@@ -417,7 +426,8 @@ equivalence-quadrant: FORCE
 equivalence-top: FORCE
 	$(call equivalence,$(TOP),$(TOP_NETLIST),$(QUADRANT),$(RTL),clk pclk,$(OWN)/equivalence/$(TOP))
 
-# Each check once on a planted fault, which it must report: a slow clock leaf in the top, a scan chain
+# Each check once on a planted fault, which it must report: a slow clock leaf in the top (clk skew,
+# and shift hold across the hierarchy at the fast corner), a scan chain
 # cut in the top, an SRAM fault before the first BIST run, an open clamp on quadrant 1 and two swapped
 # inputs of a gate in the quadrant.
 BAD := $(OWN)/bad
@@ -432,6 +442,7 @@ own-checks-bad: $(LIBERTY_CELLS) FORCE
 	@mkdir -p $(BAD)
 	@python3 scripts/bad_netlist.py --cell sg13g2_buf_8 --recell 'clkbuf_leaf_\S*_clk' sg13g2_dlygate4sd3_1 $(TOP_NETLIST) $(BAD)/skew.v
 	$(call expect_failure,skew,flat-timing OWN_CORNERS=slow OWN=$(BAD)/skew TOP_NETLIST=$(BAD)/skew.v,^CLK SKEW slow FAIL)
+	$(call expect_failure,shift,$(BAD)/shift/flat/shift_fast.check OWN=$(BAD)/shift TOP_NETLIST=$(BAD)/skew.v,^FLAT TIMING shift fast FAIL)
 	@python3 scripts/bad_netlist.py --cut "$$(awk -F'\t' '$$2 == 17 && $$4 == 1000 { print $$5 }' $(BUILD)/$(TOP)/reports/scan_chains.tsv \
 	  | python3 -c 'import re, sys; print(re.escape(sys.stdin.read().strip()))')" $(TOP_NETLIST) $(BAD)/cut.v
 	$(call expect_failure,cut,scan-shift OWN=$(BAD)/cut LIBERTY_CELLS=$(LIBERTY_CELLS) TOP_NETLIST=$(BAD)/cut.v,^chain 17:.*wrong)

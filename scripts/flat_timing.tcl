@@ -1,4 +1,13 @@
 set corner $::env(CHECK_CORNER)
+# func, or shift with the top's shift constraints; only func measures the clk skew
+set mode func
+if {[info exists ::env(CHECK_MODE)]} {
+  set mode $::env(CHECK_MODE)
+}
+if {$mode ni {func shift}} {
+  error "unknown mode '$mode'"
+}
+set label [expr {$mode eq "func" ? $corner : "$mode $corner"}]
 set output $::env(CHECK_OUTPUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -19,23 +28,34 @@ if {[llength $quadrants] != 4} {
   error "expected 4 quadrant instances, found [llength $quadrants]"
 }
 
-# The top's constraints find the link FIFO SRAMs with -hierarchical, which in the flat design also
-# matches the sixteen quadrant SRAMs, so the query is narrowed to the top's own level. The quadrant's
-# read capture multicycle is then given again for each instance.
+# The top's functional constraints find the link FIFO SRAMs with -hierarchical, which in the flat
+# design also matches the sixteen quadrant SRAMs, so the query is narrowed to the top's own level.
+# The quadrant's read capture multicycle is then given again for each instance. The shift
+# constraints of both levels have neither, and are read as they are.
 set ::clock_tree_built 1
 set input [open $::env(CHECK_SDC)]
 set text [read $input]
 close $input
-set narrowed [string map {{get_cells -hierarchical -filter} {get_cells -filter}} $text]
-if {$narrowed eq $text} {
-  error "the top constraints no longer query the SRAMs with -hierarchical; check the narrowing"
+if {$mode eq "func"} {
+  set narrowed [string map {{get_cells -hierarchical -filter} {get_cells -filter}} $text]
+  if {$narrowed eq $text} {
+    error "the top constraints no longer query the SRAMs with -hierarchical; check the narrowing"
+  }
+} else {
+  if {[string first "-hierarchical" $text] >= 0 || [string first "multicycle" $text] >= 0} {
+    error "the top's shift constraints now hold a hierarchical query or a multicycle; give the flat design its own"
+  }
+  set narrowed $text
 }
-set flat_sdc [file dirname $output]/recife_eoc_flat_$corner.sdc
+set flat_sdc [file dirname $output]/recife_eoc_flat_${mode}_$corner.sdc
 set sdc [open $flat_sdc w]
 puts -nonewline $sdc $narrowed
 close $sdc
 read_sdc $flat_sdc
 foreach quadrant $quadrants {
+  if {$mode ne "func"} {
+    break
+  }
   set name [get_full_name $quadrant]
   set srams [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" $name/*]
   set captures [get_cells "$name/*.u_collar.rdata\[*"]
@@ -82,14 +102,14 @@ foreach side {max min} check {setup hold} {
   set wns [figure report_wns $side]
   set tns [figure report_tns $side]
   set worst [figure report_worst_slack $side]
-  say [format "%s %-5s WNS %8.3f ns  TNS %10.3f ns  worst slack %8.3f ns" $corner $check $wns $tns $worst]
+  say [format "%s %-5s WNS %8.3f ns  TNS %10.3f ns  worst slack %8.3f ns" $label $check $wns $tns $worst]
   set summary($check) [format "%s worst slack %.3f ns, TNS %.3f ns" $check $worst $tns]
   if {$worst < 0} {
     set failed 1
   }
 }
 
-say "$corner drivers without parasitics: $unannotated"
+say "$label drivers without parasitics: $unannotated"
 foreach side {max min} {
   report_checks -path_delay $side -group_path_count 10 -format end -digits 3 >> $output
   report_checks -path_delay $side -format full_clock_expanded -digits 3 >> $output
@@ -106,7 +126,7 @@ foreach side {max min} check {setup hold} {
       error "no $check path $way of the quadrants"
     }
     set path [lindex $paths 0]
-    say [format "%s %-5s boundary %-3s worst slack %8.3f ns  from %s  to %s" $corner $check $way \
+    say [format "%s %-5s boundary %-3s worst slack %8.3f ns  from %s  to %s" $label $check $way \
       [get_property $path slack] [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
   }
@@ -118,38 +138,45 @@ foreach side {max min} {
   report_checks -path_delay $side -through [get_pins $inputs] -format full_clock_expanded -digits 3 >> $output
 }
 
-# Clock arrival at every rising-edge register on clk, top and quadrants, midway between early and
-# late so that the derates of the constraints do not widen it. Macros and clock gates are no sinks.
-set head "(clk ^) r "
-set arrivals {}
-foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-  set cell [$pin instance]
-  if {[get_property $cell is_macro]} {
-    continue
+if {$mode eq "func"} {
+  # Clock arrival at every rising-edge register on clk, top and quadrants, midway between early and
+  # late so that the derates of the constraints do not widen it. Macros and clock gates are no sinks.
+  set head "(clk ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "no clk arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
   }
-  with_output_to_variable text [list report_arrival -digits 6 $pin]
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no clk arrival at [get_full_name $pin]"
+  set arrivals [lsort -real -index 1 $arrivals]
+  lassign [lindex $arrivals 0] first_pin first_time
+  lassign [lindex $arrivals end] last_pin last_time
+  set spread [expr {$last_time - $first_time}]
+  set counts {}
+  foreach item $arrivals {
+    set level [expr {[regexp {^(u_quadrant_[0-3])/} [lindex $item 0] -> name] ? $name : "top"}]
+    dict incr counts $level
   }
-  lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+  say [format "%s clk arrival %.3f .. %.3f ns over %d registers (%s)" $corner $first_time $last_time \
+    [llength $arrivals] [join [lmap {key value} $counts { string cat "$key $value" }] ", "]]
+  say "$corner clk earliest $first_pin, latest $last_pin"
+  close $report
+} else {
+  close $report
 }
-set arrivals [lsort -real -index 1 $arrivals]
-lassign [lindex $arrivals 0] first_pin first_time
-lassign [lindex $arrivals end] last_pin last_time
-set spread [expr {$last_time - $first_time}]
-set counts {}
-foreach item $arrivals {
-  set level [expr {[regexp {^(u_quadrant_[0-3])/} [lindex $item 0] -> name] ? $name : "top"}]
-  dict incr counts $level
-}
-say [format "%s clk arrival %.3f .. %.3f ns over %d registers (%s)" $corner $first_time $last_time \
-  [llength $arrivals] [join [lmap {key value} $counts { string cat "$key $value" }] ", "]]
-say "$corner clk earliest $first_pin, latest $last_pin"
-close $report
 
 set timing [expr {$failed ? "FAIL" : "PASS"}]
-puts "FLAT TIMING $corner $timing: $summary(setup), $summary(hold)"
+puts "FLAT TIMING $label $timing: $summary(setup), $summary(hold)"
+if {$mode ne "func"} {
+  exit $failed
+}
 set skew [expr {$spread <= $skew_limit ? "PASS" : "FAIL"}]
 puts [format "CLK SKEW %s %s: %.3f ns across %d registers, limit %.1f ns" $corner $skew $spread [llength $arrivals] $skew_limit]
 if {$failed || $spread > $skew_limit} {
