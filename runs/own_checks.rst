@@ -12,8 +12,9 @@ check                         target               inputs
 ============================  ===================  ==================================================
 flat timing, clk skew         ``flat-timing``      both routed netlists, each level's SPEF (quadrant SPEF
                                                    on ``u_quadrant_0`` to ``u_quadrant_3``), the top's
-                                                   functional SDC, slow and fast kit Liberty,
-                                                   propagated clocks, one session a corner
+                                                   functional and shift SDC, slow and fast kit
+                                                   Liberty, propagated clocks, one session a corner
+                                                   and mode (skew in ``func`` only)
 scan shift                    ``scan-shift``       both netlists, cells from the kit's Liberty, chain
                                                    lengths from each level's ``scan_chains.tsv``
 memory BIST                   ``netlist-bist``     both netlists, the testbench's ``+test=bist`` run
@@ -87,6 +88,7 @@ Planted faults
 check                  fault                                                reported
 =====================  ===================================================  ======================
 clk skew               a top clock leaf buffer made a ``dlygate4sd3_1``     skew 0.896 ns, FAIL
+flat timing, shift     the same netlist, shift constraints, fast corner     hold -0.108 ns, FAIL
 scan shift             SCD of flip-flop 1000 of chain 17 tied low           chain 17 wrong, FAIL
 memory BIST            SRAM fault present from 0 ns                         STATUS 0x07, FAIL
 four-state             clamp gate of ``mx_ready[4]`` made an OR             ``mx_ready`` unknown
@@ -140,3 +142,30 @@ With 4 um interface pins on the quadrant and hold repaired to its margin in the 
   EQUIVALENCE recife_eoc PASS: exit 0 after 8 s
 
 Not run, as before: timing in shift mode across the hierarchy.
+
+Run on the layouts of commit 662ac11
+------------------------------------
+
+The flat check gained the shift mode (commit 213081a). On the layouts of 2763718 it failed::
+
+  FLAT TIMING shift slow PASS: setup worst slack 1.679 ns, TNS 0.000 ns, hold worst slack 0.198 ns, TNS 0.000 ns
+  FLAT TIMING shift fast FAIL: setup worst slack 4.356 ns, TNS 0.000 ns, hold worst slack -0.016 ns, TNS -0.019 ns
+
+on the top's ``scan_out[16]`` and ``scan_out[17]`` (see ``transitions_shift.rst``). On the layouts
+that ``make flow`` builds from commit 662ac11, ``make own-checks`` passed every check::
+
+  FLAT TIMING slow PASS: setup worst slack 0.108 ns, TNS 0.000 ns, hold worst slack 0.069 ns, TNS 0.000 ns
+  CLK SKEW slow PASS: 0.436 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING shift slow PASS: setup worst slack 0.980 ns, TNS 0.000 ns, hold worst slack 0.069 ns, TNS 0.000 ns
+  FLAT TIMING fast PASS: setup worst slack 1.931 ns, TNS 0.000 ns, hold worst slack 0.072 ns, TNS 0.000 ns
+  CLK SKEW fast PASS: 0.177 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING shift fast PASS: setup worst slack 4.040 ns, TNS 0.000 ns, hold worst slack 0.072 ns, TNS 0.000 ns
+  SCAN PASS: 19 chains shift their length, 3031 edges at 50 ns
+  NETLIST BIST PASS: BENCH PASS
+  XPROP PASS: 12 frames without quadrant 1, no unknown output
+  XPROP PASS: no control output unknown after reset
+  EQUIVALENCE eoc_quadrant PASS: exit 0 after 7 s
+  EQUIVALENCE recife_eoc PASS: exit 0 after 2 s
+
+``make own-checks-bad`` reported each of its six planted faults. Not run: the full testbench on the
+netlists outside sign-off (its gatesim check runs it), and the four-state benches with cell delays.

@@ -127,11 +127,30 @@ the router's checker after detailed routing. Area is the design area over the co
      - 0
      - center 63.8% (61.7% placed)
 
+   * - transitions
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +0.559
+     - 0
+     - +0.086
+     - 189 edges
+     - 0
+     - 71.7% (65.4% placed)
+   * - transitions
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.359
+     - 0
+     - +0.072
+     - 47 edges
+     - 0
+     - center 64.1% (62.3% placed)
+
 Records
 -------
 
 Each record below gives the failing paths or report lines, the diagnosis, the fix and the
 figures before and after: ``place_5ctx.rst``, ``n_contexts.rst``, ``aligned_pins.rst``,
 ``signoff_quadrant_1.rst``, ``rebalance.rst``, ``signoff_top_1.rst``, ``flow_repairs.rst``,
-``signoff_quadrant_2.rst`` and ``signoff_top_2.rst``. The cell counts of the first synthesis are in
+``signoff_quadrant_2.rst``, ``signoff_top_2.rst`` and ``transitions_shift.rst``. The cell counts of the first synthesis are in
 ``cell_counts.rst`` and the project's own checks in ``own_checks.rst``.

@@ -15,22 +15,23 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Targets and results
 
 Figures come from the runs named in the last column, on the layouts that `make flow` builds from
-commit 2763718 (RTL frozen at a7fbbd9), and on the testbench of commit 64edad4, with which both
-levels passed whole again on the same layouts. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
+commit 662ac11 (RTL frozen at a7fbbd9, testbench of commit 64edad4), on which both levels passed
+whole sign-off. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.19 ns uncertainty after extraction, hold at the fast corner, unless noted.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 6.25 ns (160 MHz) | setup +0.312 ns quadrant, +0.047 ns top (quadrant as its Liberty view); hold +0.085 / +0.067 ns | whole sign-off, `runs/signoff_quadrant_2.rst` (run 4), `runs/signoff_top_2.rst` |
-| flat timing across the hierarchy | met | setup +0.413 ns slow, hold +0.051 ns fast | own checks (`runs/own_checks.rst`) |
+| clock `clk` | 6.25 ns (160 MHz) | setup +0.576 ns quadrant, +0.395 ns top (quadrant as its Liberty view); hold +0.099 / +0.072 ns | whole sign-off, `runs/transitions_shift.rst` |
+| flat timing across the hierarchy | met | `func`: setup +0.108 ns slow, hold +0.072 ns fast; `shift`: setup +0.980 ns slow, hold +0.072 ns fast | own checks (`runs/own_checks.rst`) |
+| data transitions | 1.0 ns (project's rule; kit 2.5 ns) | met in both modes at every corner | sign-off `electrical` |
 | setup / hold uncertainty | 190 / 50 ps | as set in every SDC (sign-off `sdc` passes) | whole sign-off |
 | port budgets (matrix, TTC, links, APB) | 2.5, 3.1, 2.8, 25 ns | as set, against the mean clock arrival (`sdc` passes) | whole sign-off |
-| skew on `clk` across the strip | 0.7 ns | 0.458 ns slow, 0.187 ns fast, 51,660 registers | own checks |
-| utilization | 62% | quadrant 65.2% placed (70.3% final), top center 61.7% placed (63.8% final) | floorplan check |
+| skew on `clk` across the strip | 0.7 ns | 0.436 ns slow, 0.177 ns fast, 51,660 registers | own checks |
+| utilization | 62% | quadrant 65.4% placed (71.7% final), top center 62.3% placed (64.1% final) | floorplan check |
 | channels between partitions | at most 30 um | 29.76 um, no cells | floorplan check |
-| IR drop, quadrant rail | 0.7% at workload power | 0.051% in the quadrant, 0.114% at the top up to its pins | whole sign-off, both levels |
-| IR drop, always-on rail | 0.8% at workload power | VDD 0.436%, VSS 0.579% | whole sign-off of the top |
-| power at the workload | | 33.4 mW a quadrant, 178.5 mW in all (typical corner) | whole sign-off |
+| IR drop, quadrant rail | 0.7% at workload power | 0.048% in the quadrant, 0.113% at the top up to its pins | whole sign-off, both levels |
+| IR drop, always-on rail | 0.8% at workload power | VDD 0.487%, VSS 0.584% | whole sign-off of the top |
+| power at the workload | | 32.8 mW a quadrant, 177.2 mW in all (typical corner) | whole sign-off |
 | trigger period at full occupancy | at most 160 cycles | 160 (134 words a frame) | bench, workload run |
 | cells | 54,000 quadrant, 50,000 top | 27,926 and 18,247 synthesized | sign-off `size` |
 | bench | all runs pass | 12 of 12 at both levels | sign-off `bench` |
@@ -47,19 +48,24 @@ with supply pins only at the taps, and the UPF in `upf/`. Six contexts per quadr
 the planned 27,000 cells (`runs/n_contexts.rst`). The RTL is frozen at commit a7fbbd9 (see the
 specification, RTL freeze).
 
-**Signed off.** On the layouts of commit 2763718, `signoff run` passed whole at both levels, and
-again with the testbench of commit 64edad4:
-SIGNOFF PASS for `eoc_quadrant` (28 checks) and then for `recife_eoc` (30 checks, the
-quadrant's LVS and DRC taken from its own passing run on the same GDS). The figures are
-recorded in `runs/signoff.csv`, and `signoff/pending` is empty and removed. The project's own
-checks (flat timing, skew, scan shift, netlist BIST, four-state runs, equivalence) pass on the
-same layouts.
+**Signed off.** On the layouts that `make flow` builds from commit 662ac11, `signoff run` passed
+whole at both levels: SIGNOFF PASS for `eoc_quadrant` (28 checks) and then for `recife_eoc` (30
+checks, the quadrant's LVS and DRC taken from its own passing run on the same GDS). The figures
+are recorded in `runs/signoff.csv`, and `signoff/pending` is empty and removed. The project's own
+checks (flat timing in both modes, skew, scan shift, netlist BIST, four-state runs, equivalence)
+pass on the same layouts. That commit held data transitions to 1.0 ns, made the flow time the
+routed layout on a SPEF as sign-off does (its last slack is now within 40 ps of sign-off's), and
+repaired hold in shift mode, which flat timing had found 0.016 ns short at the top's
+`scan_out[16]` (`runs/transitions_shift.rst`).
 
 Left out by the sign-off configuration, and so not signed off: the kit's extra DRC rules and
-metal density (`[decks] extra_rules = false`, which the command allows above 10,000 cells), and
-timing in shift mode across the hierarchy. The eleven mutants that survive (the check passes
-with them) are listed in `runs/mutants.rst`, each with the reason why no port can show it. Setup at the top
-reads +0.047 ns against the quadrant's Liberty view, where flat timing reads +0.413 ns.
+metal density (`[decks] extra_rules = false`, which the command allows above 10,000 cells; no
+fill is drawn). Shift mode across the hierarchy is covered by the project's flat check only,
+since the top's sign-off sees the quadrant through its functional timing view. The eleven
+mutants that survive (the check passes with them) are listed in `runs/mutants.rst`, each with
+the reason why no port can show it. Flat setup at the slow corner (+0.108 ns) reads less than
+the top's sign-off (+0.395 ns): its worst path ends at `mx_ready[11]`, whose output budget the
+flat session takes from a mean clock arrival that includes the quadrants' later registers.
 
 ## Building and testing
 
@@ -67,7 +73,7 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 the model check, lock, design, bench and coverage at both levels, mutants at both levels,
 the flow to GDS at both levels, early sign-off on each placed layout, the routed layouts
 against constraints, macros, supplies, routing and slack, the floorplan and scan check with its
-bad case, the two four-state runs and equivalence of the routed netlists with the RTL.
+bad case, flat timing of both levels in both modes, the two four-state runs and equivalence of the routed netlists with the RTL.
 
 | target | what it does |
 |---|---|
