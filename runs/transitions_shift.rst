@@ -135,3 +135,26 @@ Flat setup at the slow corner fell from +0.413 to +0.108 ns. Its worst path now 
 ``sg13g2_dlygate4sd3_1`` (0.64 ns) that hold repair put in the port buffer's place, against the
 flat session's mean clock arrival, which includes the quadrants' later registers. The top's
 sign-off, whose mean takes the top's registers, reads this path with more margin.
+
+The kit's extra rules and density
+---------------------------------
+
+Both configurations had left the kit's extra DRC rules out, as the command allows above
+10,000 cells. A run of ``drc`` alone on the quadrant's layout of 662ac11, from a copy of its
+configuration with the extra rules and the density rules on, took 33 minutes. Every main and
+extra rule held; only the seven global density rules failed, each with one marker over the
+whole block::
+
+  FAIL  drc          3 of 10 items passed, 2002 s
+          fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1605.84, 282.50) in eoc_quadrant
+          fail rule/M2.j ... rule/M5.j: the same for Metal2 to Metal5
+          fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.' ...
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+
+No fill is drawn at either level, so density stays unchecked and open. The same run at the top,
+with the extra rules and the quadrant as the black box of its passing run, passed in 33
+minutes (``PASS drc 3 of 3 items passed, 1967 s``). Both configurations now run the extra rules
+(``[decks] extra_rules = true``). The quadrant then passed whole again with them (28 checks,
+SIGNOFF PASS, ``drc`` in 2,088 s, the same figures as above).
+The top followed, whole with the extra rules (30 checks, SIGNOFF PASS, ``drc`` in 2,158 s,
+``levels`` passing on the quadrant's run with the extra rules, the same figures as above).

@@ -14,4 +14,6 @@ def = "$final/final.def"
 gds = "$final/final.gds"
 
 [decks]
-extra_rules = false
+# The kit's extra rules run too (33 minutes on this block). Its density rules are left out: no
+# fill is drawn, and without it the global minimum densities of Metal1 to TopMetal2 fail.
+extra_rules = true

@@ -21,4 +21,7 @@ def = "$final/final.def"
 gds = "$final/final.gds"
 
 [decks]
-extra_rules = false
+# The kit's extra rules run too (33 minutes on this level). Its density rules are left out: no
+# fill is drawn, and without it the quadrant fails the global minimum densities of Metal1 to
+# TopMetal2.
+extra_rules = true

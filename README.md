@@ -38,7 +38,7 @@ and 0.19 ns uncertainty after extraction, hold at the fast corner, unless noted.
 | coverage | 90% lines and branches | 98.25% and 97.24% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | quadrant 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`, `runs/mutants.rst` |
 | router DRC, antennas | none | 0 and 0 at both levels | flow, sign-off `routing` and `antenna` |
-| kit DRC and LVS | no marker | clean at both levels (main rules) | whole sign-off |
+| kit DRC and LVS | no marker | clean at both levels, main and extra rules; density not checked (no fill) | whole sign-off, `runs/transitions_shift.rst` |
 
 ## State
 
@@ -58,9 +58,9 @@ routed layout on a SPEF as sign-off does (its last slack is now within 40 ps of 
 repaired hold in shift mode, which flat timing had found 0.016 ns short at the top's
 `scan_out[16]` (`runs/transitions_shift.rst`).
 
-Left out by the sign-off configuration, and so not signed off: the kit's extra DRC rules and
-metal density (`[decks] extra_rules = false`, which the command allows above 10,000 cells; no
-fill is drawn). Shift mode across the hierarchy is covered by the project's flat check only,
+Left out by the sign-off configuration, and so not signed off: metal density. No fill is drawn,
+and the quadrant without fill fails the kit's seven global minimum-density rules (Metal1 to
+TopMetal2); every other main and extra rule of the kit's deck passes at both levels. Shift mode across the hierarchy is covered by the project's flat check only,
 since the top's sign-off sees the quadrant through its functional timing view. The eleven
 mutants that survive (the check passes with them) are listed in `runs/mutants.rst`, each with
 the reason why no port can show it. Flat setup at the slow corner (+0.108 ns) reads less than
