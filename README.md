@@ -49,8 +49,9 @@ the planned 27,000 cells (`runs/n_contexts.rst`). The RTL is frozen at commit a7
 specification, RTL freeze).
 
 **Signed off.** On the layouts that `make flow` builds from commit 662ac11, `signoff run` passed
-whole at both levels: SIGNOFF PASS for `eoc_quadrant` (28 checks) and then for `recife_eoc` (30
-checks, the quadrant's LVS and DRC taken from its own passing run on the same GDS). The figures
+whole at both levels with the configuration of commit 893ba7f, which runs the kit's extra DRC
+rules: SIGNOFF PASS for `eoc_quadrant` (28 checks) and then for `recife_eoc` (30 checks, the
+quadrant's LVS and DRC taken from its own passing run on the same GDS). The figures
 are recorded in `runs/signoff.csv`, and `signoff/pending` is empty and removed. The project's own
 checks (flat timing in both modes, skew, scan shift, netlist BIST, four-state runs, equivalence)
 pass on the same layouts. That commit held data transitions to 1.0 ns, made the flow time the
