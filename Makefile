@@ -257,7 +257,7 @@ signoff: flow
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
+.PHONY: fill-trial signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
 ci: check-model check-function check-mutants flow check-early check-layout check-floorplan flat-timing xprop equivalence
 
@@ -299,6 +299,14 @@ $(CHECKS)/xprop/%.log: $(RTL) tests/xprop/%.sv tb/models/$(SRAM).sv FORCE
 	@grep -q '^XPROP PASS' $@.run || { echo "$*: no XPROP PASS"; tail -20 $@.run; exit 1; }
 	@grep '^XPROP PASS' $@.run
 	@mv $@.run $@
+
+# metal fill trial on the quadrant (outside the flow and CI): draws filler into a copy of its GDS
+# and prints the global density of each layer against the kit's minimum
+fill-trial: $(BUILD)/$(QUADRANT)/final/final.gds
+	@mkdir -p $(BUILD)/fill_trial
+	klayout -zz -r scripts/fill_trial.py -rd input=$< -rd output=$(BUILD)/fill_trial/$(QUADRANT).gds \
+	  -rd macros=RM_IHPSG13 > $(BUILD)/fill_trial/$(QUADRANT).log 2>&1 || { tail -20 $(BUILD)/fill_trial/$(QUADRANT).log; exit 1; }
+	@$(call verdict,$(BUILD)/fill_trial/$(QUADRANT).log,^FILL TRIAL|^[A-Za-z0-9]+ +[0-9]|^layer|^room,fill trial)
 
 FORCE:
 
