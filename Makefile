@@ -324,9 +324,9 @@ NETLIST_MODELS := $(LIBERTY_CELLS) tests/netlist/sg13g2_slgcp_1.v tb/models/$(SR
 BIST_PLUSARGS = $(shell python3 -c 'import json; print(next(p for p in json.load(open("designs/$(TOP).json"))["bench"]["plusargs"] if p.startswith("+test=bist")))')
 
 .PHONY: own-checks flat-timing scan-shift netlist-bist netlist-xprop equivalence equivalence-quadrant equivalence-top \
-  own-checks-bad
+  antenna-strict own-checks-bad
 
-own-checks: flat-timing scan-shift netlist-bist netlist-xprop equivalence
+own-checks: flat-timing scan-shift netlist-bist netlist-xprop equivalence antenna-strict
 
 # $(call verdict,log,result lines,name): prints the result lines; a log without them fails
 verdict = grep -E '$(2)' $(1) || { echo "$(3) FAIL: no result in $(1)"; tail -5 $(1); exit 1; }
@@ -438,6 +438,25 @@ equivalence-top: FORCE
 # and shift hold across the hierarchy at the fast corner), a scan chain
 # cut in the top, an SRAM fault before the first BIST run, an open clamp on quadrant 1 and two swapped
 # inputs of a gate in the quadrant.
+# Antennas across the partitions' edges, on the top's GDS. Sign-off's antenna check reads the
+# router's view, in which a partition's abstract has no antenna values, and the kit's antenna deck
+# counts a diffusion on a gate's net even where only a metal above the checked layer joins it. The
+# strict copy of that deck, made at run time outside the repository, counts a diffusion only from
+# the layer on which it joins (about 20 minutes on 4 threads; outside CI).
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS := $(BUILD)/$(TOP)/final/final.gds
+ANTENNA_TOP := $(TOP)
+antenna-strict: $(ANTENNA_GDS) scripts/antenna_verdict.py
+	@mkdir -p $(OWN)/antenna
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(OWN)/antenna/strict.drc
+	@grep -q "put('has_diode', 0)" $(OWN)/antenna/strict.drc || { echo "ANTENNA STRICT FAIL: the deck's text has changed"; exit 1; }
+	@echo "antenna-strict: $(ANTENNA_GDS)"
+	@klayout -b -r $(OWN)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(OWN))/antenna/$(ANTENNA_TOP).lyrdb -rd threads=4 > $(OWN)/antenna/$(ANTENNA_TOP).log 2>&1 \
+	  || { echo "ANTENNA STRICT FAIL: the deck stopped"; tail -5 $(OWN)/antenna/$(ANTENNA_TOP).log; exit 1; }
+	@python3 scripts/antenna_verdict.py $(OWN)/antenna/$(ANTENNA_TOP).lyrdb $(OWN)/antenna/$(ANTENNA_TOP).log
+
 BAD := $(OWN)/bad
 # $(call expect_failure,name,make goal and settings,line that the failure must print)
 define expect_failure
@@ -460,3 +479,5 @@ own-checks-bad: $(LIBERTY_CELLS) FORCE
 	$(call expect_failure,clamp,$(BAD)/clamp/xprop/eoc_xprop_isolated_tb.done OWN=$(BAD)/clamp TOP_NETLIST=$(BAD)/clamp.v,^ERROR at .*mx_ready)
 	@python3 scripts/bad_netlist.py --cell sg13g2_a21oi_1 --swap '\S+' A1 B1 $(QUADRANT_NETLIST) $(BAD)/swap.v
 	$(call expect_failure,swap,equivalence-quadrant OWN=$(BAD)/swap QUADRANT_NETLIST=$(BAD)/swap.v,EQUIVALENCE $(QUADRANT) FAIL: exit 1)
+	@klayout -zz -r scripts/antenna_bad.py -rd output=$(BAD)/antenna.gds > $(BAD)/antenna_gds.log 2>&1 || { tail -5 $(BAD)/antenna_gds.log; exit 1; }
+	$(call expect_failure,antenna,antenna-strict OWN=$(BAD)/antenna ANTENNA_GDS=$(BAD)/antenna.gds ANTENNA_TOP=antenna_bad,^ANTENNA STRICT FAIL: [0-9]+ markers)

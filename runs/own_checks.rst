@@ -3,7 +3,8 @@ Own checks on the routed netlists
 
 These checks cover what the sign-off command does not: flat timing across the hierarchy, clk skew
 over the whole strip, scan shift through all 19 chains, memory BIST and the four-state benches on
-the routed netlists, and equivalence of each level's routed netlist with its RTL. Each is one make
+the routed netlists, equivalence of each level's routed netlist with its RTL, and antennas across
+the partitions' edges in the top's GDS. Each is one make
 target and prints a PASS or FAIL line with its figure. ``make own-checks-bad`` plants one fault for
 each check and passes only when every check reports its fault.
 
@@ -21,6 +22,9 @@ memory BIST                   ``netlist-bist``     both netlists, the testbench'
 four-state benches            ``netlist-xprop``    both netlists, the kit's cell models, ``-nospecify``
 equivalence                   ``equivalence``      routed netlist of each level against its RTL, the top
                                                    with ``eoc_quadrant`` as a black box
+antennas, strict              ``antenna-strict``   the top's merged GDS, flat with the four quadrants;
+                                                   a copy of the kit's antenna deck made at run time
+                                                   (outside CI, 20 minutes on 4 threads)
 ============================  ===================  ==================================================
 
 The flat session narrows the top's SRAM query, which with ``-hierarchical`` would also find the
@@ -93,6 +97,7 @@ scan shift             SCD of flip-flop 1000 of chain 17 tied low           chai
 memory BIST            SRAM fault present from 0 ns                         STATUS 0x07, FAIL
 four-state             clamp gate of ``mx_ready[4]`` made an OR             ``mx_ready`` unknown
 equivalence            A1 and B1 of a quadrant ``a21oi_1`` swapped          exit 1
+antennas, strict       a 99 um2 Metal1 strip on an ``inv_1`` input          14 markers, FAIL
 =====================  ===================================================  ======================
 
 Not run
@@ -169,3 +174,34 @@ that ``make flow`` builds from commit 662ac11, ``make own-checks`` passed every 
 
 ``make own-checks-bad`` reported each of its six planted faults. Not run: the full testbench on the
 netlists outside sign-off (its gatesim check runs it), and the four-state benches with cell delays.
+
+Antennas across the partitions' edges
+-------------------------------------
+
+Sign-off's antenna check reads the router's view of each level. At the top that view holds the
+quadrant's abstract, which carries no antenna values, so a net from a top driver into a quadrant
+gate, or from a quadrant driver into a top gate, is judged without the far side's gate or
+diffusion. The kit's KLayout antenna deck reads the flat GDS, but counts a diffusion on a gate's
+net even where only a metal above the checked layer joins it. ``make antenna-strict`` runs a copy
+of that deck, made at run time outside the repository, in which each layer's ratio counts a
+diffusion only once the layers up to it join it, on the top's merged GDS with the four quadrants
+flat. The flow puts an antenna diode beside each quadrant input and each top gate that a quadrant
+drives.
+
+On the layouts that ``make flow`` builds from commit 893ba7f (the same layouts as 662ac11), in
+20 minutes on 4 threads::
+
+  ANTENNA STRICT PASS: 0 markers in 31 rule categories
+
+Its planted fault is a GDS that ``scripts/antenna_bad.py`` writes: one ``sg13g2_inv_1`` from the
+kit's cell GDS with a 300 um by 0.33 um Metal1 strip on its input and no diode. The same target
+reports ``ANTENNA STRICT FAIL: 14 markers`` on it (``Ant.b`` on Metal1 to TopMetal2, for the n and
+p gate), and ``make own-checks-bad`` expects that failure.
+
+Run on this machine, layouts of commit 893ba7f
+----------------------------------------------
+
+The layouts that ``make flow`` built again on a new machine from commit 893ba7f have the same cell
+counts, slack and pictures as before. ``make own-checks`` passed every check with the same figures
+as on the layouts of 662ac11 above (equivalence of the quadrant exit 0 after 9 s), and the strict
+antenna check as given in the section above.
