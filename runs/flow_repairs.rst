@@ -2,7 +2,7 @@ Electrical repair and hold on the link outputs
 ==============================================
 
 The first whole sign-off runs failed electrical at both levels and slack at the top (see
-``signoff_quadrant_1.rst`` and ``signoff_top_1.rst``), and flat timing missed hold on the
+the run records "First whole sign-off of the quadrant" and "First whole sign-off of the top"), and flat timing missed hold on the
 top's link outputs at the fast corner by 0.062 ns.
 
 Causes: repair at global route ran only when timing failed, so nets that placement had

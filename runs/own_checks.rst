@@ -88,10 +88,13 @@ clamps of quadrants 0, 2 and 3. Every other output stays known. The BIST passes 
 Planted faults
 --------------
 
+Reported by ``make own-checks-bad`` on the layouts that ``make flow`` builds from commit 893ba7f
+(the clock skew figure was 0.896 ns on earlier layouts):
+
 =====================  ===================================================  ======================
 check                  fault                                                reported
 =====================  ===================================================  ======================
-clk skew               a top clock leaf buffer made a ``dlygate4sd3_1``     skew 0.896 ns, FAIL
+clk skew               a top clock leaf buffer made a ``dlygate4sd3_1``     skew 0.864 ns, FAIL
 flat timing, shift     the same netlist, shift constraints, fast corner     hold -0.108 ns, FAIL
 scan shift             SCD of flip-flop 1000 of chain 17 tied low           chain 17 wrong, FAIL
 memory BIST            SRAM fault present from 0 ns                         STATUS 0x07, FAIL
@@ -156,7 +159,7 @@ The flat check gained the shift mode (commit 213081a). On the layouts of 2763718
   FLAT TIMING shift slow PASS: setup worst slack 1.679 ns, TNS 0.000 ns, hold worst slack 0.198 ns, TNS 0.000 ns
   FLAT TIMING shift fast FAIL: setup worst slack 4.356 ns, TNS 0.000 ns, hold worst slack -0.016 ns, TNS -0.019 ns
 
-on the top's ``scan_out[16]`` and ``scan_out[17]`` (see ``transitions_shift.rst``). On the layouts
+on the top's ``scan_out[16]`` and ``scan_out[17]`` (see the run record "Transitions, the flow's extraction and shift timing across the hierarchy"). On the layouts
 that ``make flow`` builds from commit 662ac11, ``make own-checks`` passed every check::
 
   FLAT TIMING slow PASS: setup worst slack 0.108 ns, TNS 0.000 ns, hold worst slack 0.069 ns, TNS 0.000 ns

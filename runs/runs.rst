@@ -145,12 +145,53 @@ the router's checker after detailed routing. Area is the design area over the co
      - 47 edges
      - 0
      - center 64.1% (62.3% placed)
+   * - new machine
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +0.559
+     - 0
+     - +0.086
+     - 189 edges
+     - 0
+     - 71.7% (65.4% placed)
+   * - new machine
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.359
+     - 0
+     - +0.072
+     - 47 edges
+     - 0
+     - center 64.1% (62.3% placed)
+
+The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
+replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
+sign-off passed again at both levels with the same figures (``runs/signoff.csv`` unchanged), the
+kit's DRC with its extra rules taking 41 and 39 minutes::
+
+  PASS  drc          3 of 3 items passed, 2462 s
+  SIGNOFF PASS eoc_quadrant: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  PASS  drc          3 of 3 items passed, 2324 s
+  SIGNOFF PASS recife_eoc: 31 passed; not applicable: frozen, rebuilt, faults
 
 Records
 -------
 
 Each record below gives the failing paths or report lines, the diagnosis, the fix and the
-figures before and after: ``place_5ctx.rst``, ``n_contexts.rst``, ``aligned_pins.rst``,
-``signoff_quadrant_1.rst``, ``rebalance.rst``, ``signoff_top_1.rst``, ``flow_repairs.rst``,
-``signoff_quadrant_2.rst``, ``signoff_top_2.rst`` and ``transitions_shift.rst``. The cell counts of the first synthesis are in
-``cell_counts.rst`` and the project's own checks in ``own_checks.rst``.
+figures before and after, in the order of the runs:
+
+- "First placement at 6.25 ns"
+- "Context count from the first synthesis"
+- "Stamping fault at the quadrant pins"
+- "First whole sign-off of the quadrant"
+- "Floorplan rebalanced toward 62%"
+- "First whole sign-off of the top"
+- "Electrical repair and hold on the link outputs"
+- "Whole sign-off of the quadrant, runs 2 to 4"
+- "Second whole sign-off of the top, and the interface pins"
+- "Transitions, the flow's extraction and shift timing across the hierarchy"
+- "Metal density: a block-level fill trial"
+
+The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
+checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants
+of both levels".

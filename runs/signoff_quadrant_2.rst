@@ -34,7 +34,7 @@ Run 4: commit 2763718's layout
 ------------------------------
 
 This layout has interface pins 4 um deep (the top's router broke Metal3 spacing at four of Q0's
-2 um pins, see ``flow_repairs.rst``) and hold repaired to 0.03 ns in the ECO stage. SIGNOFF PASS,
+2 um pins, see the run record "Electrical repair and hold on the link outputs") and hold repaired to 0.03 ns in the ECO stage. SIGNOFF PASS,
 28 checks passed, in 7 minutes; its figures are the quadrant's rows of ``signoff.csv``. Excerpt::
 
   PASS  electrical   19 of 19 items passed, 82 s
@@ -56,5 +56,5 @@ layout; on run 3's layout the two were +0.692 and +0.793. Not diagnosed further,
 pass. Left out by the configuration, and so not signed off by these runs: the kit's extra DRC
 rules (``[decks] extra_rules = false``, as the command allows above 10,000 cells) and metal
 density. Surviving mutants of this run (the mutants check passes with them): 14, 18, 22 and 27
-of the 30, and 91, 97, 104 and 110 of the control set. ``mutants.rst`` gives the tests that
+of the 30, and 91, 97, 104 and 110 of the control set. The run record "Surviving mutants of both levels" gives the tests that
 were added for three of them and the reasons for the rest.

@@ -4,7 +4,7 @@ Second whole sign-off of the top, and the interface pins
 Route markers at Q0's interface pins
 ------------------------------------
 
-After the repairs of ``flow_repairs.rst`` the top's detailed route ended with four Metal3
+After the repairs in the run record "Electrical repair and hold on the link outputs", the top's detailed route ended with four Metal3
 spacing markers, each at one of Q0's interface pins on its east edge::
 
   violation type: Metal Spacing
@@ -34,7 +34,7 @@ top setup / hold after ECO (flow)          +0.347 / +0.057               +0.414 
 Whole run on the layouts of 2763718
 -----------------------------------
 
-The quadrant passed its own whole run first (``signoff_quadrant_2.rst``, run 4), then the top
+The quadrant passed its own whole run first (run record "Whole sign-off of the quadrant, runs 2 to 4", run 4), then the top
 ran whole with ``--record`` in 8 minutes: SIGNOFF PASS, 30 checks passed. Excerpt::
 
   PASS  slack        45 of 45 items passed, 48 s
@@ -56,7 +56,7 @@ ran whole with ``--record`` in 8 minutes: SIGNOFF PASS, 30 checks passed. Excerp
 The worst setup path runs from the channel register of Q3's trigger tag to the quadrant's pin
 (``u_channel_3.trig_tag[1]`` to ``u_quadrant_3/trig_tag[1]``, +0.047 ns), timed against the
 quadrant's Liberty view. Flat timing through the quadrant's netlist reads +0.413 ns on the same
-layouts (``own_checks.rst``). Hold is worst on the second stage of the APB block's clk-running
+layouts (run record "Own checks on the routed netlists"). Hold is worst on the second stage of the APB block's clk-running
 synchronizer (+0.067 ns).
 
 IR drop, static at the workload's power:

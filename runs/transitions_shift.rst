@@ -123,7 +123,7 @@ quadrant's run above::
   SIGNOFF PASS recife_eoc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 IR drop at the top: ``VDD`` 0.487%, each ``VDD_Qn`` 0.113% up to the quadrant's pins, ``VSS``
-0.584%; in the quadrant 0.048% and 0.047%. The surviving mutants are those of ``mutants.rst``.
+0.584%; in the quadrant 0.048% and 0.047%. The surviving mutants are those of the run record "Surviving mutants of both levels".
 
 The project's own checks (``make own-checks``) pass on these layouts: flat timing in both modes
 at both corners, clk skew 0.436 ns slow and 0.177 ns fast over 51,660 registers, scan shift

@@ -1,8 +1,8 @@
 # Metal fill trial: floating filler squares on Metal1 to TopMetal2, drawn as boxes on the kit's
 # filler purpose (datatype 22) into the top cell of a copy of a level's merged GDS, and the global
 # density of each layer before and after, against the kit's global minimum densities. The flow
-# does not use it: it measures whether a block-level fill can meet those minima (see the run
-# record on metal density). The routed database is not changed.
+# does not use it: it measures whether a block-level fill can meet those minima (run record
+# "Metal density: a block-level fill trial"). The routed database is not changed.
 #
 # Rules kept (the kit's design rules, metal filler and density):
 #   filler width at most 5 um (Metal1-5) and 10 um (TopMetal1-2);

@@ -21,7 +21,9 @@ def = "$final/final.def"
 gds = "$final/final.gds"
 
 [decks]
-# The kit's extra rules run too (33 minutes on this level). Its density rules are left out: no
-# fill is drawn, and without it the quadrant fails the global minimum densities of Metal1 to
-# TopMetal2.
+# The kit's extra rules run too (33 to 39 minutes on this level). Its density rules are left
+# out: no fill is drawn, and without it the quadrant fails the global minimum densities of Metal1
+# to TopMetal2. A fill with the kit's filler rules still leaves the quadrant's Metal2 to Metal5
+# below 35% (run record "Metal density: a block-level fill trial"); the minima are left to
+# chip assembly.
 extra_rules = true

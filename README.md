@@ -9,20 +9,22 @@ placed four times (Q2 and Q3 mirrored), each quadrant on its own supply.
 
 ![recife_eoc routed](runs/recife_eoc_routed.png)
 
-The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review table is `doc/design_review.rst`.
+The documents are in `doc/`: the Recife-EOC Specification, the Recife-EOC Interface (every
+port and register) and the Recife-EOC Design Review (the review table). Run records are in
+`runs/`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the layouts that `make flow` builds from
 commit 662ac11 (RTL frozen at a7fbbd9, testbench of commit 64edad4), on which both levels passed
-whole sign-off. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
+whole sign-off. The same layouts, built again from commit 893ba7f on a replaced machine, passed
+whole sign-off again with the same figures (run table, rows "new machine"). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.19 ns uncertainty after extraction, hold at the fast corner, unless noted.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 6.25 ns (160 MHz) | setup +0.576 ns quadrant, +0.395 ns top (quadrant as its Liberty view); hold +0.099 / +0.072 ns | whole sign-off, `runs/transitions_shift.rst` |
-| flat timing across the hierarchy | met | `func`: setup +0.108 ns slow, hold +0.072 ns fast; `shift`: setup +0.980 ns slow, hold +0.072 ns fast | own checks (`runs/own_checks.rst`) |
+| clock `clk` | 6.25 ns (160 MHz) | setup +0.576 ns quadrant, +0.395 ns top (quadrant as its Liberty view); hold +0.099 / +0.072 ns | whole sign-off, run record "Transitions, the flow's extraction and shift timing across the hierarchy" |
+| flat timing across the hierarchy | met | `func`: setup +0.108 ns slow, hold +0.072 ns fast; `shift`: setup +0.980 ns slow, hold +0.072 ns fast | own checks (run record "Own checks on the routed netlists") |
 | data transitions | 1.0 ns (project's rule; kit 2.5 ns) | met in both modes at every corner | sign-off `electrical` |
 | setup / hold uncertainty | 190 / 50 ps | as set in every SDC (sign-off `sdc` passes) | whole sign-off |
 | port budgets (matrix, TTC, links, APB) | 2.5, 3.1, 2.8, 25 ns | as set, against the mean clock arrival (`sdc` passes) | whole sign-off |
@@ -36,34 +38,41 @@ and 0.19 ns uncertainty after extraction, hold at the fast corner, unless noted.
 | cells | 54,000 quadrant, 50,000 top | 27,926 and 18,247 synthesized | sign-off `size` |
 | bench | all runs pass | 12 of 12 at both levels | sign-off `bench` |
 | coverage | 90% lines and branches | 98.25% and 97.24% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | quadrant 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`, `runs/mutants.rst` |
+| mutants | 85% of 30, 70% of 20 in control | quadrant 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`, run record "Surviving mutants of both levels" |
 | router DRC, antennas | none | 0 and 0 at both levels | flow, sign-off `routing` and `antenna` |
-| kit DRC and LVS | no marker | clean at both levels, main and extra rules; density not checked (no fill) | whole sign-off, `runs/transitions_shift.rst` |
+| antennas across the partitions' edges | none | 0 markers in the top's GDS, quadrants flat | own check `antenna-strict` (run record "Own checks on the routed netlists") |
+| kit DRC and LVS | no marker | clean at both levels, main and extra rules; density not checked (no fill) | whole sign-off, run record "Transitions, the flow's extraction and shift timing across the hierarchy" |
+| metal density | kit's global minimum 35% (Metal1-5), 25% (TopMetal1-2) | not signed off: with a kit-rule fill the quadrant reaches 17.3%, 22.3%, 21.9% and 27.7% on Metal2 to Metal5 | `make fill-trial`, run record "Metal density: a block-level fill trial" |
 
 ## State
 
 Both levels are taken from RTL to GDS and the hand-off views by `make flow`, on the designed
 floorplan at 6.25 ns, with scan stitched into 19 chains, the designed clock trunk, power grids
 with supply pins only at the taps, and the UPF in `upf/`. Six contexts per quadrant come nearest
-the planned 27,000 cells (`runs/n_contexts.rst`). The RTL is frozen at commit a7fbbd9 (see the
+the planned 27,000 cells (run record "Context count from the first synthesis"). The RTL is frozen at commit a7fbbd9 (see the
 specification, RTL freeze).
 
 **Signed off.** On the layouts that `make flow` builds from commit 662ac11, `signoff run` passed
 whole at both levels with the configuration of commit 893ba7f, which runs the kit's extra DRC
-rules: SIGNOFF PASS for `eoc_quadrant` (28 checks) and then for `recife_eoc` (30 checks, the
-quadrant's LVS and DRC taken from its own passing run on the same GDS). The figures
+rules: SIGNOFF PASS for `eoc_quadrant` and then for `recife_eoc` (the quadrant's LVS and DRC
+taken from its own passing run on the same GDS). On a replaced machine the layouts built again
+from commit 893ba7f were the same, and the whole runs passed again with the same figures:
+`eoc_quadrant` 29 checks passed, `recife_eoc` 31 (the figures' record among them). The figures
 are recorded in `runs/signoff.csv`, and `signoff/pending` is empty and removed. The project's own
-checks (flat timing in both modes, skew, scan shift, netlist BIST, four-state runs, equivalence)
-pass on the same layouts. That commit held data transitions to 1.0 ns, made the flow time the
+checks (flat timing in both modes, skew, scan shift, netlist BIST, four-state runs, equivalence,
+and antennas across the partitions' edges in the top's GDS) pass on the same layouts. That commit held data transitions to 1.0 ns, made the flow time the
 routed layout on a SPEF as sign-off does (its last slack is now within 40 ps of sign-off's), and
 repaired hold in shift mode, which flat timing had found 0.016 ns short at the top's
-`scan_out[16]` (`runs/transitions_shift.rst`).
+`scan_out[16]` (run record "Transitions, the flow's extraction and shift timing across the hierarchy").
 
 Left out by the sign-off configuration, and so not signed off: metal density. No fill is drawn,
 and the quadrant without fill fails the kit's seven global minimum-density rules (Metal1 to
-TopMetal2); every other main and extra rule of the kit's deck passes at both levels. Shift mode across the hierarchy is covered by the project's flat check only,
+TopMetal2); every other main and extra rule of the kit's deck passes at both levels. A trial fill
+with the kit's filler rules still leaves Metal2 to Metal5 below the 35% minimum, since too little
+room lies between the routed wires; the global minima are left to chip assembly (run record
+"Metal density: a block-level fill trial"). Shift mode across the hierarchy is covered by the project's flat check only,
 since the top's sign-off sees the quadrant through its functional timing view. The eleven
-mutants that survive (the check passes with them) are listed in `runs/mutants.rst`, each with
+mutants that survive (the check passes with them) are listed in run record "Surviving mutants of both levels", each with
 the reason why no port can show it. Flat setup at the slow corner (+0.108 ns) reads less than
 the top's sign-off (+0.395 ns): its worst path ends at `mx_ready[11]`, whose output budget the
 flat session takes from a mean clock arrival that includes the quadrants' later registers.
@@ -79,7 +88,9 @@ bad case, flat timing of both levels in both modes, the two four-state runs and 
 | target | what it does |
 |---|---|
 | `make flow` | both levels from RTL to GDS and the hand-off views (`build/NAME/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make own-checks` | flat timing and clk skew across the hierarchy, scan shift through all 19 chains, BIST and four-state runs on the routed netlists, equivalence |
+| `make own-checks` | flat timing and clk skew across the hierarchy, scan shift through all 19 chains, BIST and four-state runs on the routed netlists, equivalence, strict antennas in the top's GDS (`make antenna-strict`, about 20 minutes) |
+| `make own-checks-bad` | plants one fault for each own check and passes only when each check reports it |
+| `make fill-trial` | draws a trial metal fill into a copy of the quadrant's GDS and prints each layer's density (outside the flow and CI) |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make signoff` | rebuilds both levels and runs the whole sign-off at each level, then the own checks |
 
@@ -88,7 +99,7 @@ bad case, flat timing of both levels in both modes, the two four-state runs and 
 The project needs the machine's sign-off command, `signoff`, which judges every level; only
 its SIGNOFF PASS is signed off. The tools that run synthesis, placement and routing,
 simulation and equivalence, with their versions and the step each runs, are listed in
-`tools/README.rst`; their command lines are all in `tools/tools.mk`. The open tools used are
+the tools' notes (Tools, in `tools/`); their command lines are all in `tools/tools.mk`. The open tools used are
 OpenROAD (pictures and timing sessions), KLayout (GDS merge and pictures), Verilator and
 Python 3.11 with pytest.
 
