@@ -141,7 +141,7 @@ foreach inst [get_cells -of_objects [get_nets -of_objects [get_ports pclk]]] {
 
 # leaf trees below the taps, within the Liberty's fanout limit of 8
 set leaf_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $pclk_nets]
-clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.15
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.15
 report_cts
 
 # Each tap waits, behind a chain of buffers, until the quadrants' registers see the edge: the
@@ -185,9 +185,18 @@ foreach corner {slow fast} {
   puts [format "clk at the quadrants' registers, %s corner: %.3f ns" $corner $target($corner)]
 }
 
-# Coarse steps with delay cells, then fine ones with buffers, each time after the tap's driver,
-# until the mean arrival at a sample of the tap's registers is within half a step of the target
-# at the slow corner.
+# how far, on the mean of both corners, a tap's registers see the edge before the quadrants' do
+proc shortfall {pins} {
+  return [expr {(($::target(slow) - [mean_arrival $pins slow]) + ($::target(fast) - [mean_arrival $pins fast])) / 2.0}]
+}
+
+# Steps of one buffer each, after the tap's driver, until the mean arrival at a sample of the
+# tap's registers is within half a step of the target, taken as the mean of the shortfalls at
+# the slow and the fast corner. The top's path to a tap (trunk wire, buffers) and the quadrant's
+# (trunk, branch and its own tree) do not scale alike between corners: balanced at the slow
+# corner alone, the top's registers saw the edge 0.09 to 0.12 ns before the quadrants' at the
+# fast corner, which flat timing charged to hold at the link outputs. Buffers rather than delay
+# cells keep the steps' own scaling near the trees'.
 set chain 0
 dict for {side net} $tap_nets {
   set net_name [$net getName]
@@ -199,24 +208,24 @@ dict for {side net} $tap_nets {
     set iterm [lindex $tap_sinks($side) $index 1]
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  set arrival [mean_arrival $pins slow]
-  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_buf_2} share {1.0 0.5} {
+  set shortfall [shortfall $pins]
+  foreach cell {sg13g2_buf_2} share {0.5} {
     set step 0.0
-    while {$target(slow) - $arrival > max($share * $step, 0.02) && $chain < 80} {
+    while {$shortfall > max($share * $step, 0.02) && $chain < 200} {
       set name clk_delay_$chain
       insert_buffer -net $net_name -buffer_cell $cell -buffer_name $name -net_name $name -location $location
       incr chain
       estimate_parasitics -placement
-      set later [mean_arrival $pins slow]
-      set step [expr {$later - $arrival}]
+      set later [shortfall $pins]
+      set step [expr {$shortfall - $later}]
       # a step that overshoots by more than it was short is taken back
       set added [get_cells -quiet $name*]
-      if {$later - $target(slow) > $target(slow) - $arrival && [llength $added] > 0} {
+      if {-$later > $shortfall && [llength $added] > 0} {
         remove_buffers $added
         estimate_parasitics -placement
         break
       }
-      set arrival $later
+      set shortfall $later
     }
   }
   foreach corner {slow fast} {
