@@ -208,3 +208,29 @@ The layouts that ``make flow`` built again on a new machine from commit 893ba7f 
 counts, slack and pictures as before. ``make own-checks`` passed every check with the same figures
 as on the layouts of 662ac11 above (equivalence of the quadrant exit 0 after 9 s), and the strict
 antenna check as given in the section above.
+
+Run on the layouts of commit 0921d95
+------------------------------------
+
+With the clock trees of commit 0921d95 (run record "Clock trees without fixed repeater
+spacing"), ``make own-checks`` passed every check on the layouts that ``make flow`` builds from
+that commit at 8 threads::
+
+  FLAT TIMING slow PASS: setup worst slack 0.596 ns, TNS 0.000 ns, hold worst slack 0.203 ns, TNS 0.000 ns
+  CLK SKEW slow PASS: 0.463 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING shift slow PASS: setup worst slack 0.651 ns, TNS 0.000 ns, hold worst slack 0.203 ns, TNS 0.000 ns
+  FLAT TIMING fast PASS: setup worst slack 1.988 ns, TNS 0.000 ns, hold worst slack 0.051 ns, TNS 0.000 ns
+  CLK SKEW fast PASS: 0.217 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING shift fast PASS: setup worst slack 3.869 ns, TNS 0.000 ns, hold worst slack 0.051 ns, TNS 0.000 ns
+  SCAN PASS: 19 chains shift their length, 3031 edges at 50 ns
+  NETLIST BIST PASS: BENCH PASS
+  XPROP PASS: 12 frames without quadrant 1, no unknown output
+  XPROP PASS: no control output unknown after reset
+  EQUIVALENCE eoc_quadrant PASS: exit 0 after 9 s
+  EQUIVALENCE recife_eoc PASS: exit 0 after 4 s
+  ANTENNA STRICT PASS: 0 markers in 31 rule categories
+
+Before the second part of that commit (the top's taps balanced on both corners), flat hold at
+the fast corner failed by 0.018 ns at the link outputs; the run record on the clock trees gives
+the figures. ``make own-checks-bad`` reported each of its seven planted faults on these layouts
+(clock skew 1.012 ns with the planted delay cell; shift hold -0.108 ns).

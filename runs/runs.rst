@@ -163,16 +163,38 @@ the router's checker after detailed routing. Area is the design area over the co
      - 47 edges
      - 0
      - center 64.1% (62.3% placed)
+   * - clock trees
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +0.962
+     - 0
+     - +0.051
+     - 103 edges
+     - 0
+     - 69.0% (65.4% placed)
+   * - clock trees
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.596
+     - 0
+     - +0.072
+     - 55 edges
+     - 0
+     - center 63.5% (62.1% placed)
 
 The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
 replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
-sign-off passed again at both levels with the same figures (``runs/signoff.csv`` unchanged), the
+sign-off passed again at both levels with the same figures (``runs/signoff.csv`` unchanged then), the
 kit's DRC with its extra rules taking 41 and 39 minutes::
 
   PASS  drc          3 of 3 items passed, 2462 s
   SIGNOFF PASS eoc_quadrant: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
   PASS  drc          3 of 3 items passed, 2324 s
   SIGNOFF PASS recife_eoc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The rows "clock trees" are the layouts of commit 0921d95, whose clock stages build the trees
+without a fixed repeater spacing and balance the top's taps on both corners; both levels passed
+whole sign-off with ``--record`` (run record "Clock trees without fixed repeater spacing").
 
 Records
 -------
@@ -191,6 +213,7 @@ figures before and after, in the order of the runs:
 - "Second whole sign-off of the top, and the interface pins"
 - "Transitions, the flow's extraction and shift timing across the hierarchy"
 - "Metal density: a block-level fill trial"
+- "Clock trees without fixed repeater spacing"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants

@@ -1,30 +1,30 @@
 name,figure,value
 eoc_quadrant,bench_trigger_period_cycles,160
-eoc_quadrant,cell_area_um2,1.10305e+06
+eoc_quadrant,cell_area_um2,1.0545e+06
 eoc_quadrant,core_area_um2,1.7814e+06
 eoc_quadrant,die_area_um2,1.8146e+06
 eoc_quadrant,excepted_endpoints,256
 eoc_quadrant,exceptions,6
-eoc_quadrant,hold_slack_ns,0.098869
+eoc_quadrant,hold_slack_ns,0.075096
 eoc_quadrant,multicycles,3
 eoc_quadrant,period_ns,6.25
-eoc_quadrant,power_mw,32.8381
-eoc_quadrant,setup_slack_ns,0.575947
+eoc_quadrant,power_mw,29.1013
+eoc_quadrant,setup_slack_ns,0.9932
 eoc_quadrant,synth_cells,27926
 eoc_quadrant,timed_endpoints,49906
-eoc_quadrant,wire_length_um,3.24738e+06
+eoc_quadrant,wire_length_um,3.13716e+06
 recife_eoc,bench_trigger_period_cycles,160
-recife_eoc,cell_area_um2,470394
+recife_eoc,cell_area_um2,466310
 recife_eoc,core_area_um2,8.99499e+06
 recife_eoc,die_area_um2,9.06875e+06
 recife_eoc,excepted_endpoints,3864
 recife_eoc,exceptions,18
-recife_eoc,hold_slack_ns,0.072197
+recife_eoc,hold_slack_ns,0.072321
 recife_eoc,max_delays_ns,6.25
 recife_eoc,multicycles,3
 recife_eoc,period_ns,6.25
-recife_eoc,power_mw,177.24
-recife_eoc,setup_slack_ns,0.395037
+recife_eoc,power_mw,158.406
+recife_eoc,setup_slack_ns,0.430858
 recife_eoc,synth_cells,18247
 recife_eoc,timed_endpoints,22337
-recife_eoc,wire_length_um,2.18456e+06
+recife_eoc,wire_length_um,2.15917e+06
