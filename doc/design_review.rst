@@ -2,12 +2,14 @@
 Recife-EOC Design Review
 ========================
 
-The plan was reviewed twice before design work by reviewers who had no part in it
-and who received only the requirements and the plan. They worked concrete cases
-through it step by step and reported only faults that they could show with a failing
-case. Every finding was fixed in the plan before the design started, and the fixes
-are part of the Recife-EOC Specification. Cases 1 to 10 come from the first review
-and cases 11 to 15 from the second.
+Cases 1 to 10 are the findings of the first review of the plan, in which reviewers who
+had no part in it read the plan against the requirements, worked concrete cases through
+it step by step and reported only faults that they could show with a failing case. Cases
+11 to 15 come from a second review of the plan, made by reading the plan and the
+requirements only. Both reviews came before the RTL was written: every finding was fixed
+in the plan, the fixes are part of the Recife-EOC Specification and of the reference
+model, and the RTL was built to them. The last column names the test or run that shows
+each fix on the design.
 
 .. list-table::
    :header-rows: 1
