@@ -190,17 +190,20 @@ proc shortfall {pins} {
   return [expr {(($::target(slow) - [mean_arrival $pins slow]) + ($::target(fast) - [mean_arrival $pins fast])) / 2.0}]
 }
 
-# Steps of one buffer each, after the tap's driver, until the mean arrival at a sample of the
+# Steps of one buffer each, ahead of the tap's driver, until the mean arrival at a sample of the
 # tap's registers is within half a step of the target, taken as the mean of the shortfalls at
 # the slow and the fast corner. The top's path to a tap (trunk wire, buffers) and the quadrant's
 # (trunk, branch and its own tree) do not scale alike between corners: balanced at the slow
 # corner alone, the top's registers saw the edge 0.09 to 0.12 ns before the quadrants' at the
 # fast corner, which flat timing charged to hold at the link outputs. Buffers rather than delay
-# cells keep the steps' own scaling near the trees'.
+# cells keep the steps' own scaling near the trees'. The steps stand ahead of the tap's
+# sg13g2_buf_8, which stays the last stage and drives the roots of the tap's tree: at the end of
+# the chain, an sg13g2_buf_2 drove the west tree's roots, 1.1 mm apart, with a 0.64 ns edge.
 set chain 0
 dict for {side net} $tap_nets {
-  set net_name [$net getName]
-  lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
+  set tap_driver [[$net getFirstOutput] getInst]
+  set tap_input [get_pins "[$tap_driver getName]/A"]
+  lassign [$tap_driver getLocation] tap_x tap_y
   set location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
   set every [expr {max(1, [llength $tap_sinks($side)] / 300)}]
   set pins {}
@@ -213,7 +216,7 @@ dict for {side net} $tap_nets {
     set step 0.0
     while {$shortfall > max($share * $step, 0.02) && $chain < 200} {
       set name clk_delay_$chain
-      insert_buffer -net $net_name -buffer_cell $cell -buffer_name $name -net_name $name -location $location
+      insert_buffer -load_pins $tap_input -buffer_cell $cell -buffer_name $name -net_name $name -location $location
       incr chain
       estimate_parasitics -placement
       set later [shortfall $pins]
