@@ -108,6 +108,11 @@ The top's sign-off setup (+0.431 ns) is 0.17 ns below the flow's last figure (+0
 worst path (``u_frame_builder.u_receive_fifo_0.sample_data[4]`` at the west tap to ``head_data[4]``
 at the center tap) the last buffer of the west tap's delay chain, an ``sg13g2_buf_2``, drives the
 tap tree's root over a long wire: 202 fF, a 0.64 ns edge and 0.54 ns of delay, against about
-0.10 ns for each buffer before it. The flow's placement estimate does not see that wire. A
-stronger last stage, or the chain placed beside the tree's root, is the next change to the clock
-stage; it is not made here.
+0.10 ns for each buffer before it. A stronger last stage, or the chain placed beside the tree's
+root, is the next change to the clock stage; it is not made here.
+
+Correction: this record first said that the flow's placement estimate does not see that wire.
+The flow's routed timing report does show it (0.531 ns, 192 fF), and the distance between the
+flow's slack and sign-off's comes from sign-off's scaling of the extracted capacitance at the
+slow corner. Run record "Tap delay chains ahead of the tap drivers" gives that diagnosis and the
+change that followed.

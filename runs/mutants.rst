@@ -127,10 +127,12 @@ in all at the top (5.6 s before) and 6.6 s at the quadrant (6.3 s before). Cover
 unchanged: 98.25% of lines and 97.24% of branches at the top, 98.46% and 97.78% at the
 quadrant. All twelve runs also pass in the four-state simulator.
 
-Not run: gate-level simulation of the new checks (``gatesim``) and the rest of the
-sign-off, and the memory BIST check on the routed netlists, which runs the ``bist`` run.
-The mutant of the BIST timer fails one of the four reads (the late read of the faulty
-run). Which read catches it depends on the timer's phase at each start, so a change to
-the run's timing ahead of BIST can move the catch or lose it. The run table of the
-specification does not yet describe the full turn in ``apb_clk_held`` or the BIST timing
-and restarts in ``bist``.
+This record's own runs left out gate-level simulation of the new checks (``gatesim``), the
+rest of the sign-off and the memory BIST check on the routed netlists, which runs the ``bist``
+run. Every whole sign-off since, at both levels, ran ``gatesim`` and passed it, and the own
+netlist BIST check passed on the same layouts (run table, rows from "transitions" on). The
+mutant of the BIST timer fails one of the four reads (the late read of the faulty run). Which
+read catches it depends on the timer's phase at each start, so a change to the run's timing
+ahead of BIST can move the catch or lose it. The run table of the Recife-EOC Specification
+(Verification, Runs) describes the full turn in ``apb_clk_held`` and the BIST timing and
+restarts in ``bist``.

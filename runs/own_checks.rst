@@ -234,3 +234,27 @@ Before the second part of that commit (the top's taps balanced on both corners),
 the fast corner failed by 0.018 ns at the link outputs; the run record on the clock trees gives
 the figures. ``make own-checks-bad`` reported each of its seven planted faults on these layouts
 (clock skew 1.012 ns with the planted delay cell; shift hold -0.108 ns).
+
+Run on the layouts of commit 7bf8ff4
+------------------------------------
+
+With the top taps' delay chains ahead of the tap drivers (run record "Tap delay chains ahead of
+the tap drivers"), ``make own-checks`` passed every check on the layouts that ``make flow``
+builds from that commit at 8 threads; the quadrant's layout is the same as that of 0921d95::
+
+  FLAT TIMING slow PASS: setup worst slack 0.708 ns, TNS 0.000 ns, hold worst slack 0.203 ns, TNS 0.000 ns
+  CLK SKEW slow PASS: 0.430 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING shift slow PASS: setup worst slack 0.585 ns, TNS 0.000 ns, hold worst slack 0.203 ns, TNS 0.000 ns
+  FLAT TIMING fast PASS: setup worst slack 1.968 ns, TNS 0.000 ns, hold worst slack 0.051 ns, TNS 0.000 ns
+  CLK SKEW fast PASS: 0.144 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING shift fast PASS: setup worst slack 3.869 ns, TNS 0.000 ns, hold worst slack 0.051 ns, TNS 0.000 ns
+  SCAN PASS: 19 chains shift their length, 3031 edges at 50 ns
+  NETLIST BIST PASS: BENCH PASS
+  XPROP PASS: 12 frames without quadrant 1, no unknown output
+  XPROP PASS: no control output unknown after reset
+  EQUIVALENCE eoc_quadrant PASS: exit 0 after 12 s
+  EQUIVALENCE recife_eoc PASS: exit 0 after 7 s
+  ANTENNA STRICT PASS: 0 markers in 31 rule categories
+
+``make own-checks-bad`` was not run again on these layouts; its planted faults are placed in
+copies of the netlists and constraints, and its last run is given in the section above.

@@ -181,6 +181,15 @@ the router's checker after detailed routing. Area is the design area over the co
      - 55 edges
      - 0
      - center 63.5% (62.1% placed)
+   * - tap drivers
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.740
+     - 0
+     - +0.034
+     - 61 edges
+     - 0
+     - center 63.5% (62.1% placed)
 
 The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
 replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
@@ -195,6 +204,12 @@ kit's DRC with its extra rules taking 41 and 39 minutes::
 The rows "clock trees" are the layouts of commit 0921d95, whose clock stages build the trees
 without a fixed repeater spacing and balance the top's taps on both corners; both levels passed
 whole sign-off with ``--record`` (run record "Clock trees without fixed repeater spacing").
+
+The row "tap drivers" is the top's layout of commit 7bf8ff4, whose clock stage puts each tap's
+delay chain ahead of the tap's own driver; the quadrant's layout is the same as in the rows
+"clock trees". The top passed whole sign-off with ``--record`` (setup +0.443 ns, hold +0.072 ns;
+run record "Tap delay chains ahead of the tap drivers"). Its flow hold figure is a scan input
+that the flow's constraints leave free; sign-off's shift mode reads +0.072 ns.
 
 Records
 -------
@@ -214,6 +229,7 @@ figures before and after, in the order of the runs:
 - "Transitions, the flow's extraction and shift timing across the hierarchy"
 - "Metal density: a block-level fill trial"
 - "Clock trees without fixed repeater spacing"
+- "Tap delay chains ahead of the tap drivers"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants

@@ -14,17 +14,17 @@ eoc_quadrant,synth_cells,27926
 eoc_quadrant,timed_endpoints,49906
 eoc_quadrant,wire_length_um,3.13716e+06
 recife_eoc,bench_trigger_period_cycles,160
-recife_eoc,cell_area_um2,466310
+recife_eoc,cell_area_um2,464027
 recife_eoc,core_area_um2,8.99499e+06
 recife_eoc,die_area_um2,9.06875e+06
 recife_eoc,excepted_endpoints,3864
 recife_eoc,exceptions,18
-recife_eoc,hold_slack_ns,0.072321
+recife_eoc,hold_slack_ns,0.072316
 recife_eoc,max_delays_ns,6.25
 recife_eoc,multicycles,3
 recife_eoc,period_ns,6.25
-recife_eoc,power_mw,158.406
-recife_eoc,setup_slack_ns,0.430858
+recife_eoc,power_mw,158.432
+recife_eoc,setup_slack_ns,0.443106
 recife_eoc,synth_cells,18247
 recife_eoc,timed_endpoints,22337
-recife_eoc,wire_length_um,2.15917e+06
+recife_eoc,wire_length_um,2.15623e+06
