@@ -75,8 +75,25 @@ repeaters, each about 0.01 ns slower), the data take 3.938 ns from the quadrant'
 nominal, and sign-off takes max and min RC as their capacitance times 1.12 and 0.88. The flow
 extracts with the nominal rules, so it reads long wires about 12% lighter at the slow corner.
 The quadrant, with short wires, is within 0.03 ns (flow +0.962, sign-off +0.993 ns).
-Reading scaled parasitics in the flow's slow and fast corners would bring its repair to
-sign-off's view; it is not made here.
+
+That reading was tried and not kept. In two trial builds from commit 836f50a, outside the
+repository, a script multiplied every capacitance of the extracted SPEF (ground and coupling,
+and each net's total) by 1.12 for the slow corner and 0.88 for the fast one:
+
+- in the hand-off views alone (timing views and SPEF of each corner), the quadrant's layout
+  unchanged: the top's flow read +0.581 / +0.065 ns and sign-off's timing checks on it
+  +0.412 / +0.067 ns;
+- in the views and in every extraction of the flow at both levels: the quadrant's flow read
+  +0.774 ns, 0.22 ns below the +0.993 ns that sign-off reads on the nominal layout, and the top's
+  sign-off timing checks read +0.187 ns, through a quadrant input that the scaled slow view
+  constrains harder, and failed ``electrical`` (the ``pclk`` port with a fanout of 12).
+
+Scaled so, the flow reads the quadrant well below its sign-off, whose own slow corner agrees
+with the nominal extraction within 0.03 ns; sign-off's corner rule is therefore not the plain
+scaling of the SPEF that the trials applied, and the flow, the views and the flat check keep the
+nominal extraction. At the top, the flow's slack stays about 0.3 ns above sign-off's, and a
+change is judged by sign-off's timing checks (``signoff run --only`` on the saved layout), as
+for every run in this record.
 
 Sign-off
 --------

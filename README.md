@@ -82,11 +82,13 @@ room lies between the routed wires; the global minima are left to chip assembly 
 since the top's sign-off sees the quadrant through its functional timing view. The eleven
 mutants that survive (the check passes with them) are listed in run record "Surviving mutants of both levels", each with
 the reason why no port can show it. At the top, the flow's last setup slack (+0.740 ns) reads
-0.3 ns more than sign-off's (`func` +0.515 ns, `shift` +0.443 ns): sign-off takes the slow
-corner's wires as the nominal extraction's capacitance times 1.12, and the flow extracts them
-nominal, so the top's long wires (trunk, quadrant links) come out about 12% lighter in the flow;
-the quadrant, with short wires, agrees within 0.03 ns. Reading scaled parasitics in the flow is
-the next change to it, not made here (run record "Tap delay chains ahead of the tap drivers"). The quadrants' hold margin is +0.075 ns at sign-off (flow
+0.3 ns more than sign-off's (`func` +0.515 ns, `shift` +0.443 ns). The difference lies in the
+top's long wires (trunk, quadrant links), which sign-off reads heavier: on its worst path one net
+carries 237.6 fF against the flow's 213 fF, in line with sign-off's note that its slow corner
+takes the nominal extraction's capacitance times 1.12. The quadrant, with short wires, agrees
+within 0.03 ns. A flow that scaled its extraction so read the quadrant 0.22 ns below its
+sign-off and was not kept; changes at the top are judged by sign-off's timing checks (run
+record "Tap delay chains ahead of the tap drivers"). The quadrants' hold margin is +0.075 ns at sign-off (flow
 repair to 0.03 ns beyond the 50 ps uncertainty).
 
 ## Building and testing
