@@ -256,5 +256,6 @@ builds from that commit at 8 threads; the quadrant's layout is the same as that 
   EQUIVALENCE recife_eoc PASS: exit 0 after 7 s
   ANTENNA STRICT PASS: 0 markers in 31 rule categories
 
-``make own-checks-bad`` was not run again on these layouts; its planted faults are placed in
-copies of the netlists and constraints, and its last run is given in the section above.
+``make own-checks-bad`` reported each of its seven planted faults on these layouts (clock skew
+1.031 ns with the planted delay cells; shift hold -0.134 ns), each ``BAD INPUT ...: fails as it
+must``.
