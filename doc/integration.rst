@@ -1,0 +1,172 @@
+=============================
+Recife-EOC Integration Notes
+=============================
+
+.. contents::
+   :depth: 1
+   :local:
+
+These notes are for the team that places ``recife_eoc`` in the readout chip. They list
+the hand-off views, the block's outline, pins and supplies, and what the chip around it
+must provide or leave to the block. The behaviour at the ports is given in the
+Recife-EOC Interface, and the design itself in the Recife-EOC Specification.
+
+Hand-off views
+==============
+
+``make flow`` builds every view from the repository; nothing in ``build/`` is kept in
+the repository. For each level, ``build/LEVEL/views/`` holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, merged with the kit's cell and SRAM layouts; the top's holds the four
+       quadrants
+   * - ``LEVEL.lef``
+     - abstract: outline, pins with their antenna data, obstructions
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in a
+       session with only its corner loaded
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics with the kit's nominal rules
+   * - ``LEVEL.v``
+     - routed netlist without filler cells
+   * - ``LEVEL.sdc``
+     - the functional constraints as the routed level reads them, with port delays
+       given against a register's clock pin
+
+For the chip, only the ``recife_eoc`` views are needed; the quadrant's are inputs to the
+top. The power intent is ``upf/recife_eoc.upf`` and the constraints of both modes are in
+``constraints/``.
+
+Outline and pins
+================
+
+The block is 14,510 um by 625 um (``SIZE 14510 BY 625`` in its LEF). Its length is the
+matrix width, and it sits with its top edge under the matrix and its bottom edge toward
+the pad row. The layout is not mirrored or rotated at the top level; the quadrants
+inside it are (Recife-EOC Specification, Floorplan).
+
+All 740 signal pins are on Metal4, 0.2 um wide and 0.72 um deep from the edge:
+
+- top edge: ``mx_valid``, ``mx_data`` and ``mx_ready`` of region g over x = 906.25 g
+  to 906.25 (g + 1) um, in column order, so that each region's pins lie under its
+  columns;
+- bottom edge, near the center (196 pins from x = 6,503 to 8,003 um): ``clk``,
+  ``pclk``, ``rst_n``, ``presetn``, ``ttc_trigger``, ``ttc_count_reset``, the links, the
+  APB port and the scan ports.
+
+Signals inside the block route on Metal1 to Metal5 and its supply mesh takes TopMetal1
+and TopMetal2, the kit's top layers, so chip-level wiring does not cross the block.
+
+Supplies and power intent
+=========================
+
+Five supplies enter at taps on the bottom edge, as TopMetal1 pin shapes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - supply
+     - taps
+     - serves
+   * - ``VDD``
+     - 6
+     - the always-on top (PD_TOP): two taps in the center span, one under each
+       quadrant
+   * - ``VDD_Q0`` to ``VDD_Q3``
+     - 4 each
+     - quadrant q (PD_Qq), within the span of that quadrant
+   * - ``VSS``
+     - 22
+     - common ground of all domains, one pin beside each supply tap
+
+The chip's supply network must reach every tap. The block's static IR drop was judged
+with ideal supplies at the taps, against 0.8% of the supply for the top and 0.7% for
+each quadrant at the workload's power, which is 1.875% of the 2% allowed at 1.25 times
+that power (Recife-EOC Specification, Power grid and IR drop). The drop from the chip's
+supplies to the taps must therefore stay within 0.1% at the workload's power, which is
+0.125% at 1.25 times. At the workload's power (typical corner) each quadrant draws
+about 29.1 mW and the whole block 158.4 mW.
+
+The UPF has the five domains, a supply port for each tap net, and power states ON for
+the top and ON and OFF for each quadrant. The isolation is built into the RTL: every
+quadrant output to the top passes an AND clamp (``eoc_clamp``) in the always-on top,
+enabled from the register block. The enables reset to isolated. The board may remove a
+quadrant's rail only after ``QUAD_ISOLATE[q]`` is 1 and ``APPLIED`` shows it in force,
+and software clears the bit only after the rail is back within its range (Recife-EOC
+Specification, Isolation and power sequence). Scan needs every rail on.
+
+Clocks and resets
+=================
+
+``clk`` (160 MHz in operation, 20 MHz for scan shift) and ``pclk`` (20 MHz) are
+asynchronous to each other and enter on the bottom edge near the center. Inside the
+block, ``clk`` drives a trunk of equal lengths to the four quadrants and three taps for
+the top's registers, balanced to the quadrants' insertion delay. The top's timing views
+give the clock insertion delay from the ``clk`` pin; at the smallest input transition
+it is 2.77 to 3.25 ns at the slow corner and 1.25 to 1.43 ns at the fast corner
+(``min_clock_tree_path`` and ``max_clock_tree_path``). A chip-level clock tree should
+balance the block's ``clk`` pin against the chip's own registers with these figures.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+synchronizers inside the block. ``rst_n`` must stay low for at least 8 ``clk`` cycles
+with ``clk`` running, and ``presetn`` for at least 4 ``pclk`` cycles. After ``rst_n``
+the block takes no hit or trigger until the first ``ttc_count_reset``, which sets the
+crossing phase (Recife-EOC Interface, Trigger inputs).
+
+Port timing
+===========
+
+The block's port budgets count from the mean clock arrival at its registers: 2.5 ns for
+the matrix ports, 3.1 ns for the trigger inputs, 2.8 ns for the links and 25 ns for the
+APB port, all minimum delays 0 (Recife-EOC Interface, Top-level ports). The chip's
+timing should use the ``recife_eoc`` timing views, which hold the block's real setup,
+hold and clock-to-output figures at each pin against its ``clk`` or ``pclk`` pin. The
+block was signed off with 5% on-chip variation, 190 ps of setup and 50 ps of hold
+uncertainty on both clocks.
+
+Scan and BIST
+=============
+
+The block has 19 scan chains, none across a power domain or a clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - chains
+     - clock
+     - flip-flops
+   * - 0 to 15 (4q to 4q + 3 in quadrant q)
+     - ``clk``
+     - 2,966 each, 2,967 for the last chain of each quadrant
+   * - 16 and 17
+     - ``clk``
+     - 2,087 each
+   * - 18
+     - ``pclk``
+     - 93
+
+In ``shift`` mode both clocks run at 20 MHz with ``scan_en`` and ``scan_mode`` at 1;
+``scan_mode`` bypasses the reset synchronizers and opens the clamps. In operation both
+are held at 0. The chains were flushed in simulation of the routed netlists. Memory
+BIST of all 20 SRAMs runs from the register block (``BIST_CTRL``) and reports a pass
+flag for each SRAM in ``BIST_PASS`` (Recife-EOC Interface, Registers).
+
+Left to chip assembly
+=====================
+
+- Metal density: the block has no fill. Without fill it fails the kit's global minimum
+  density on Metal1 to TopMetal2, and a trial fill with the kit's filler rules still
+  leaves a quadrant's Metal2 to Metal5 at 17% to 28% against 35%. Chip assembly draws the
+  fill and judges density over the whole die.
+- Antennas on the chip's nets to the block's pins: the LEF carries each pin's antenna
+  data for the chip's router. Inside the block, nets across the quadrants' edges were
+  checked with a strict copy of the kit's antenna deck (no marker).
+- Decoupling: the block holds filler cells without decap.

@@ -10,7 +10,9 @@ placed four times (Q2 and Q3 mirrored), each quadrant on its own supply.
 ![recife_eoc routed](runs/recife_eoc_routed.png)
 
 The documents are in `doc/`: the Recife-EOC Specification, the Recife-EOC Interface (every
-port and register) and the Recife-EOC Design Review (the review table). Run records are in
+port and register), the Recife-EOC Integration Notes (hand-off views, outline and pins,
+supplies, clocks, and what chip assembly does) and the Recife-EOC Design Review (the review
+table). Run records are in
 `runs/`.
 
 ## Targets and results
