@@ -123,6 +123,7 @@ Python 3.11 with pytest.
 
 | folder | contents |
 |---|---|
+| `doc/` | specification, interface, integration notes, design review (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file; kit cells only behind the wrappers `eoc_sram_256x32`, `eoc_clock_gate`, `eoc_sync`, `eoc_reset_sync` and in `eoc_clamp` |
 | `tb/`, `tests/` | the top-level testbench, its SRAM model with a fault plug, the four-state and netlist benches, generated cases |
 | `model/` | Python reference model and case generator, Murphi models |
