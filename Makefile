@@ -410,7 +410,7 @@ $(OWN)/xprop/%.done: FORCE
 	$(call netlist_xprop,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(@D),$*)
 
 # Equivalence of each level's routed netlist with its RTL, scan held off and the scan outputs taken
-# off both sides. eqcheck refuses paths through the build link and inputs in its own folder, so it
+# off both sides. The equivalence checker refuses paths through the build link and inputs in its own folder, so it
 # runs in the real folder with the inputs in in/.
 # $(call equivalence,level,netlist,black boxes,sources,clocks,folder)
 define equivalence
