@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 50000                  # twice the estimate of 25,000
 
 [limits]
-ir_drop_pct = 0.8              # share of 2% at 1.25 times the workload power
+ir_drop_pct = 0.8              # at workload power; 1.0% of the 2% at 1.25 times that power
 
 [routing]
 top_layer = "Metal5"
@@ -63,3 +63,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_trigger_period_cycles"
 max = 160
+
+# strip 14,510 um long, quadrants and center at 62% of their outlines: 155 rows
+[[goal]]
+figure = "die_area_um2"
+min = 9450000
+max = 9600000
