@@ -235,7 +235,7 @@ runs/$(TOP)_bottom_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 
 runs/$(TOP)_top_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 	@mkdir -p runs
-	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1200,$@,$(BUILD)/$(TOP)/logs/picture_top.log,-rd wires=1 -rd window=6955:560:7555:625)
+	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1200,$@,$(BUILD)/$(TOP)/logs/picture_top.log,-rd wires=1 -rd window=6955:590:7555:655)
 
 runs/cell_counts.rst: $(BUILD)/$(QUADRANT)/synth.v $(BUILD)/$(TOP)/synth.v tools/cell_counts.py
 	@mkdir -p runs
