@@ -52,12 +52,18 @@ set center_right [expr {[$quadrant_box(2) xMin] / double($dbu)}]
 # strips and center first, with the riser places held free: rails on Metal1, TopMetal1 straps
 # every 30 um, and TopMetal2 pairs every 60 um, one pair in each strip. The pairs also cross the
 # quadrants, where VSS joins the block's own VSS straps.
-set zone_half [expr {$riser_width / 2.0 + 20}]
+# Each riser's obstruction takes the riser and 5 um either side, widened to the middles of the
+# gaps between the core straps (6 um wide every 30 um from 15 um, so the middles lie at 3 um
+# modulo 30). An edge within spacing of a strap drops that strap as well: a fixed 60 um zone took
+# the VSS strap beside two risers of the 155-row outline, and their taps lost their VSS neighbour.
+set gap_middle 3
 set obstructions {}
 foreach zone $riser_zones {
   set x [lindex $zone 1]
-  lappend obstructions [odb::dbObstruction_create $block $top_metal1 [expr {round(($x - $zone_half) * $dbu)}] 0 \
-    [expr {round(($x + $zone_half) * $dbu)}] [[$block getDieArea] yMax]]
+  set left [expr {$gap_middle + 30 * floor(($x - $riser_width / 2.0 - 5 - $gap_middle) / 30)}]
+  set right [expr {$gap_middle + 30 * ceil(($x + $riser_width / 2.0 + 5 - $gap_middle) / 30)}]
+  lappend obstructions [odb::dbObstruction_create $block $top_metal1 [expr {round($left * $dbu)}] 0 \
+    [expr {round($right * $dbu)}] [[$block getDieArea] yMax]]
 }
 
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDD_Q0 VDD_Q1 VDD_Q2 VDD_Q3}
