@@ -14,10 +14,13 @@ SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 LEFS = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(KIT, "sg13g2_sram", "lef", SRAM + ".lef")]
 
-# Utilization is planned at 62%. Above 70% the router runs out of tracks beside the SRAMs' one-sided pins
-# (the top center reached 70% in the reviewed plan), and below 50% the outline is larger than its logic needs.
+# Utilization is the placed area over the partition's outline, and for the top center over the span
+# between Q1 and Q2 at the partitions' height. It must come within half a point of 62% at detailed
+# placement. Above 70%, after the clock tree and repair, the router runs out of tracks beside the
+# SRAMs' one-sided pins (the top center reached 70% in the reviewed plan).
 UTILIZATION_TARGET = 0.62
-UTILIZATION_BOUNDS = (0.50, 0.70)
+UTILIZATION_TOLERANCE = 0.005
+ROUTABLE_MAX = 0.70
 CHANNEL_MAX_UM = 30.0
 INTERFACE_HEIGHT_UM = 120.0
 REGIONS = 16
@@ -244,18 +247,22 @@ def used_share(region, layout, lef, sizes):
     return used / area(region)
 
 
-def check_utilization(report, label, region, placed, final, lef, sizes):
-    """The target holds at detailed placement; the final figure, with the clock tree and repair, is shown beside it."""
-    low, high = UTILIZATION_BOUNDS
-    if placed is None:
+def check_utilization(report, label, region, placed, final, lef, sizes, only):
+    """The target holds at detailed placement, the routability bound on the latest stage."""
+    if "utilization" in only and placed is None:
         report.result("utilization", False, f"{label}: no detailed-placement DEF to measure")
-        return
-    share = used_share(region, placed, lef, sizes)
-    report.result("utilization", low <= share <= high,
-                  f"{label} {share:.1%} of {area(region) / 1e6:.3f} mm2 at detailed placement "
-                  f"(target {UTILIZATION_TARGET:.0%}, bounds {low:.0%} to {high:.0%})")
-    if final is not None and final.path != placed.path:
-        report.note("utilization", f"{label} {used_share(region, final, lef, sizes):.1%} in {os.path.basename(final.path)}")
+    elif "utilization" in only:
+        share = used_share(region, placed, lef, sizes)
+        report.result("utilization", abs(share - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE + 1e-9,
+                      f"{label} {share:.1%} of {area(region) / 1e6:.3f} mm2 at detailed placement "
+                      f"(target {UTILIZATION_TARGET:.0%} within {UTILIZATION_TOLERANCE * 100:.1f} points)")
+    latest = final if final is not None else placed
+    if "routability" in only and latest is None:
+        report.result("routability", False, f"{label}: no placed DEF to measure")
+    elif "routability" in only:
+        share = used_share(region, latest, lef, sizes)
+        report.result("routability", share <= ROUTABLE_MAX,
+                      f"{label} {share:.1%} in {os.path.basename(latest.path)} (at most {ROUTABLE_MAX:.0%})")
 
 
 def check_keepouts(report, label, layout, lef, halo):
@@ -297,8 +304,8 @@ def pins_open(layout, lef, name, others, clearance):
 def check_quadrant(report, layout, placed, lef, halo, only):
     die = layout.die
     quarter = (die[2] - die[0]) / QUADRANT_REGIONS
-    if "utilization" in only:
-        check_utilization(report, "eoc_quadrant", die, placed, layout, lef, {})
+    if only & {"utilization", "routability"}:
+        check_utilization(report, "eoc_quadrant", die, placed, layout, lef, {}, only)
     if "keepouts" in only:
         check_keepouts(report, "eoc_quadrant", layout, lef, halo)
 
@@ -361,8 +368,8 @@ def check_top(report, top, placed, quadrant, lef, halo, only):
     bottom, top_edge = q[0][1], q[0][3]
     center = (q[1][2], bottom, q[2][0], top_edge)
 
-    if "utilization" in only:
-        check_utilization(report, "recife_eoc top center", center, placed, top, lef, sizes)
+    if only & {"utilization", "routability"}:
+        check_utilization(report, "recife_eoc top center", center, placed, top, lef, sizes, only)
     if "keepouts" in only:
         check_keepouts(report, "recife_eoc", top, lef, halo)
         middle = (center[1] + center[3]) / 2
@@ -611,7 +618,7 @@ def halo_setting(level):
 
 
 def main():
-    groups = ["utilization", "channels", "keepouts", "pins", "taps", "macros", "chains", "layers"]
+    groups = ["utilization", "routability", "channels", "keepouts", "pins", "taps", "macros", "chains", "layers"]
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--quadrant", help="placed DEF of eoc_quadrant (default: its latest stage from detailed placement on)")
     parser.add_argument("--top", help="placed DEF of recife_eoc")
