@@ -8,8 +8,10 @@ it step by step and reported only faults that they could show with a failing cas
 11 to 15 come from a second review of the plan, made by reading the plan and the
 requirements only. Both reviews came before the RTL was written: every finding was fixed
 in the plan, the fixes are part of the Recife-EOC Specification and of the reference
-model, and the RTL was built to them. The last column names the test or run that shows
-each fix on the design.
+model, and the RTL was built to them. Cases 16 to 18 come from a review by reading of the
+outline that was re-planned from the placed areas at RTL freeze; their fixes are in the
+specification's Floorplan section and in the floorplan check. The last column names the
+test or run that shows each fix on the design.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +161,35 @@ each fix on the design.
      - workload (hits in phases 1 and 3) and random with seed 1 (hits in phases 0 and
        2), buffer model and its counterexample without the group tag check at L = 6,
        which writes a waiting hit in phase 0 before the new entry opens
+   * - 16
+     - The plan gave 62% utilization without saying which area it is taken on. Read
+       on the core rows instead of the partition's outline, the same placed quadrant
+       reads 62.8% instead of 61.7%, so a floorplan could pass or fail the target and
+       the die-area goals depending on the reading.
+     - medium
+     - Utilization is defined once, as the placed area at detailed placement over the
+       partition's outline, and for the top center over the span between Q1 and Q2 at
+       the partitions' height. The floorplan check measures it so.
+     - floorplan check, utilization items (run record "Outline for 62% utilization")
+   * - 17
+     - At 154 rows (591.46 um) the quadrants and the top center need 14,481 um at
+       62%, 31 um more than the 14,450.48 um between the channels, so they cannot all
+       reach the target.
+     - medium
+     - The partitions are 155 rows high (595.24 um), which holds the placed area at
+       61.75%. A quadrant width of 3,229.44 um puts the quadrants and the center
+       within half a point of 62%.
+     - floorplan check on the 155-row layouts: quadrant 61.7%, top center 62.1% at
+       detailed placement (run record "Outline for 62% utilization")
+   * - 18
+     - The die-area goals hold the quadrant and the die but not the top center.
+       Quadrants 3,250 um wide pass the quadrant's goal and leave a center about
+       1,450 um wide at about 65.5%, which both goals let through.
+     - medium
+     - The floorplan check judges the top center against 62% within half a point on
+       its own, beside each quadrant.
+     - floorplan check, top-center utilization item, and its failure on the outline
+       of the previous layouts (run record "Outline for 62% utilization")
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the
