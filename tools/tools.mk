@@ -38,8 +38,8 @@ verilate = $(SIM) verilate --binary --timing --x-initial unique --x-assign uniqu
 # $(call run_verilated,build folder,plusargs,log)
 run_verilated = $(1)/bench +verilator+rand+reset+2 $(2) > $(3) 2>&1
 
-# $(call simulate_netlist,file list,bench top,log): four-state run of a netlist with the kit's cell models
-simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify > $(3) 2>&1
+# $(call simulate_netlist,file list,bench top,log,plusargs): four-state run of a netlist with the kit's cell models
+simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify $(4) > $(3) 2>&1
 
 # $(call reference,top,black boxes,removed ports,output,sources,log): the RTL as the equivalence reference
 reference = $(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach box,$(2),--blackbox $(box)) \
