@@ -245,7 +245,10 @@ runs/cell_counts.rst: $(BUILD)/$(QUADRANT)/synth.v $(BUILD)/$(TOP)/synth.v tools
 
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-XPROP_BENCHES := eoc_xprop_isolated_tb eoc_xprop_reset_tb
+# the isolated bench runs once a quadrant, named BENCH.quadrantN
+XPROP_RUNS := $(foreach quadrant,0 1 2 3,eoc_xprop_isolated_tb.quadrant$(quadrant)) eoc_xprop_reset_tb
+xprop_bench = $(firstword $(subst ., ,$(1)))
+xprop_plusargs = $(patsubst quadrant%,+quadrant=%,$(word 2,$(subst ., ,$(1))))
 
 # whole sign-off of both levels from a clean build, then the own checks; outside CI
 signoff: flow
@@ -287,17 +290,18 @@ check-floorplan: signoff-files
 	python3 scripts/check_floorplan.py
 	sh tests/cases/floorplan_bad/run.sh
 
-# four-state runs: an isolated quadrant with unknown outputs, and control outputs after reset
-xprop: $(foreach bench,$(XPROP_BENCHES),$(CHECKS)/xprop/$(bench).log)
+# four-state runs: each quadrant in turn isolated with unknown outputs, and control outputs after reset
+xprop: $(foreach run,$(XPROP_RUNS),$(CHECKS)/xprop/$(run).log)
 
-$(CHECKS)/xprop/%.log: $(RTL) tests/xprop/%.sv tb/models/$(SRAM).sv FORCE
+$(CHECKS)/xprop/%.log: $(RTL) $(wildcard tests/xprop/*.sv) tb/models/$(SRAM).sv FORCE
 	@mkdir -p $(@D)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/$(TOP).json"))["files"]))'; \
-	  echo tb/models/$(SRAM).sv; echo tests/xprop/$*.sv; \
+	  echo tb/models/$(SRAM).sv; echo tests/xprop/$(call xprop_bench,$*).sv; \
 	  echo "-v $(CELL_MODELS)/sg13g2_udp.v"; echo "-v $(CELL_MODELS)/sg13g2_stdcell.v"; } > $(@D)/$*.f
-	@$(call simulate,$(@D)/$*.f,$*,$@.run,) || { tail -20 $@.run; exit 1; }
-	@grep -q '^XPROP PASS' $@.run || { echo "$*: no XPROP PASS"; tail -20 $@.run; exit 1; }
-	@grep '^XPROP PASS' $@.run
+	@start=$$(date +%s); $(call simulate,$(@D)/$*.f,$(call xprop_bench,$*),$@.run,$(call xprop_plusargs,$*)) \
+	  || { tail -20 $@.run; echo "XPROP $* FAIL: the run stopped"; exit 1; }; \
+	  grep -q '^XPROP PASS' $@.run || { tail -20 $@.run; echo "XPROP $* FAIL: no XPROP PASS"; exit 1; }; \
+	  echo "$$(grep '^XPROP PASS' $@.run) ($* in $$(( $$(date +%s) - start )) s)"
 	@mv $@.run $@
 
 # metal fill trial on the quadrant (outside the flow and CI): draws filler into a copy of its GDS
@@ -394,17 +398,19 @@ endef
 netlist-bist: $(LIBERTY_CELLS) FORCE
 	$(call netlist_bist,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(OWN)/bist,$(BIST_PLUSARGS))
 
-# four-state benches on the netlists, with the kit's cell models
-# $(call netlist_xprop,top netlist,quadrant netlist,folder,bench)
+# four-state runs on the netlists, with the kit's cell models
+# $(call netlist_xprop,top netlist,quadrant netlist,folder,run)
 define netlist_xprop
 	@mkdir -p $(3)
-	@{ echo $(2); echo $(1); echo tb/models/$(SRAM).sv; echo tests/xprop/$(4).sv; \
+	@{ echo $(2); echo $(1); echo tb/models/$(SRAM).sv; echo tests/xprop/$(call xprop_bench,$(4)).sv; \
 	  echo "-v $(CELL_MODELS)/sg13g2_udp.v"; echo "-v $(CELL_MODELS)/sg13g2_stdcell.v"; } > $(3)/$(4).f
-	@$(call simulate_netlist,$(3)/$(4).f,$(4),$(3)/$(4).log); status=$$?; grep -m 3 '^ERROR at' $(3)/$(4).log; \
-	  $(call verdict,$(3)/$(4).log,XPROP (PASS|FAIL),XPROP $(4)); grep -q '^XPROP PASS' $(3)/$(4).log && exit $$status
+	@start=$$(date +%s); $(call simulate_netlist,$(3)/$(4).f,$(call xprop_bench,$(4)),$(3)/$(4).log,$(call xprop_plusargs,$(4))); \
+	  status=$$?; grep -m 3 '^ERROR at' $(3)/$(4).log; \
+	  $(call verdict,$(3)/$(4).log,XPROP (PASS|FAIL),XPROP $(4)); echo "  $(4) in $$(( $$(date +%s) - start )) s"; \
+	  grep -q '^XPROP PASS' $(3)/$(4).log && exit $$status
 endef
 
-netlist-xprop: $(foreach bench,$(XPROP_BENCHES),$(OWN)/xprop/$(bench).done)
+netlist-xprop: $(foreach run,$(XPROP_RUNS),$(OWN)/xprop/$(run).done)
 
 $(OWN)/xprop/%.done: FORCE
 	$(call netlist_xprop,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(@D),$*)
@@ -476,7 +482,7 @@ own-checks-bad: $(LIBERTY_CELLS) FORCE
 	$(call expect_failure,sram,netlist-bist OWN=$(BAD)/sram LIBERTY_CELLS=$(LIBERTY_CELLS) \
 	  BIST_PLUSARGS='+test=bist +sram_fault=9$(comma)37$(comma)13 +sram_fault_from_ns=0',STATUS [0-9a-f]+ after BIST)
 	@python3 scripts/bad_netlist.py --recell 'u_clamp_1\.gate\[0\]\.u_and' sg13g2_or2_1 $(TOP_NETLIST) $(BAD)/clamp.v
-	$(call expect_failure,clamp,$(BAD)/clamp/xprop/eoc_xprop_isolated_tb.done OWN=$(BAD)/clamp TOP_NETLIST=$(BAD)/clamp.v,^ERROR at .*mx_ready)
+	$(call expect_failure,clamp,$(BAD)/clamp/xprop/eoc_xprop_isolated_tb.quadrant1.done OWN=$(BAD)/clamp TOP_NETLIST=$(BAD)/clamp.v,^ERROR at .*mx_ready)
 	@python3 scripts/bad_netlist.py --cell sg13g2_a21oi_1 --swap '\S+' A1 B1 $(QUADRANT_NETLIST) $(BAD)/swap.v
 	$(call expect_failure,swap,equivalence-quadrant OWN=$(BAD)/swap QUADRANT_NETLIST=$(BAD)/swap.v,EQUIVALENCE $(QUADRANT) FAIL: exit 1)
 	@klayout -zz -r scripts/antenna_bad.py -rd output=$(BAD)/antenna.gds > $(BAD)/antenna_gds.log 2>&1 || { tail -5 $(BAD)/antenna_gds.log; exit 1; }

@@ -56,7 +56,7 @@ module eoc_xprop_isolated_tb;
   );
 
   int          errors = 0;
-  int          isolate = 2;
+  int          quadrant = 1;
   longint      cycle = 0;
   longint      align_cycle = -1;
   bit          watching = 1'b0;
@@ -69,14 +69,45 @@ module eoc_xprop_isolated_tb;
   int          frames_checked = 0;
   logic [15:0] taken = '0;
 
-  // quadrant 1 has no supply: every output it drives is unknown from the start
+  // the chosen quadrant has no supply: every output it drives is unknown from the start
   initial begin
-    force dut.u_quadrant_1.mx_ready = 'x;
-    force dut.u_quadrant_1.out_valid = 'x;
-    force dut.u_quadrant_1.out_data = 'x;
-    force dut.u_quadrant_1.out_start = 'x;
-    force dut.u_quadrant_1.bist_pass = 'x;
-    force dut.u_quadrant_1.scan_out = 'x;
+    void'($value$plusargs("quadrant=%d", quadrant));
+    $display("quadrant %0d isolated", quadrant);
+    case (quadrant)
+      0: begin
+        force dut.u_quadrant_0.mx_ready = 'x;
+        force dut.u_quadrant_0.out_valid = 'x;
+        force dut.u_quadrant_0.out_data = 'x;
+        force dut.u_quadrant_0.out_start = 'x;
+        force dut.u_quadrant_0.bist_pass = 'x;
+        force dut.u_quadrant_0.scan_out = 'x;
+      end
+      1: begin
+        force dut.u_quadrant_1.mx_ready = 'x;
+        force dut.u_quadrant_1.out_valid = 'x;
+        force dut.u_quadrant_1.out_data = 'x;
+        force dut.u_quadrant_1.out_start = 'x;
+        force dut.u_quadrant_1.bist_pass = 'x;
+        force dut.u_quadrant_1.scan_out = 'x;
+      end
+      2: begin
+        force dut.u_quadrant_2.mx_ready = 'x;
+        force dut.u_quadrant_2.out_valid = 'x;
+        force dut.u_quadrant_2.out_data = 'x;
+        force dut.u_quadrant_2.out_start = 'x;
+        force dut.u_quadrant_2.bist_pass = 'x;
+        force dut.u_quadrant_2.scan_out = 'x;
+      end
+      3: begin
+        force dut.u_quadrant_3.mx_ready = 'x;
+        force dut.u_quadrant_3.out_valid = 'x;
+        force dut.u_quadrant_3.out_data = 'x;
+        force dut.u_quadrant_3.out_start = 'x;
+        force dut.u_quadrant_3.bist_pass = 'x;
+        force dut.u_quadrant_3.scan_out = 'x;
+      end
+      default: error($sformatf("no quadrant %0d", quadrant));
+    endcase
   end
 
   initial forever #3.125 clk = ~clk;
@@ -193,24 +224,27 @@ module eoc_xprop_isolated_tb;
     return frame.size() == position + 1;
   endfunction
 
-  // frames mark quadrant 1 absent, and the other three present once their windows are full
+  // frames mark the isolated quadrant absent, and the other three present once their windows are full
   function automatic void check_frame();
     logic [31:0] header;
     logic [31:0] trailer;
+    logic [3:0] present;
+    present = 4'hF & ~(4'h1 << quadrant);
     header = frame[0];
     trailer = frame[frame.size() - 1];
     frames_seen++;
     if (int'(header[31:20]) != frames_seen - 1) error($sformatf("frame number %0d, expected %0d", header[31:20], frames_seen - 1));
     if (int'(trailer[31:24]) != frame.size()) error($sformatf("trailer %h for a frame of %0d words", trailer, frame.size()));
-    if (header[5] || trailer[13]) error($sformatf("frame %0d marks quadrant 1: header %h trailer %h", header[31:20], header, trailer));
+    if (header[4 + quadrant] || trailer[12 + quadrant]) begin
+      error($sformatf("frame %0d marks quadrant %0d: header %h trailer %h", header[31:20], quadrant, header, trailer));
+    end
     if (int'(header[19:8]) - LATENCY >= 12) begin
       frames_checked++;
-      if (header[7:4] != 4'b1101) error($sformatf("frame %0d present mask %b, expected 1101", header[31:20], header[7:4]));
+      if (header[7:4] != present) error($sformatf("frame %0d present mask %b, expected %b", header[31:20], header[7:4], present));
     end
   endfunction
 
   initial begin
-    if ($value$plusargs("isolate=%d", isolate)) $display("quadrant isolation %b", isolate[3:0]);
     #100;
     watching = 1'b1;
     @(posedge pclk);
@@ -223,7 +257,7 @@ module eoc_xprop_isolated_tb;
     apb_write(12'h004, LATENCY);
     apb_write(12'h008, 4);
     apb_write(12'h014, 4'hF);
-    apb_write(12'h00C, isolate);
+    apb_write(12'h00C, 32'h1 << quadrant);
     #2000;
     @(posedge clk);
     #1;
@@ -235,9 +269,9 @@ module eoc_xprop_isolated_tb;
       error($sformatf("%0d frames of %0d, %0d with full windows", frames_seen, TRIGGERS, frames_checked));
     end
     if (errors == 0) begin
-      $display("XPROP PASS: %0d frames without quadrant 1, no unknown output", frames_seen);
+      $display("XPROP PASS: %0d frames without quadrant %0d, no unknown output", frames_seen, quadrant);
     end else begin
-      $error("XPROP FAIL: %0d errors", errors);
+      $error("XPROP FAIL: quadrant %0d, %0d errors", quadrant, errors);
     end
     $finish;
   end
