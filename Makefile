@@ -442,8 +442,9 @@ equivalence-top: FORCE
 
 # Each check once on a planted fault, which it must report: a slow clock leaf in the top (clk skew,
 # and shift hold across the hierarchy at the fast corner), a scan chain
-# cut in the top, an SRAM fault before the first BIST run, an open clamp on quadrant 1 and two swapped
-# inputs of a gate in the quadrant.
+# cut in the top, an SRAM fault before the first BIST run, an open clamp on quadrant 1 and one on
+# quadrant 3, each caught by the run that isolates its quadrant, and two swapped inputs of a gate in
+# the quadrant.
 # Antennas across the partitions' edges, on the top's GDS. Sign-off's antenna check reads the
 # router's view, in which a partition's abstract has no antenna values, and the kit's antenna deck
 # counts a diffusion on a gate's net even where only a metal above the checked layer joins it. The
@@ -483,6 +484,8 @@ own-checks-bad: $(LIBERTY_CELLS) FORCE
 	  BIST_PLUSARGS='+test=bist +sram_fault=9$(comma)37$(comma)13 +sram_fault_from_ns=0',STATUS [0-9a-f]+ after BIST)
 	@python3 scripts/bad_netlist.py --recell 'u_clamp_1\.gate\[0\]\.u_and' sg13g2_or2_1 $(TOP_NETLIST) $(BAD)/clamp.v
 	$(call expect_failure,clamp,$(BAD)/clamp/xprop/eoc_xprop_isolated_tb.quadrant1.done OWN=$(BAD)/clamp TOP_NETLIST=$(BAD)/clamp.v,^ERROR at .*mx_ready)
+	@python3 scripts/bad_netlist.py --recell 'u_clamp_3\.gate\[0\]\.u_and' sg13g2_or2_1 $(TOP_NETLIST) $(BAD)/clamp3.v
+	$(call expect_failure,clamp3,$(BAD)/clamp3/xprop/eoc_xprop_isolated_tb.quadrant3.done OWN=$(BAD)/clamp3 TOP_NETLIST=$(BAD)/clamp3.v,^ERROR at .*mx_ready)
 	@python3 scripts/bad_netlist.py --cell sg13g2_a21oi_1 --swap '\S+' A1 B1 $(QUADRANT_NETLIST) $(BAD)/swap.v
 	$(call expect_failure,swap,equivalence-quadrant OWN=$(BAD)/swap QUADRANT_NETLIST=$(BAD)/swap.v,EQUIVALENCE $(QUADRANT) FAIL: exit 1)
 	@klayout -zz -r scripts/antenna_bad.py -rd output=$(BAD)/antenna.gds > $(BAD)/antenna_gds.log 2>&1 || { tail -5 $(BAD)/antenna_gds.log; exit 1; }
