@@ -99,7 +99,7 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 the model check, lock, design, bench and coverage at both levels, mutants at both levels,
 the flow to GDS at both levels, early sign-off on each placed layout, the routed layouts
 against constraints, macros, supplies, routing and slack, the floorplan and scan check with its
-bad case, flat timing of both levels in both modes, the two four-state runs and equivalence of the routed netlists with the RTL.
+bad case, flat timing of both levels in both modes, the four-state runs (one for each isolated quadrant, and the reset run) and equivalence of the routed netlists with the RTL.
 
 | target | what it does |
 |---|---|
