@@ -2005,6 +2005,20 @@ module recife_eoc_tb;
     end
   endtask
 
+  // the 20 pass flags, printed with the indices of the SRAMs that failed
+  task automatic expect_bist_pass(input string what, input logic [19:0] flags);
+    logic [31:0] data;
+    string failed;
+    apb_read(ADDR_BIST_PASS, data);
+    failed = "";
+    for (int n = 0; n < 20; n++) begin
+      if (data[n] !== 1'b1) failed = {failed, $sformatf(" %0d", n)};
+    end
+    if (failed == "") failed = " none";
+    note($sformatf("BIST_PASS %h %s: %0d of 20 SRAMs passed, failed:%s", data, what, $countones(data[19:0]), failed));
+    if (data !== {12'h0, flags}) fail($sformatf("BIST_PASS reads %h %s, expected %h", data, what, {12'h0, flags}));
+  endtask
+
   // stop BIST, let the quadrants run again, and start a new run
   task automatic bist_restart(input bit read_early, input logic [19:0] pass_flags);
     logic [31:0] data;
@@ -2032,7 +2046,7 @@ module recife_eoc_tb;
       if (!data[1]) #(2000.0);
     end while (!data[1] && polls < 50);
     if (data[3:1] != {&pass_flags, 2'b11}) fail($sformatf("STATUS %h after a restarted BIST, pass flags %h", data, pass_flags));
-    expect_register(ADDR_BIST_PASS, {12'h0, pass_flags});
+    expect_bist_pass("after a restarted BIST", pass_flags);
   endtask
 
   // memory BIST, then a planted fault in one macro's model
@@ -2077,7 +2091,7 @@ module recife_eoc_tb;
     bist_time = $realtime - start;
     note($sformatf("BIST done after %0.1f us, STATUS %h", bist_time / 1000.0, data));
     if (data[3:1] != 3'b111) fail($sformatf("STATUS %h after BIST: done, in force and passed expected", data));
-    expect_register(ADDR_BIST_PASS, 32'h000F_FFFF);
+    expect_bist_pass("after BIST", 20'hF_FFFF);
     apb_read(ADDR_TRIGGERS, data);
     if (data[31:16] != 16'd1) fail($sformatf("TRIGGERS %h: the trigger during BIST is not counted lost", data));
     bist_restart(1'b0, 20'hF_FFFF);
@@ -2119,7 +2133,7 @@ module recife_eoc_tb;
       if (!data[1]) #(2000.0);
     end while (!data[1] && polls < 50);
     if (data[3:1] != 3'b011) fail($sformatf("STATUS %h with a planted fault: done, in force and failed expected", data));
-    expect_register(ADDR_BIST_PASS, 32'h000F_FFFF & ~(32'h1 << fault_index));
+    expect_bist_pass("with a planted fault", 20'hF_FFFF & ~(20'h1 << fault_index));
     bist_restart(1'b1, 20'hF_FFFF & ~(20'h1 << fault_index));
     ready_quiet = 1'b0;
     apb_write(ADDR_BIST_CTRL, 0);
