@@ -383,16 +383,20 @@ scan-shift: $(LIBERTY_CELLS) FORCE
 	$(call scan_shift,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(OWN)/scan)
 
 # memory BIST of the testbench on the netlists, two-state as sign-off runs the testbench
+# The testbench prints BIST_PASS after each of its four BIST runs (clean, restarted, with the
+# planted fault, restarted), and a run without all four lines fails.
 # $(call netlist_bist,top netlist,quadrant netlist,folder,plusargs)
 define netlist_bist
 	@mkdir -p $(3)
 	@$(call verilate,$(TOP)_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) tb/$(TOP)_tb.sv,$(3)/build.log) \
 	  || { echo "BIST FAIL: the testbench does not build"; tail -5 $(3)/build.log; exit 1; }
-	@$(call run_verilated,$(3)/obj,$(4),$(3)/run.log); \
-	  grep -E 'BIST done|STATUS|BIST_PASS|stuck at' $(3)/run.log | head -8; \
+	@start=$$(date +%s); $(call run_verilated,$(3)/obj,$(4),$(3)/run.log); \
+	  grep -E 'BIST done|STATUS|BIST_PASS|stuck at' $(3)/run.log | head -12; \
 	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $(3)/run.log) || bench="no bench result"; \
-	  if [ "$$bench" = "BENCH PASS" ]; then echo "NETLIST BIST PASS: $$bench"; \
-	  else echo "NETLIST BIST FAIL: $$bench, $$(grep -c '^ERROR' $(3)/run.log) error lines"; exit 1; fi
+	  reads=$$(grep -c '\] BIST_PASS ' $(3)/run.log); \
+	  if [ "$$bench" = "BENCH PASS" ] && [ "$$reads" -eq 4 ]; then \
+	    echo "NETLIST BIST PASS: $$bench, $$reads BIST_PASS reads, $$(( $$(date +%s) - start )) s"; \
+	  else echo "NETLIST BIST FAIL: $$bench, $$reads of 4 BIST_PASS reads, $$(grep -c '^ERROR' $(3)/run.log) error lines"; exit 1; fi
 endef
 
 netlist-bist: $(LIBERTY_CELLS) FORCE
