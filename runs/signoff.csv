@@ -1,18 +1,18 @@
 name,figure,value
 eoc_quadrant,bench_trigger_period_cycles,160
-eoc_quadrant,cell_area_um2,1.0545e+06
-eoc_quadrant,core_area_um2,1.7814e+06
-eoc_quadrant,die_area_um2,1.8146e+06
+eoc_quadrant,cell_area_um2,1.0516e+06
+eoc_quadrant,core_area_um2,1.8888e+06
+eoc_quadrant,die_area_um2,1.9223e+06
 eoc_quadrant,excepted_endpoints,256
 eoc_quadrant,exceptions,6
-eoc_quadrant,hold_slack_ns,0.075096
+eoc_quadrant,hold_slack_ns,0.060645
 eoc_quadrant,multicycles,3
 eoc_quadrant,period_ns,6.25
-eoc_quadrant,power_mw,29.1013
-eoc_quadrant,setup_slack_ns,0.9932
+eoc_quadrant,power_mw,28.544
+eoc_quadrant,setup_slack_ns,1.1895
 eoc_quadrant,synth_cells,27926
 eoc_quadrant,timed_endpoints,49906
-eoc_quadrant,wire_length_um,3.13716e+06
+eoc_quadrant,wire_length_um,3.0353e+06
 recife_eoc,bench_trigger_period_cycles,160
 recife_eoc,cell_area_um2,464027
 recife_eoc,core_area_um2,8.99499e+06
