@@ -448,7 +448,7 @@ equivalence-top: FORCE
 # and shift hold across the hierarchy at the fast corner), a scan chain
 # cut in the top, an SRAM fault before the first BIST run, an open clamp on quadrant 1 and one on
 # quadrant 3, each caught by the run that isolates its quadrant, and two swapped inputs of a gate in
-# the quadrant.
+# the quadrant. The correlation with sign-off runs without sign-off's reports.
 # Antennas across the partitions' edges, on the top's GDS. Sign-off's antenna check reads the
 # router's view, in which a partition's abstract has no antenna values, and the kit's antenna deck
 # counts a diffusion on a gate's net even where only a metal above the checked layer joins it. The
@@ -467,6 +467,29 @@ antenna-strict: $(ANTENNA_GDS) scripts/antenna_verdict.py
 	  -rd report=$(abspath $(OWN))/antenna/$(ANTENNA_TOP).lyrdb -rd threads=4 > $(OWN)/antenna/$(ANTENNA_TOP).log 2>&1 \
 	  || { echo "ANTENNA STRICT FAIL: the deck stopped"; tail -5 $(OWN)/antenna/$(ANTENNA_TOP).log; exit 1; }
 	@python3 scripts/antenna_verdict.py $(OWN)/antenna/$(ANTENNA_TOP).lyrdb $(OWN)/antenna/$(ANTENNA_TOP).log
+
+# Flow slack of the routed top against sign-off's reports on the same layout, on sign-off's 20
+# worst endpoints (setup at the slow corner in both modes, hold at the fast one), one session
+# each. It needs the reports of a sign-off run, which own-checks does not make, so it stands apart.
+CORRELATE_DB := $(BUILD)/$(TOP)/11_eco.odb
+CORRELATE_SIGNOFF := $(BUILD)/signoff/$(TOP)/timing
+CORRELATE_VIEWS := $(CURDIR)/$(VIEWS)
+CORRELATIONS := func_setup shift_setup func_hold
+
+.PHONY: correlate-top
+correlate-top: $(foreach item,$(CORRELATIONS),$(OWN)/correlation/$(item).check)
+
+$(OWN)/correlation/%.check: FORCE
+	@mkdir -p $(@D)/$*
+	@test -f $(CORRELATE_DB) || { echo "CORRELATION $(subst _, ,$*) FAIL: no routed database $(CORRELATE_DB)"; exit 1; }
+	@ln -sfn $(abspath $(CORRELATE_DB)) $(@D)/$*/11_eco.odb
+	@$(call flow_env,$(TOP)) FLOW_RESULTS=$(abspath $(@D)/$*) FLOW_BLOCK_VIEWS=$(abspath $(CORRELATE_VIEWS)) \
+	  FLOW_SDC=$(CURDIR)/$(if $(filter shift_%,$*),$(TOP_SHIFT_SDC),$(TOP_SDC)) \
+	  CORRELATE_MODE=$(word 1,$(subst _, ,$*)) CORRELATE_CHECK=$(word 2,$(subst _, ,$*)) \
+	  CORRELATE_SIGNOFF=$(abspath $(CORRELATE_SIGNOFF)) CORRELATE_OUTPUT=$(abspath $(@D))/$*.rpt \
+	  $(call place_and_route,scripts/correlate_top.tcl,$(@D)/$*.log); status=$$?; \
+	  test $$status -ne 0 || cat $(@D)/$*.rpt; \
+	  $(call verdict,$(@D)/$*.log,^CORRELATION,CORRELATION $(subst _, ,$*)); exit $$status
 
 BAD := $(OWN)/bad
 # $(call expect_failure,name,make goal and settings,line that the failure must print)
@@ -494,3 +517,4 @@ own-checks-bad: $(LIBERTY_CELLS) FORCE
 	$(call expect_failure,swap,equivalence-quadrant OWN=$(BAD)/swap QUADRANT_NETLIST=$(BAD)/swap.v,EQUIVALENCE $(QUADRANT) FAIL: exit 1)
 	@klayout -zz -r scripts/antenna_bad.py -rd output=$(BAD)/antenna.gds > $(BAD)/antenna_gds.log 2>&1 || { tail -5 $(BAD)/antenna_gds.log; exit 1; }
 	$(call expect_failure,antenna,antenna-strict OWN=$(BAD)/antenna ANTENNA_GDS=$(BAD)/antenna.gds ANTENNA_TOP=antenna_bad,^ANTENNA STRICT FAIL: [0-9]+ markers)
+	$(call expect_failure,correlation,$(BAD)/correlation/func_setup.check OWN=$(BAD) CORRELATE_SIGNOFF=$(BAD)/no_signoff,^CORRELATION func setup FAIL: no sign-off report)
