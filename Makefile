@@ -126,13 +126,13 @@ $(BUILD)/$(1)/8_global_route.inputs: $(BUILD)/$(1)/7_cts.odb FORCE
 	$$(call inputs,$(BUILD)/$(1)/7_cts.def $(2) flow/common.tcl flow/global_route.tcl $$(wildcard flow/$(1)/route.tcl),$(THREADS))
 
 $(BUILD)/$(1)/9_detail_route.inputs: $(BUILD)/$(1)/8_global_route.odb FORCE
-	$$(call inputs,$(BUILD)/$(1)/8_global_route.def $(2) flow/common.tcl flow/detail_route.tcl,$(THREADS))
+	$$(call inputs,$(BUILD)/$(1)/8_global_route.def $(2) flow/common.tcl flow/detail_route.tcl $$(wildcard flow/$(1)/wires.tcl),$(THREADS))
 
 $(BUILD)/$(1)/10_fill.inputs: $(BUILD)/$(1)/9_detail_route.odb FORCE
 	$$(call inputs,$(BUILD)/$(1)/9_detail_route.def $(2) flow/common.tcl flow/fill.tcl,$(THREADS))
 
 $(BUILD)/$(1)/11_eco.inputs: $(BUILD)/$(1)/10_fill.odb FORCE
-	$$(call inputs,$(BUILD)/$(1)/10_fill.def $(2) flow/common.tcl flow/eco.tcl,$(THREADS))
+	$$(call inputs,$(BUILD)/$(1)/10_fill.def $(2) flow/common.tcl flow/eco.tcl $$(wildcard flow/$(1)/wires.tcl),$(THREADS))
 
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.inputs
 	$$(call run_stage,$(1),flow/cts.tcl,7_cts)
@@ -147,7 +147,7 @@ $(BUILD)/$(1)/11_eco.odb: $(BUILD)/$(1)/11_eco.inputs
 
 # final timing, netlist and constraints of the routed level
 $(BUILD)/$(1)/12_final.inputs: $(BUILD)/$(1)/11_eco.odb FORCE
-	$$(call inputs,$(BUILD)/$(1)/11_eco.def $(2) flow/common.tcl flow/final.tcl,$(THREADS))
+	$$(call inputs,$(BUILD)/$(1)/11_eco.def $(2) flow/common.tcl flow/final.tcl $$(wildcard flow/$(1)/wires.tcl),$(THREADS))
 
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/12_final.inputs
 	$$(call run_stage,$(1),flow/final.tcl,12_final,FLOW_VIEWS=$(CURDIR)/$(BUILD)/$(1)/views)

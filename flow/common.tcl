@@ -128,6 +128,12 @@ proc repair_hold {margin} {
 # on long nets, and a routed quadrant 0.19 ns more setup slack than sign-off read.
 proc extract_wires {} {
   global platform results
+  # a level with a model of its own for its routed wires extracts by that
+  set model $::env(FLOW_ROOT)/flow/$::level/wires.tcl
+  if {[file exists $model]} {
+    source $model
+    return
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/wires.spef
   read_spef $results/wires.spef
