@@ -230,6 +230,7 @@ figures before and after, in the order of the runs:
 - "Metal density: a block-level fill trial"
 - "Clock trees without fixed repeater spacing"
 - "Tap delay chains ahead of the tap drivers"
+- "Flow against sign-off on the top's long wires"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants
