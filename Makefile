@@ -27,7 +27,7 @@ TOP_VIEWS := $(BUILD)/$(TOP)/views
 QUADRANT_VIEWS := $(VIEWS)/$(QUADRANT).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(QUADRANT)_$(corner).lib)
 
 # hand-off views of a level: $(call handoff,level)
-handoff = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+handoff = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v .sdc _func.sdc _shift.sdc .upf $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 # what sign-off reads of a level: $(call signoff_files,level)
 signoff_files = $(addprefix $(BUILD)/$(1)/final/,synth.v final.def final.gds)
 
@@ -153,6 +153,15 @@ $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/12_final.inputs
 	$$(call run_stage,$(1),flow/final.tcl,12_final,FLOW_VIEWS=$(CURDIR)/$(BUILD)/$(1)/views)
 
 $(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/views/$(1).v
+
+# constraints of each mode and the power intent, as the level was built and signed off with them
+$(BUILD)/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/views/$(1).upf: upf/$(1).upf
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # timing views, one corner a session, from constraints without driving cells, which would
 # otherwise add the slow corner's input buffer to every arc
