@@ -259,10 +259,13 @@ XPROP_RUNS := $(foreach quadrant,0 1 2 3,eoc_xprop_isolated_tb.quadrant$(quadran
 xprop_bench = $(firstword $(subst ., ,$(1)))
 xprop_plusargs = $(patsubst quadrant%,+quadrant=%,$(word 2,$(subst ., ,$(1))))
 
-# whole sign-off of both levels from a clean build, then the own checks; outside CI
+# whole sign-off of both levels from a clean build under the release bars, which compare the
+# figures with runs/signoff.csv, then the own checks; outside CI. SIGNOFF_FLAGS=--record writes
+# a new record instead.
+SIGNOFF_FLAGS := --release
 signoff: flow
-	signoff run signoff/$(QUADRANT).toml -j 8
-	signoff run signoff/$(TOP).toml -j 8
+	signoff run signoff/$(QUADRANT).toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # the Murphi models run outside CI
