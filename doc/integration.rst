@@ -38,15 +38,18 @@ the repository. For each level, ``build/LEVEL/views/`` holds:
    * - ``LEVEL.sdc``
      - the functional constraints as the routed level reads them, with port delays
        given against a register's clock pin
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode, as the level was built and signed off
+   * - ``LEVEL.upf``
+     - the power intent: five domains at the top, one domain for the quadrant alone
 
 For the chip, only the ``recife_eoc`` views are needed; the quadrant's are inputs to the
-top. The power intent is ``upf/recife_eoc.upf`` and the constraints of both modes are in
-``constraints/``.
+top, which is built from them.
 
 Outline and pins
 ================
 
-The block is 14,510 um by 625 um (``SIZE 14510 BY 625`` in its LEF). Its length is the
+The block is 14,510 um by 655.24 um (``SIZE 14510 BY 655.24`` in its LEF). Its length is the
 matrix width, and it sits with its top edge under the matrix and its bottom edge toward
 the pad row. The layout is not mirrored or rotated at the top level; the quadrants
 inside it are (Recife-EOC Specification, Floorplan).
@@ -56,7 +59,7 @@ All 740 signal pins are on Metal4, 0.2 um wide and 0.72 um deep from the edge:
 - top edge: ``mx_valid``, ``mx_data`` and ``mx_ready`` of region g over x = 906.25 g
   to 906.25 (g + 1) um, in column order, so that each region's pins lie under its
   columns;
-- bottom edge, near the center (196 pins from x = 6,503 to 8,003 um): ``clk``,
+- bottom edge, near the center (196 pins from x = 6,542 to 7,968 um): ``clk``,
   ``pclk``, ``rst_n``, ``presetn``, ``ttc_trigger``, ``ttc_count_reset``, the links, the
   APB port and the scan ports.
 
@@ -86,6 +89,33 @@ Five supplies enter at taps on the bottom edge, as TopMetal1 pin shapes:
      - 22
      - common ground of all domains, one pin beside each supply tap
 
+Each tap is a TopMetal1 shape 4 um deep from the bottom edge. Their spans in x (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - supply
+     - taps
+   * - ``VDD``
+     - 1,632 to 1,638; 4,872 to 4,878; 6,972 to 6,978; 7,512 to 7,518; 9,612 to 9,618;
+       12,912 to 12,918
+   * - ``VDD_Q0``
+     - 393.68 to 413.68; 1,201.04 to 1,221.04; 2,008.40 to 2,028.40; 2,815.76 to 2,835.76
+   * - ``VDD_Q1``
+     - 3,652.88 to 3,672.88; 4,460.24 to 4,480.24; 5,267.60 to 5,287.60; 6,074.96 to
+       6,094.96
+   * - ``VDD_Q2``
+     - 8,414.96 to 8,434.96; 9,222.32 to 9,242.32; 10,029.68 to 10,049.68; 10,837.04 to
+       10,857.04
+   * - ``VDD_Q3``
+     - 11,674.16 to 11,694.16; 12,481.52 to 12,501.52; 13,288.88 to 13,308.88; 14,096.24 to
+       14,116.24
+   * - ``VSS``
+     - 6 um wide at x = 342, 1,242, 1,602, 1,962, 2,862, 3,702, 4,422, 4,842, 5,322,
+       6,042, 6,942, 7,482, 8,382, 9,282, 9,582, 10,002, 10,902, 11,622, 12,522, 12,882,
+       13,242 and 14,142 (left edges)
+
 The chip's supply network must reach every tap. The block's static IR drop was judged
 with ideal supplies at the taps, against 0.8% of the supply for the top and 0.7% for
 each quadrant at the workload's power, which is 1.875% of the 2% allowed at 1.25 times
@@ -110,7 +140,7 @@ asynchronous to each other and enter on the bottom edge near the center. Inside 
 block, ``clk`` drives a trunk of equal lengths to the four quadrants and three taps for
 the top's registers, balanced to the quadrants' insertion delay. The top's timing views
 give the clock insertion delay from the ``clk`` pin; at the smallest input transition
-it is 2.77 to 3.25 ns at the slow corner and 1.25 to 1.43 ns at the fast corner
+it is 2.75 to 3.19 ns at the slow corner and 1.24 to 1.43 ns at the fast corner
 (``min_clock_tree_path`` and ``max_clock_tree_path``). A chip-level clock tree should
 balance the block's ``clk`` pin against the chip's own registers with these figures.
 

@@ -190,6 +190,24 @@ the router's checker after detailed routing. Area is the design area over the co
      - 61 edges
      - 0
      - center 63.5% (62.1% placed)
+   * - outline 155
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +1.066
+     - 0
+     - +0.054
+     - 15 edges
+     - 0
+     - 65.0% (61.7% placed)
+   * - outline 155
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.307
+     - 0
+     - +0.067
+     - 132 edges
+     - 0
+     - center 63.4% (62.1% placed)
 
 The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
 replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
@@ -211,6 +229,12 @@ delay chain ahead of the tap's own driver; the quadrant's layout is the same as 
 run record "Tap delay chains ahead of the tap drivers"). Its flow hold figure is a scan input
 that the flow's constraints leave free; sign-off's shift mode reads +0.072 ns.
 
+The rows "outline 155" are the layouts of the outline derived from the placed areas at RTL
+freeze, 155 rows high, on which both levels passed whole sign-off with ``--record``. The top's
+routed stages extract as sign-off does from here on, so its flow slack reads below sign-off's
+(+0.307 ns against +0.432 ns); earlier rows read above it (run record "Outline for 62%
+utilization").
+
 Records
 -------
 
@@ -231,6 +255,7 @@ figures before and after, in the order of the runs:
 - "Clock trees without fixed repeater spacing"
 - "Tap delay chains ahead of the tap drivers"
 - "Flow against sign-off on the top's long wires"
+- "Outline for 62% utilization"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants

@@ -1,0 +1,82 @@
+Outline for 62% utilization
+===========================
+
+The floorplan of the earlier layouts (commit 7bf8ff4) kept the planned outline: quadrants of
+3,211.68 um by 565 um in a die of 14,510 um by 625 um. With the placed areas at RTL freeze the
+quadrant placed at 65.4% of that outline, 3.4 points over the 62% target, and the floorplan check
+passed it because it only held utilization between 50% and 70%. The outline is now derived from
+the placed areas (Recife-EOC Specification, Floorplan, Sizes): 155 rows of 3.78 um give
+partitions 595.24 um high, a quadrant is 3,229.44 um wide, and the die is 14,510 um by 655.24 um.
+Everything else (SRAM places, pins, grid gaps, taps, clock trunk, channels) follows the outline
+by query.
+
+Floorplan check
+---------------
+
+The check now holds each quadrant and the top center to 62% within half a point at detailed
+placement, and the 70% routability bound, after the clock tree and repair, is an item of its own.
+On the layouts of commit 7bf8ff4 (a clean build of commit 5ff32fc, the same layouts) it fails as
+it must::
+
+  FAIL utilization: eoc_quadrant 65.4% of 1.815 mm2 at detailed placement (target 62% within 0.5 points)
+  PASS routability: eoc_quadrant 69.0% in 11_eco.def (at most 70%)
+  PASS utilization: recife_eoc top center 62.1% of 0.906 mm2 at detailed placement (target 62% within 0.5 points)
+  FLOORPLAN FAIL: 1 failed
+
+On the new layouts::
+
+  PASS utilization: eoc_quadrant 61.7% of 1.922 mm2 at detailed placement (target 62% within 0.5 points)
+  PASS routability: eoc_quadrant 65.0% in 11_eco.def (at most 70%)
+  PASS utilization: recife_eoc top center 62.1% of 0.912 mm2 at detailed placement (target 62% within 0.5 points)
+  PASS routability: recife_eoc top center 63.4% in 11_eco.def (at most 70%)
+
+The bad floorplan case in CI also fails both items now: its four SRAMs alone fill 11.7% of the
+outline, and cut down around two of them 79.2%.
+
+What the new outline opened
+---------------------------
+
+Taps. The first build on the new outline failed the floorplan check's tap rule::
+
+  FAIL taps: every supply tap has a VSS tap within 60 um: none beside x 1211.0, x 12491.5
+
+The top's grid keeps each quadrant riser free of its own TopMetal1 straps with an obstruction
+60 um wide around it. With the new quadrant width, the edge of that zone fell within 1 um of the
+next VSS strap beside two risers, and the grid generator dropped that strap as well, so the VSS
+tap went to a strap 86 um away. The zones now take the riser and 5 um either side, widened to
+the middles of the gaps between the core straps, so no strap stands within spacing of a zone
+edge. Every supply tap then has its VSS tap within 60 um (59.0 um at most).
+
+Transitions. The second build passed sign-off's timing checks but failed ``electrical``::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst u_quadrant_0/scan_mode 2.686 ns (at most 2.507)
+
+The net runs 4.3 mm from a buffer in the center to Q0's interface pins (0.75 pF). The flow read
+1.80 ns there and did not repair it: its extraction sets the vias to a tenth of the kit's
+resistance and reads the slow corner's capacitance without sign-off's factor of 1.12, and the
+same net carries 2,275 ohm in the flow's SPEF against 3,782 ohm in sign-off's. The top's routed
+stages now extract as sign-off does (run record "Flow against sign-off on the top's long wires"),
+and the ECO stage repaired the net with the other nine transitions that it then saw.
+
+Congestion. Global routing of the top reports 132 edges over their derated capacity, against 61
+before, all with free tracks and no violation after detailed routing. The hot spot moved from the
+two channels (37 edges before, none now) to the 33 um gap between the two columns of link FIFO
+SRAMs at the center's middle (x 7,229 to 7,236 um, 72 edges), the only vertical path past the
+SRAMs for the nets between the bottom-edge ports and the logic above them. It is left as it is.
+
+Correlation on the new layout
+-----------------------------
+
+``make correlate-top`` on the new top, against sign-off's timing reports of the same layout
+(flow slack less sign-off's on sign-off's 20 worst endpoints, max, mean and min, in ns):
+
+==========================  ========================  ========================
+check                       nominal extraction        top's model
+==========================  ========================  ========================
+setup ``func``, slow        +0.235, -0.054, -0.101    -0.076, -0.223, -0.250
+setup ``shift``, slow       +0.107, +0.079, +0.070    -0.148, -0.160, -0.163
+hold ``func``, fast         +0.003, -0.007, -0.032    -0.000, -0.012, -0.031
+==========================  ========================  ========================
+
+The worst endpoint at sign-off, ``u_quadrant_0/bx_count[0]`` (+0.432 ns), reads +0.643 ns on the
+nominal extraction and +0.355 ns with the model.
