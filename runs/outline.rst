@@ -80,3 +80,67 @@ hold ``func``, fast         +0.003, -0.007, -0.032    -0.000, -0.012, -0.031
 
 The worst endpoint at sign-off, ``u_quadrant_0/bx_count[0]`` (+0.432 ns), reads +0.643 ns on the
 nominal extraction and +0.355 ns with the model.
+
+Whole sign-off
+--------------
+
+The quadrant passed whole sign-off with ``--record`` on the layout of commit c182084 (setup
++1.190 ns, hold +0.061 ns, 28.54 mW, IR drop 0.049% on VDD and 0.041% on VSS, DRC 2,603 s)::
+
+  SIGNOFF PASS eoc_quadrant: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The rebuild that brought the top's wire model made the quadrant's DEF, LEF, Liberty and netlist
+again bit for bit, but its GDS carries new time stamps. The top's whole run on that build::
+
+  ERROR lvs          11 of 12 items passed, 472 s
+          error inside/eoc_quadrant: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+  ERROR drc          2 of 3 items passed, 12675 s
+          error run: klayout exited with -9: ...
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail eoc_quadrant: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL recife_eoc (not signed off): 27 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+Its other checks passed: setup +0.432 ns (``func``) and +1.127 ns (``shift``), hold +0.070 ns,
+``electrical``, ``ir`` (VDD 0.407%, VSS 0.233%), ``goals`` (die 9.5075 mm2), ``mutants`` and
+``gatesim``. The kit's deck took 2,694 s on the previous outline; in this run it was killed at
+12,675 s, while the machine's clock moved by about 2.5 hours, and it reported no marker. Without a
+quadrant run on the same GDS the top counted no quadrant power, so its power figure (42.0 mW) and
+the quadrant rails' drop at the top (0%) leave the quadrants out. Not run on the new outline: a
+whole top sign-off that completes, and the release runs. The record keeps the top's figures of
+the previous layouts.
+
+Own checks on the same layouts (flat figures read the hand-off views' nominal extraction)::
+
+  FLAT TIMING slow PASS: setup worst slack 0.458 ns, TNS 0.000 ns, hold worst slack 0.224 ns, TNS 0.000 ns
+  CLK SKEW slow PASS: 0.344 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING fast PASS: setup worst slack 1.955 ns, TNS 0.000 ns, hold worst slack 0.066 ns, TNS 0.000 ns
+  CLK SKEW fast PASS: 0.140 ns across 51660 registers, limit 0.7 ns
+  FLAT TIMING shift slow PASS: setup worst slack 1.199 ns, TNS 0.000 ns, hold worst slack 0.224 ns, TNS 0.000 ns
+  SCAN PASS: 19 chains shift their length, 3031 edges at 50 ns
+  NETLIST BIST PASS: BENCH PASS, 4 BIST_PASS reads, 90 s
+  XPROP PASS: 12 frames without quadrant 0, no unknown output (and quadrants 1 to 3, and the reset run)
+  EQUIVALENCE eoc_quadrant PASS: exit 0 after 11 s
+  EQUIVALENCE recife_eoc PASS: exit 0 after 7 s
+  ANTENNA STRICT PASS: 0 markers in 31 rule categories
+
+Before and after
+----------------
+
+=======================================  ===============================  ===============================
+figure                                   before (7bf8ff4)                 after (c182084, 35c98f2)
+=======================================  ===============================  ===============================
+quadrant outline                         3,211.68 x 565 um                3,229.44 x 595.24 um
+die                                      14,510 x 625 um                  14,510 x 655.24 um
+quadrant utilization, placed / final     65.4% / 69.0%                    61.7% / 65.0%
+top center utilization, placed / final   62.1% / 63.5%                    62.1% / 63.4%
+quadrant setup, hold (sign-off)          +0.993, +0.075 ns                +1.190, +0.061 ns
+quadrant setup, hold (flow)              +0.962, +0.051 ns                +1.066, +0.054 ns
+top setup, hold (sign-off)               +0.443, +0.072 ns                +0.432, +0.070 ns (not signed off)
+top setup, hold (flow)                   +0.740, +0.034 ns                +0.307, +0.067 ns
+global-route overflow, quadrant / top    103 / 61 edges                   15 / 132 edges
+clk skew, slow / fast (flat)             0.430 / 0.144 ns                 0.344 / 0.140 ns
+IR quadrant VDD / VSS                    0.042% / 0.049%                  0.049% / 0.041%
+IR top VDD / VSS                         0.454% / 0.518%                  0.407% / 0.233%
+power, quadrant                          29.10 mW                         28.54 mW
+wire length, quadrant / top              3.137 / 2.156 m                  3.035 / 2.164 m
+=======================================  ===============================  ===============================

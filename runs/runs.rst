@@ -201,7 +201,7 @@ the router's checker after detailed routing. Area is the design area over the co
      - 65.0% (61.7% placed)
    * - outline 155
      - recife_eoc
-     - GDS, sign-off PASS
+     - GDS, sign-off FAIL
      - +0.307
      - 0
      - +0.067
@@ -230,7 +230,9 @@ run record "Tap delay chains ahead of the tap drivers"). Its flow hold figure is
 that the flow's constraints leave free; sign-off's shift mode reads +0.072 ns.
 
 The rows "outline 155" are the layouts of the outline derived from the placed areas at RTL
-freeze, 155 rows high, on which both levels passed whole sign-off with ``--record``. The top's
+freeze, 155 rows high. The quadrant passed whole sign-off with ``--record``; the top's whole run
+failed ``drc`` (killed at its time-out) and ``lvs`` and ``levels`` (the quadrant's GDS had been
+rewritten since its run). The top's
 routed stages extract as sign-off does from here on, so its flow slack reads below sign-off's
 (+0.307 ns against +0.432 ns); earlier rows read above it (run record "Outline for 62%
 utilization").
