@@ -122,7 +122,8 @@ each quadrant at the workload's power, which is 1.875% of the 2% allowed at 1.25
 that power (Recife-EOC Specification, Power grid and IR drop). The drop from the chip's
 supplies to the taps must therefore stay within 0.1% at the workload's power, which is
 0.125% at 1.25 times. At the workload's power (typical corner) each quadrant draws
-about 29.1 mW and the whole block 158.4 mW.
+about 28.5 mW. The whole block drew 158.4 mW on the previous outline; on this outline its figure
+is not yet measured with the quadrants counted.
 
 The UPF has the five domains, a supply port for each tap net, and power states ON for
 the top and ON and OFF for each quadrant. The isolation is built into the RTL: every
@@ -194,7 +195,7 @@ Left to chip assembly
 
 - Metal density: the block has no fill. Without fill it fails the kit's global minimum
   density on Metal1 to TopMetal2, and a trial fill with the kit's filler rules still
-  leaves a quadrant's Metal2 to Metal5 at 17% to 28% against 35%. Chip assembly draws the
+  leaves a quadrant's Metal2 to Metal5 at 18.2%, 22.4%, 23.2% and 27.9% against 35%. Chip assembly draws the
   fill and judges density over the whole die.
 - Antennas on the chip's nets to the block's pins: the LEF carries each pin's antenna
   data for the chip's router. Inside the block, nets across the quadrants' edges were
