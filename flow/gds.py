@@ -9,6 +9,11 @@ config.read_lef_with_def = False
 config.lef_files = lef_files.split()
 config.macro_resolution_mode = 2
 
+# No time stamps in the written GDS, so that a rebuild of the same layout gives the same file
+# (the top's sign-off judges the quadrant's GDS by its content).
+stable = pya.SaveLayoutOptions()
+stable.gds2_write_timestamps = False
+
 layout = pya.Layout()
 layout.read(def_file, options)
 design = layout.top_cell()
@@ -25,7 +30,7 @@ for path in gds_files.split():
             if cell.name in known:
                 cell.clear()
         trimmed = output + ".part.gds"
-        source.write(trimmed)
+        source.write(trimmed, stable)
         layout.read(trimmed)
         os.remove(trimmed)
     else:
@@ -40,5 +45,5 @@ missing = sorted(name for name in placeholders if layout.cell(name).is_empty())
 if missing:
     raise RuntimeError("no layout for: " + " ".join(missing))
 
-layout.write(output)
+layout.write(output, stable)
 print(f"wrote {output}: top cell {design.name}, {layout.cells()} cells")

@@ -1,5 +1,8 @@
 include = ["signoff/recife_eoc.limits.toml", "signoff/recife_eoc.timing.toml"]
 design = "designs/recife_eoc.json"
+# The top's rule decks run flat over 9.5 mm2 with the four quadrants' GDS (45 minutes in all on
+# the layouts of 7bf8ff4); twice the default time-outs keep a loaded machine from ending them.
+patience = 2
 
 [vars]
 final = "build/recife_eoc/final"
