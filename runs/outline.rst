@@ -101,13 +101,43 @@ again bit for bit, but its GDS carries new time stamps. The top's whole run on t
   SIGNOFF FAIL recife_eoc (not signed off): 27 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
 
 Its other checks passed: setup +0.432 ns (``func``) and +1.127 ns (``shift``), hold +0.070 ns,
-``electrical``, ``ir`` (VDD 0.407%, VSS 0.233%), ``goals`` (die 9.5075 mm2), ``mutants`` and
-``gatesim``. The kit's deck took 2,694 s on the previous outline; in this run it was killed at
-12,675 s, while the machine's clock moved by about 2.5 hours, and it reported no marker. Without a
-quadrant run on the same GDS the top counted no quadrant power, so its power figure (42.0 mW) and
-the quadrant rails' drop at the top (0%) leave the quadrants out. Not run on the new outline: a
-whole top sign-off that completes, and the release runs. The record keeps the top's figures of
-the previous layouts.
+``electrical``, ``ir``, ``goals`` (die 9.5075 mm2), ``mutants`` and ``gatesim``. The kit's deck
+took 2,694 s on the previous outline; in this run it was killed at 12,675 s, while the machine's
+clock moved by about 2.5 hours, and it reported no marker.
+
+Two changes followed (commit 57ed923). The GDS merge writes no time stamps, so two merges of the
+same layout give the same file, and the top's configuration doubles every tool's time-out
+(``patience = 2``). Both levels then ran whole with ``--record`` on one build of that commit,
+the quadrant first. The layouts are those above: DEF, netlist, LEF, Liberty and SPEF are
+unchanged, and only the GDS files lost their time stamps::
+
+  PASS  drc          3 of 3 items passed, 2882 s
+  SIGNOFF PASS eoc_quadrant: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  PASS  power        4 of 4 items passed, 322 s
+          note: each eoc_quadrant counts with the 28.54 mW of its own run
+  PASS  ir           6 of 6 items passed, 396 s
+  PASS  lvs          11 of 11 items passed, 495 s
+          note: black boxes, not checked inside: eoc_quadrant (passed in .../signoff/eoc_quadrant/report.json)
+  PASS  drc          3 of 3 items passed, 2671 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS recife_eoc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The quadrant reads setup +1.189 ns, hold +0.061 ns and 28.54 mW. The top reads setup +0.432 ns
+in ``func`` (``u_channel_0.bx_count[0]`` to Q0's pin) and +1.127 ns in ``shift`` (the ``rst_n``
+bypass into the link receive FIFOs, under its 6.25 ns maximum delay), hold +0.070 ns, and
+156.2 mW with the four quadrants counted. IR drop at the workload's power, against each level's
+share:
+
+=========  ======  =====  ===============================================
+rail       drop    share  worst point
+=========  ======  =====  ===============================================
+VDD        0.407%  0.8%   a leaf buffer of the center clock tap
+VDD_Qn     0.099%  0.8%   each quadrant's supply pins (0.049% inside)
+VSS        0.459%  0.8%   a hold buffer in the top strip above Q1
+=========  ======  =====  ===============================================
+
+``runs/signoff.csv`` holds both levels' figures of these runs.
 
 Own checks on the same layouts (flat figures read the hand-off views' nominal extraction)::
 
@@ -133,14 +163,16 @@ quadrant outline                         3,211.68 x 565 um                3,229.
 die                                      14,510 x 625 um                  14,510 x 655.24 um
 quadrant utilization, placed / final     65.4% / 69.0%                    61.7% / 65.0%
 top center utilization, placed / final   62.1% / 63.5%                    62.1% / 63.4%
-quadrant setup, hold (sign-off)          +0.993, +0.075 ns                +1.190, +0.061 ns
+quadrant setup, hold (sign-off)          +0.993, +0.075 ns                +1.189, +0.061 ns
 quadrant setup, hold (flow)              +0.962, +0.051 ns                +1.066, +0.054 ns
-top setup, hold (sign-off)               +0.443, +0.072 ns                +0.432, +0.070 ns (not signed off)
+top setup, hold (sign-off)               +0.443, +0.072 ns                +0.432, +0.070 ns
 top setup, hold (flow)                   +0.740, +0.034 ns                +0.307, +0.067 ns
 global-route overflow, quadrant / top    103 / 61 edges                   15 / 132 edges
 clk skew, slow / fast (flat)             0.430 / 0.144 ns                 0.344 / 0.140 ns
 IR quadrant VDD / VSS                    0.042% / 0.049%                  0.049% / 0.041%
-IR top VDD / VSS                         0.454% / 0.518%                  0.407% / 0.233%
+IR top VDD / VSS                         0.454% / 0.518%                  0.407% / 0.459%
+IR top VDD_Qn, to the quadrant pins      0.100%                           0.099%
 power, quadrant                          29.10 mW                         28.54 mW
+power, top with the quadrants            158.4 mW                         156.2 mW
 wire length, quadrant / top              3.137 / 2.156 m                  3.035 / 2.164 m
 =======================================  ===============================  ===============================

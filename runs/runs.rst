@@ -201,7 +201,7 @@ the router's checker after detailed routing. Area is the design area over the co
      - 65.0% (61.7% placed)
    * - outline 155
      - recife_eoc
-     - GDS, sign-off FAIL
+     - GDS, sign-off PASS
      - +0.307
      - 0
      - +0.067
@@ -229,13 +229,13 @@ delay chain ahead of the tap's own driver; the quadrant's layout is the same as 
 run record "Tap delay chains ahead of the tap drivers"). Its flow hold figure is a scan input
 that the flow's constraints leave free; sign-off's shift mode reads +0.072 ns.
 
-The rows "outline 155" are the layouts of the outline derived from the placed areas at RTL
-freeze, 155 rows high. The quadrant passed whole sign-off with ``--record``; the top's whole run
-failed ``drc`` (killed at its time-out) and ``lvs`` and ``levels`` (the quadrant's GDS had been
-rewritten since its run). The top's
-routed stages extract as sign-off does from here on, so its flow slack reads below sign-off's
-(+0.307 ns against +0.432 ns); earlier rows read above it (run record "Outline for 62%
-utilization").
+The rows "outline 155" are the layouts of the outline derived from the placed areas at RTL freeze,
+155 rows high. A first whole run of the top failed ``drc`` (killed at its time-out) and ``lvs``
+and ``levels`` (the quadrant's GDS had been rewritten since its run). With GDS files written
+without time stamps (commit 57ed923), both levels passed whole sign-off with ``--record`` on one
+build. The top's routed stages extract as sign-off does from here on, so its flow slack reads
+below sign-off's (+0.307 ns against +0.432 ns); earlier rows read above it (run record "Outline
+for 62% utilization").
 
 Records
 -------
