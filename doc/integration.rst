@@ -44,7 +44,9 @@ the repository. For each level, ``build/LEVEL/views/`` holds:
      - the power intent: five domains at the top, one domain for the quadrant alone
 
 For the chip, only the ``recife_eoc`` views are needed; the quadrant's are inputs to the
-top, which is built from them.
+top, which is built from them. The views carry no dates or time stamps, and a build from a
+clean checkout at the Makefile's eight threads gives every view byte for byte the same as
+any other such build of the same commit.
 
 Outline and pins
 ================
@@ -122,8 +124,16 @@ each quadrant at the workload's power, which is 1.875% of the 2% allowed at 1.25
 that power (Recife-EOC Specification, Power grid and IR drop). The drop from the chip's
 supplies to the taps must therefore stay within 0.1% at the workload's power, which is
 0.125% at 1.25 times. At the workload's power (typical corner) each quadrant draws
-about 28.5 mW. The whole block drew 158.4 mW on the previous outline; on this outline its figure
-is not yet measured with the quadrants counted.
+28.5 mW and the whole block 156.2 mW. The measured drops at that power, and their sums at 1.25
+times, are given below.
+
+=========  =========================  ==================  ====================
+rail       top, up to the quadrants   inside a quadrant   sum at 1.25 times
+=========  =========================  ==================  ====================
+VDD        0.407%                     none                0.51%
+VDD_Qn     0.099%                     0.049%              0.19%
+VSS        0.459%                     0.041%              0.63%
+=========  =========================  ==================  ====================
 
 The UPF has the five domains, a supply port for each tap net, and power states ON for
 the top and ON and OFF for each quadrant. The isolation is built into the RTL: every
