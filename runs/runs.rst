@@ -258,6 +258,7 @@ figures before and after, in the order of the runs:
 - "Tap delay chains ahead of the tap drivers"
 - "Flow against sign-off on the top's long wires"
 - "Outline for 62% utilization"
+- "Release 1.0 from a clean checkout"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants

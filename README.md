@@ -17,15 +17,16 @@ table). Run records are in
 
 ## Targets and results
 
-Figures come from the layouts that `make flow` builds from commit 35c98f2 on the 155-row outline
-(RTL frozen at a7fbbd9), unless a row names an earlier run. The quadrant's layout is the same as
-that of commit c182084, on which it passed whole sign-off; the top has not passed whole sign-off
-on this outline (see State). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.19 ns
+This is release 1.0. Figures come from the layouts that `make flow` builds at commit 7135729
+(RTL frozen at a7fbbd9, layouts unchanged since 35c98f2 but for the GDS files' time stamps), and
+from the sign-off runs on them: whole runs with `--record` of both levels on one build of 57ed923,
+and `make signoff` under the release bars from a clean checkout of 7135729 (run record "Release 1.0
+from a clean checkout"). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.19 ns
 uncertainty after extraction, hold at the fast corner.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 6.25 ns (160 MHz) | setup +1.190 ns quadrant, +0.432 ns top `func` (+1.127 `shift`); hold +0.061 / +0.070 ns | whole sign-off of the quadrant; the top's timing checks of its whole run (run record "Outline for 62% utilization") |
+| clock `clk` | 6.25 ns (160 MHz) | setup +1.189 ns quadrant, +0.432 ns top `func` (+1.127 ns `shift`); hold +0.061 / +0.070 ns | whole sign-off of both levels |
 | flat timing across the hierarchy | met | `func`: setup +0.458 ns slow, hold +0.066 ns fast; `shift`: +1.199 ns, +0.066 ns (nominal extraction of the views) | own checks |
 | data transitions | kit 2.5 ns, project 1.0 ns on data | met in both modes at every corner, both levels | sign-off `electrical` |
 | setup / hold uncertainty, port budgets | 190 / 50 ps; 2.5, 3.1, 2.8, 25 ns | as set in every SDC (`sdc` passes at both levels) | sign-off |
@@ -34,56 +35,40 @@ uncertainty after extraction, hold at the fast corner.
 | strip proportions | about 23 to 1 | 22.1 to 1 (14,510 um by 655.24 um); 23 to 1 cannot hold 62% (specification, Floorplan, Sizes) | floorplan |
 | die area (locked goals) | quadrant 1.900 to 1.935 mm2, top 9.45 to 9.60 mm2 | 1.9223 mm2, 9.5075 mm2 | sign-off `goals` |
 | channels between partitions | at most 30 um | 29.76 um, no cells | floorplan check |
-| IR drop at 1.25 times the workload's power | 2% per rail, top and quadrant added | VDD 0.51% (top 0.407% x 1.25); VSS 0.34% (0.233% + 0.041%, x 1.25); VDD_Qn not measured on this outline, since the top's run did not count the quadrants' power (before: 0.18%, from 0.100% + 0.042%, x 1.25, layouts of 7bf8ff4) | the quadrant's whole sign-off and the top's `ir` check |
-| power at the workload | | 28.5 mW a quadrant (typical corner); the top's own 42.0 mW without the quadrants (before: 158.4 mW in all) | sign-off `power` |
-| trigger period at full occupancy | at most 160 cycles | 160 (134 words a frame) | bench, workload run |
+| IR drop at 1.25 times the workload's power | 2% per rail, top and quadrant added | VDD 0.51% (0.407% x 1.25); VDD_Qn 0.19% ((0.099% + 0.049%) x 1.25); VSS 0.63% ((0.459% + 0.041%) x 1.25) | sign-off `ir` at both levels |
+| power at the workload | | 156.2 mW in all, 28.5 mW of it in each quadrant (typical corner) | sign-off `power` |
+| trigger period at full occupancy | at most 160 cycles | 160, every frame within the bench's bound of 134 words | bench, workload run |
 | cells | 54,000 quadrant, 50,000 top | 27,926 and 18,247 synthesized | sign-off `size` |
-| bench, coverage | all runs, 90% | 12 of 12 at both levels; 98.25% lines, 97.24% branches | sign-off `bench`, `coverage` |
+| bench, coverage | all runs, 90% | 12 of 12 at both levels; top 98.25% lines, 97.24% branches; quadrant 98.46%, 97.78% | sign-off `bench`, `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | quadrant 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`, run record "Surviving mutants of both levels" |
 | four-state isolation | no unknown at the top's outputs | each of the four quadrants isolated in turn, RTL and netlists: no unknown, frames mark it absent | `make xprop`, own checks |
 | memory BIST on the netlists | all 20 SRAMs | `BIST_PASS 000fffff`, 20 of 20; the planted stuck bit fails SRAM 9 | own checks |
 | scan | every chain | 19 chains shift their length | own checks |
 | router DRC, antennas | none | 0 and 0 at both levels; 0 strict antenna markers in the top's GDS | flow, sign-off `routing`, `antenna`, own check `antenna-strict` |
-| kit DRC and LVS | no marker | quadrant clean (main and extra rules); top not judged on this outline (run killed) | whole sign-off |
-| metal density | 35% (Metal1-5), 25% (TopMetal1-2) | not signed off: a kit-rule fill reaches 18.2%, 22.4%, 23.2% and 27.9% on the quadrant's Metal2 to Metal5 | `make fill-trial`, run record "Metal density: a block-level fill trial" |
+| kit DRC and LVS | no marker | none at both levels, with the kit's extra rules | sign-off `drc`, `lvs` (extra rules in the `--record` runs) |
+| metal density | 35% (Metal1-5), 25% (TopMetal1-2) | not signed off, left to chip assembly: a kit-rule fill reaches 18.2%, 22.4%, 23.2% and 27.9% on the quadrant's Metal2 to Metal5 | `make fill-trial`, run record "Metal density: a block-level fill trial" |
 
 ## State
 
-This is not release 1.0: the top is not signed off on the 155-row outline.
+**Closed.** Both levels are signed off on the outline that 62% utilization gives (155 rows of
+3.78 um; specification, Floorplan, Sizes): `eoc_quadrant` SIGNOFF PASS with 29 checks and
+`recife_eoc` SIGNOFF PASS with 30, in `--record` runs with the kit's extra DRC rules, and again
+under the release bars from a clean checkout, where the command leaves the extra rules out above
+10,000 cells and the own checks passed too. The hand-off views of that checkout are byte for byte
+those of the build that was recorded. The top's routed
+stages extract as sign-off does, and its flow slack reads 0.08 to 0.25 ns below sign-off's on the
+20 worst endpoints (run records "Flow against sign-off on the top's long wires" and "Outline for
+62% utilization").
 
-The outline was re-planned from the placed areas at RTL freeze (specification, Floorplan, Sizes):
-155 rows of 3.78 um, quadrants of 3,229.44 um by 595.24 um and a die of 14,510 um by 655.24 um.
-The floorplan check now holds each quadrant and the top center to 62% within half a point at
-detailed placement, and fails on the previous outline (quadrant 65.4%). The top's routed stages
-extract as sign-off does (via resistances of the kit's technology LEF, capacitance times 1.12 and
-0.88), and its flow slack now reads 0.08 to 0.25 ns below sign-off's on the 20 worst endpoints,
-where it read up to 0.30 ns above (run records "Flow against sign-off on the top's long wires" and
-"Outline for 62% utilization").
-
-**Signed off.** `eoc_quadrant`: SIGNOFF PASS (29 checks, with the kit's extra DRC rules and
-`--record`) on the layout of commit c182084, which later builds repeat but for the GDS's time
-stamps.
-
-**Open.** `recife_eoc` on the new outline: its whole run passed 27 checks, among them timing in both
-modes, `electrical`, `ir`, `goals`, `mutants`, `bench` and `gatesim`, and failed three:
-
-- `drc`: the kit's deck was killed after 12,675 s (exit -9, the run's time-out), where it took
-  2,694 s on the previous outline; the machine's clock moved by about 2.5 hours during the run.
-  No marker was reported.
-- `lvs` and `levels`: the quadrant's GDS in that build was rewritten (new time stamps) after the
-  quadrant's passing run, so no run of the quadrant had judged that GDS. `make signoff`, which
-  signs off the quadrant and then the top from one build, does not meet this.
-- With `levels` failing, the top counted no quadrant power, so its power (42.0 mW) and the
-  quadrant rails' drop up to the quadrant pins are not measured on this outline.
-
-The previous layouts (commit 7bf8ff4, outline of 565 um partitions) passed whole sign-off at both
-levels, at 65.4% quadrant utilization. `runs/signoff.csv` holds the quadrant's figures on the new
-outline and the top's from those previous layouts, since the top's new run did not pass.
-
-Left out by the sign-off configuration: metal density (no fill; left to chip assembly). Shift mode
-across the hierarchy is covered by the project's flat check only. Eleven mutants survive within
-the bars, each with a written reason (run record "Surviving mutants of both levels"). The flat
-check reads the hand-off SPEF views, which keep the nominal extraction.
+**Open.** Metal density is not signed off: no fill is drawn, the sign-off configuration leaves
+the density rules out, and a block-level trial fill stays below the kit's minima on Metal2 to
+Metal5, so fill is left to chip assembly (integration notes). Shift mode across the hierarchy is
+judged by the project's flat check only, since the top's sign-off reads the quadrant's functional
+view. The flat check reads the hand-off SPEF views, which keep the nominal extraction, so it reads
+the top's long wires optimistically. Eleven mutants survive within the bars, each with a written
+reason (run record "Surviving mutants of both levels"). Global routing of the top reports 132
+edges over their derated capacity between the link FIFO SRAM columns, all with free tracks, and
+detailed routing is clean there.
 
 ## Building and testing
 
