@@ -12,8 +12,7 @@ placed four times (Q2 and Q3 mirrored), each quadrant on its own supply.
 The documents are in `doc/`: the Recife-EOC Specification, the Recife-EOC Interface (every
 port and register), the Recife-EOC Integration Notes (hand-off views, outline and pins,
 supplies, clocks, and what chip assembly does) and the Recife-EOC Design Review (the review
-table). Run records are in
-`runs/`.
+table). Run records are in `runs/`, the release's in "Release 1.0 from a clean checkout".
 
 ## Targets and results
 
@@ -76,7 +75,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 the model check, lock, design, bench and coverage at both levels, mutants at both levels,
 the flow to GDS at both levels, early sign-off on each placed layout, the routed layouts
 against constraints, macros, supplies, routing and slack, the floorplan and scan check with its
-bad case, flat timing of both levels in both modes, the four-state runs (one for each isolated quadrant, and the reset run) and equivalence of the routed netlists with the RTL.
+bad case, flat timing of both levels in both modes, the four-state runs (one for each isolated
+quadrant, and the reset run) and equivalence of the routed netlists with the RTL.
 
 | target | what it does |
 |---|---|
