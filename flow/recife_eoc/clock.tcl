@@ -139,8 +139,28 @@ foreach inst [get_cells -of_objects [get_nets -of_objects [get_ports pclk]]] {
   }
 }
 
+# the nets behind clk's gates, at every depth, get trees of their own
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend found [$output getName] {*}[gated_nets $output]
+      }
+    }
+  }
+  return $found
+}
+set clk_gated_nets {}
+foreach net [dict values $tap_nets] {
+  lappend clk_gated_nets {*}[gated_nets $net]
+}
+puts "clk gated nets: [llength $clk_gated_nets]"
+
 # leaf trees below the taps, within the Liberty's fanout limit of 8
-set leaf_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $pclk_nets]
+set leaf_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $clk_gated_nets $pclk_nets]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.15
 report_cts
 
@@ -199,16 +219,42 @@ proc shortfall {pins} {
 # cells keep the steps' own scaling near the trees'. The steps stand ahead of the tap's
 # sg13g2_buf_8, which stays the last stage and drives the roots of the tap's tree: at the end of
 # the chain, an sg13g2_buf_2 drove the west tree's roots, 1.1 mm apart, with a 0.64 ns edge.
+# a tap's register and SRAM clock pins, through its tree and its gates, since a gate's own pin
+# sees the edge earlier than the registers behind it
+proc tap_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+    } else {
+      lappend found $iterm
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend found {*}[tap_registers $output]
+    }
+  }
+  return $found
+}
+
 set chain 0
 dict for {side net} $tap_nets {
   set tap_driver [[$net getFirstOutput] getInst]
   set tap_input [get_pins "[$tap_driver getName]/A"]
   lassign [$tap_driver getLocation] tap_x tap_y
   set location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
-  set every [expr {max(1, [llength $tap_sinks($side)] / 300)}]
+  set registers [tap_registers [dict get $tap_nets $side]]
+  set every [expr {max(1, [llength $registers] / 300)}]
   set pins {}
-  for {set index 0} {$index < [llength $tap_sinks($side)]} {incr index $every} {
-    set iterm [lindex $tap_sinks($side) $index 1]
+  for {set index 0} {$index < [llength $registers]} {incr index $every} {
+    set iterm [lindex $registers $index]
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
   set shortfall [shortfall $pins]

@@ -59,12 +59,17 @@ if {[llength $fifos] != 4} {
 # links 0 and 1 with their pins down to the link ports, links 2 and 3 mirrored with their pins
 # up into the logic above. Each left edge lies midway between two of the top's TopMetal1
 # straps (every 30 um from 15 um), because a strap across an SRAM's edge puts the core grid's
-# via stack against the SRAM grid's vias.
+# via stack against the SRAM grid's vias. The gap between the columns is the only way up for
+# the nets between the bottom-edge ports and the logic above the SRAMs: at 33 um its global
+# route overflowed by one track on 132 edges, so the columns stand at least 60 um apart.
 set halo 20
+set column_gap 60
 set sram_width [expr {[[[lindex $fifos 0 1] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $fifos 0 1] getMaster] getHeight] / double($dbu)}]
 set center_middle [expr {($center_left + $center_right) / 2.0}]
-set column_x [list [expr {$center_middle - $halo - $sram_width}] [expr {$center_middle + $halo}]]
+set column_pitch [expr {30 * ceil(($sram_width + $column_gap) / 30.0)}]
+set column_x [list [expr {$center_middle - ($column_pitch + $sram_width) / 2.0}]]
+lappend column_x [expr {30 * round([lindex $column_x 0] / 30.0) + $column_pitch}]
 set row_y [expr {$core_y + ceil(($quadrant_bottom + $halo - $core_y) / 3.78) * 3.78}]
 lappend row_y [expr {$core_y + ceil(($row_y + $sram_height - $core_y) / 3.78) * 3.78}]
 set upper_band [expr {$quadrant_bottom + $quadrant_height / 2}]
@@ -89,9 +94,26 @@ foreach fifo $fifos {
     [expr {[$box xMax] + $halo * $dbu}] [expr {[$box yMax] + $halo * $dbu}]
 }
 
+# the gap between the columns is for wires only
+set boxes [lmap fifo $fifos {[lindex $fifo 1] getBBox}]
+set gap_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]
+set gap_right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]
+set gap_bottom [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $halo * $dbu}]
+set gap_top [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $halo * $dbu}]
+odb::dbBlockage_create $block $gap_left $gap_bottom $gap_right $gap_top
+
 # channels between quadrants hold no cells
 foreach {left right} {0 1 2 3} {
   odb::dbBlockage_create $block [expr {round(($quadrant_x($left) + $quadrant_width) * $dbu)}] \
     [expr {round($quadrant_bottom * $dbu)}] [expr {round($quadrant_x($right) * $dbu)}] \
     [expr {round(($quadrant_bottom + $quadrant_height) * $dbu)}]
+}
+
+# The quadrants' interface pins lie within 120 um of the bottom on both edges of the center,
+# where their nets turn down to the bottom strip: the cells beside the pins are thinned out
+# to leave those nets their vertical tracks.
+foreach {x0 x1} [list $center_left [expr {$center_left + 20}] [expr {$center_right - 20}] $center_right] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($quadrant_bottom * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($quadrant_bottom + 130) * $dbu)}]]
+  $blockage setMaxDensity 40
 }
