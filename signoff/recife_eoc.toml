@@ -18,6 +18,12 @@ lef = "$quadrant_views/eoc_quadrant.lef"
 gds = "$quadrant_views/eoc_quadrant.gds"
 lib = { slow = "$quadrant_views/eoc_quadrant_slow.lib", typical = "$quadrant_views/eoc_quadrant_typ.lib", fast = "$quadrant_views/eoc_quadrant_fast.lib" }
 
+# the block's power at the peak workload, the quadrants counted (specification, Clock gating
+# and power)
+[[goal]]
+figure = "power_mw"
+max = 125
+
 [files]
 synth = "$final/synth.v"
 def = "$final/final.def"
