@@ -10,8 +10,10 @@ requirements only. Both reviews came before the RTL was written: every finding w
 in the plan, the fixes are part of the Recife-EOC Specification and of the reference
 model, and the RTL was built to them. Cases 16 to 18 come from a review by reading of the
 outline that was re-planned from the placed areas at RTL freeze; their fixes are in the
-specification's Floorplan section and in the floorplan check. The last column names the
-test or run that shows each fix on the design.
+specification's Floorplan section and in the floorplan check. Cases 19 and 20 come from a
+review by reading of the clock gating plan and of its RTL on the quadrant and top branches,
+made before the layouts were rebuilt. The last column names the test or run that shows each
+fix on the design.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +192,46 @@ test or run that shows each fix on the design.
        its own, beside each quadrant.
      - floorplan check, top-center utilization item, and its failure on the outline
        of the previous layouts (run record "Outline for 62% utilization")
+   * - 19
+     - The region stage copies of the crossing count, the settings and the BIST address
+       (``region_crossing``, ``region_latency``, ``region_window``, ``region_bist_addr``,
+       ``region_bist_pattern``) are clocked through gates that open when the quadrant
+       stage differs from the copy, and they have no reset. In the four-state run of the
+       netlists with quadrant 1 isolated, every copy in quadrants 0, 2 and 3 starts unknown,
+       so its enable is unknown and the gated clock rises from 0 to unknown. The kit's
+       flip-flop model keeps an unknown output on such an edge unless D equals Q, so the
+       copy never becomes known. Hit stamps and index entries follow it, and ``link_data``
+       carries unknown bits (XPROP FAIL). The RTL four-state runs pass, because an RTL
+       register loads on any rising edge. With the kit's models of ``sg13g2_slgcp_1`` and
+       ``sg13g2_sdfrbpq_1``, Q was still unknown after six edges with a known D.
+     - high
+     - Each of the three enables in ``eoc_region`` also takes the quadrant's synchronous
+       reset, as in ``~rst_n | (crossing != region_crossing)``. A quadrant is held in reset
+       for at least 8 cycles after power-up, isolation or ``QUAD_RESET`` while the channel
+       registers drive known values, so every copy is loaded then. The same cell trial
+       with the reset term gives a known Q.
+     - ``make netlist-xprop`` (own checks), isolated runs of the four quadrants on the
+       netlists. The RTL runs of ``make xprop`` in CI do not show it.
+   * - 20
+     - In the buffer controller the scan fields of the three read tags, ``match_context``,
+       ``done_context``, ``done_overflow`` and ``expiry_start`` are clocked when their input
+       differs from them, and have no reset. Their inputs come from the scan register,
+       which is unknown until the first scan, so a reset term would not clear them. In the
+       four-state reset run of the netlists all quadrants are enabled and triggers come
+       from cycle 200 after alignment. When the first scan of a region ends, ``done_valid``
+       rises while ``done_context`` is still unknown, so ``done`` of that region becomes
+       unknown in every context. Once this has happened in all four regions, every
+       context's ``ready`` is unknown, the order queue drains on it, and ``out_valid`` and
+       then ``link_valid`` are unknown (XPROP FAIL). The isolated runs fail the same way.
+     - high
+     - The scan fields of ``read_tag_1``, ``read_tag_2`` and ``read_tag_3`` are clocked
+       with the valid of the stage before (``issue_valid``, ``read_valid_1``,
+       ``read_valid_2``), the three context outputs with ``read_valid_3`` and
+       ``expiry_start`` with ``read_slot``. These enables come from registers with a reset,
+       and each register is read only after such a load, so the outputs are unchanged
+       wherever they are used.
+     - ``make netlist-xprop`` (own checks), reset run and isolated runs on the netlists.
+       The RTL runs of ``make xprop`` in CI do not show it.
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the
@@ -199,4 +241,9 @@ stage), the quadrant stream in one cycle over about 4 mm, the port budgets, the 
 FIFO slots (one write and one read in four cycles), 134 of 160 frame words per
 trigger, context occupancy at 1 MHz (at most 2 contexts busy), the mirrored region
 mapping, hold into the SRAM inputs (one delay cell per pin at the fast corner) and
-clamps whose enables reset to isolated.
+clamps whose enables reset to isolated. The review of the clock gating plan found sound
+the load conditions behind every new gate on both branches (the gates above the context
+words, the index table and the scan queue included), the reset term in both levels of the
+index table's gates, the asynchronous reset of every gated register in the top under a reset
+of either domain alone, enables taken after the synchronizers and after the clamps,
+``scan_en`` on the test enable of every gate, and the plan's power arithmetic.
