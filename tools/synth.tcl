@@ -23,13 +23,12 @@ link_design $top
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-# clamp AND cells stay as written (not their enable registers); the source's clock gates are kept, and more
-# are inferred only for registers that no gate of the source clocks
+# clamp AND cells stay as written (not their enable registers); the source's clock gates are kept and more are inferred
 set clamps [get_cells -quiet {*u_clamp*u_and* *scan_gate*u_and*}]
 if {[llength $clamps] > 0} {
   set_dont_touch $clamps
 }
-set_clock_gating -cells sg13g2_slgcp_1 -not_behind_gates
+set_clock_gating -cells sg13g2_slgcp_1
 
 synthesize -stages $env(SYNTH_STAGES)
 report_results
