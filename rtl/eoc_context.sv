@@ -36,6 +36,8 @@ module eoc_context #(
   logic [3:0][STAGE_DEPTH-1:0]  stage_load;
   logic [3:0][STAGE_DEPTH-1:0]  stage_clock;
   logic [31:0]                  stage_word [4][STAGE_DEPTH];
+  logic                         stage_any;
+  logic                         stage_upper_clock;
   logic                         drain_load;
   logic                         drain_clock;
 
@@ -77,11 +79,20 @@ module eoc_context #(
     end
   end
 
-  // staging, one gated clock per word
+  // staging, one gated clock per word behind a gate for the context
+  assign stage_any = |region_match;
+
+  eoc_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (stage_any),
+    .test_enable(scan_en),
+    .gated_clk  (stage_upper_clock)
+  );
+
   for (genvar r = 0; r < 4; r++) begin : g_region
     for (genvar k = 0; k < STAGE_DEPTH; k++) begin : g_word
       eoc_clock_gate u_gate (
-        .clk        (clk),
+        .clk        (stage_upper_clock),
         .enable     (stage_load[r][k]),
         .test_enable(scan_en),
         .gated_clk  (stage_clock[r][k])
