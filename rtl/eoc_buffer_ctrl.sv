@@ -3,6 +3,7 @@ module eoc_buffer_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // region stage
   input  logic        aligned,
@@ -85,6 +86,10 @@ module eoc_buffer_ctrl #(
 
   // index table and pointers
   index_entry_t index_table [GROUPS];
+  logic         table_enable;
+  logic         table_clock;
+  logic [GROUPS-1:0] entry_enable;
+  logic [GROUPS-1:0] entry_clock;
   logic [8:0]   write_pointer;
   logic [8:0]   expiry_pointer;
   logic         full;
@@ -111,6 +116,7 @@ module eoc_buffer_ctrl #(
   // scan setup
   request_t     arriving;
   request_t     request [2];
+  logic         request_clock;
   logic [1:0]   request_valid;
   request_t     request_next [2];
   logic [1:0]   request_valid_next;
@@ -123,7 +129,10 @@ module eoc_buffer_ctrl #(
   logic         expiry_change;
   index_entry_t first_entry;
   index_entry_t second_entry;
+  logic         first_clock;
+  logic         second_clock;
   logic         check_valid;
+  logic         check_clock;
   request_t     check;
   logic         check_first_expired;
   logic         check_second_expired;
@@ -139,12 +148,15 @@ module eoc_buffer_ctrl #(
   logic                  queue_pop;
   logic                  head_valid;
   scan_t                 head_entry;
+  logic                  queue_clock;
+  logic [N_CONTEXTS-1:0] queue_entry_clock;
 
   // active scan
   logic         scan_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   scan_t        scan;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         scan_clock;
   logic [7:0]   scan_addr;
   logic         scan_second;
   logic         reads_left;
@@ -252,9 +264,28 @@ module eoc_buffer_ctrl #(
     end
   end
 
-  // index table
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+  // index table, a gate per entry behind one for the table
+  // Both enables include the reset, which clears the valid bits.
+  assign table_enable = ~rst_n | open_now | do_drop;
+
+  eoc_clock_gate u_table_gate (
+    .clk        (clk),
+    .enable     (table_enable),
+    .test_enable(scan_en),
+    .gated_clk  (table_clock)
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_entry
+    assign entry_enable[g] = ~rst_n | (open_now & (current_group[4:0] == 5'(g))) | (do_drop & (pend_index == 5'(g)));
+
+    eoc_clock_gate u_gate (
+      .clk        (table_clock),
+      .enable     (entry_enable[g]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock[g])
+    );
+
+    always_ff @(posedge entry_clock[g]) begin
       if (!rst_n) begin
         index_table[g].valid <= 1'b0;
       end else if (open_now && (current_group[4:0] == 5'(g))) begin
@@ -304,6 +335,17 @@ module eoc_buffer_ctrl #(
         lookup_step <= (lookup_step == 2'd2) ? 2'd0 : lookup_step + 2'd1;
       end
     end
+  end
+
+  // the requests change only on a trigger or a pop
+  eoc_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (trig_valid | request_pop),
+    .test_enable(scan_en),
+    .gated_clk  (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     request <= request_next;
   end
 
@@ -320,19 +362,44 @@ module eoc_buffer_ctrl #(
       lookup_fresh <= ~request_valid[0] & ~expiry_change;
     end
     lookup_entry <= index_table[lookup_index];
-    if (lookup_kind == LOOKUP_FIRST) begin
-      first_entry <= lookup_entry;
-    end
-    if (lookup_kind == LOOKUP_SECOND) begin
-      second_entry <= lookup_entry;
-    end
-    if (request_pop) begin
-      check <= request[0];
-      check_first_expired <= group_before(request[0].first_group, expiry_group);
-      check_second_expired <= group_before(request[0].first_group + 10'd1, expiry_group);
-      check_second_tag <= 5'((request[0].first_group + 10'd1) >> 5);
-      check_third_tag <= 5'((request[0].first_group + 10'd2) >> 5);
-    end
+  end
+
+  // setup entries and request under check
+  eoc_clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (lookup_kind == LOOKUP_FIRST),
+    .test_enable(scan_en),
+    .gated_clk  (first_clock)
+  );
+
+  eoc_clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (lookup_kind == LOOKUP_SECOND),
+    .test_enable(scan_en),
+    .gated_clk  (second_clock)
+  );
+
+  eoc_clock_gate u_check_gate (
+    .clk        (clk),
+    .enable     (request_pop),
+    .test_enable(scan_en),
+    .gated_clk  (check_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_entry <= lookup_entry;
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_entry <= lookup_entry;
+  end
+
+  always_ff @(posedge check_clock) begin
+    check <= request[0];
+    check_first_expired <= group_before(request[0].first_group, expiry_group);
+    check_second_expired <= group_before(request[0].first_group + 10'd1, expiry_group);
+    check_second_tag <= 5'((request[0].first_group + 10'd1) >> 5);
+    check_third_tag <= 5'((request[0].first_group + 10'd2) >> 5);
   end
 
   assign check_valid = lookup_kind == LOOKUP_THIRD;
@@ -410,9 +477,24 @@ module eoc_buffer_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_valid) begin
-      queue_entry[queue_write] <= checked;
+  // a gate per queue entry behind one for the queue
+  eoc_clock_gate u_queue_gate (
+    .clk        (clk),
+    .enable     (check_valid),
+    .test_enable(scan_en),
+    .gated_clk  (queue_clock)
+  );
+
+  for (genvar i = 0; i < N_CONTEXTS; i++) begin : g_queue
+    eoc_clock_gate u_gate (
+      .clk        (queue_clock),
+      .enable     (check_valid & (queue_write == QUEUE_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (queue_entry_clock[i])
+    );
+
+    always_ff @(posedge queue_entry_clock[i]) begin
+      queue_entry[i] <= checked;
     end
   end
 
@@ -433,9 +515,19 @@ module eoc_buffer_ctrl #(
     end
   end
 
+  eoc_clock_gate u_scan_gate (
+    .clk        (clk),
+    .enable     (queue_pop),
+    .test_enable(scan_en),
+    .gated_clk  (scan_clock)
+  );
+
+  always_ff @(posedge scan_clock) begin
+    scan <= head_entry;
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      scan <= head_entry;
       scan_addr <= head_entry.begin_addr;
       scan_second <= head_entry.second_only;
     end else if (issue_real) begin

@@ -109,6 +109,7 @@ module eoc_quadrant #(
       .N_CONTEXTS(N_CONTEXTS)
     ) u_region (
       .clk          (clk),
+      .scan_en      (scan_en),
       .rst_n        (quad_rst_n),
       .check_enable (rst_n | bist_active),
       .aligned      (quad_aligned),

@@ -2,6 +2,7 @@ module eoc_region #(
   parameter int N_CONTEXTS = eoc_pkg::N_CONTEXTS_DEFAULT
 ) (
   input  logic        clk,
+  input  logic        scan_en,
 
   // quadrant stage
   input  logic        rst_n,
@@ -102,6 +103,7 @@ module eoc_region #(
   ) u_buffer_ctrl (
     .clk             (clk),
     .rst_n           (region_rst_n),
+    .scan_en         (scan_en),
     .aligned         (region_aligned),
     .phase           (region_phase),
     .crossing        (region_crossing),
