@@ -172,11 +172,16 @@ module eoc_buffer_ctrl #(
   read_tag_t    read_tag_1;
   read_tag_t    read_tag_2;
   read_tag_t    read_tag_3;
+  logic [2:0]   tag_change;
+  logic [2:0]   tag_clock;
 
   // match
   logic [2:0]   relative_crossing;
   logic [1:0]   hit_offset;
   logic         hit_in_window;
+  logic         context_change;
+  logic         context_clock;
+  logic         expiry_start_clock;
 
   function automatic logic [QUEUE_BITS-1:0] queue_next(input logic [QUEUE_BITS-1:0] pointer);
     if (pointer == QUEUE_BITS'(N_CONTEXTS - 1)) begin
@@ -184,6 +189,11 @@ module eoc_buffer_ctrl #(
     end else begin
       queue_next = pointer + 1'b1;
     end
+  endfunction
+
+  // fields a read tag takes from the scan
+  function automatic logic [8:0] scan_fields(input read_tag_t tag);
+    scan_fields = {tag.context_id, tag.start_offset, tag.end_offset, tag.overflow};
   endfunction
 
   // true when group a lies before group b
@@ -203,6 +213,7 @@ module eoc_buffer_ctrl #(
   assign open_now = aligned & (phase == 2'd1) & (~open_valid | (open_group != current_group));
 
   // expiry: group g expires when 4g+3 < crossing - L - 1 and no scan holds it
+  // every edge: follows the crossing count through a subtraction
   always_ff @(posedge clk) begin
     expired_limit <= 10'((crossing - {5'd0, latency} - 12'd5) >> 2);
   end
@@ -230,6 +241,16 @@ module eoc_buffer_ctrl #(
       expiry_due <= read_slot & lookup_fresh & open_valid & ~expiry_change & (expiry_group != open_group) & ~group_before(expired_limit, expiry_group) & ~held;
     end
     expiry_ok <= next_ok;
+  end
+
+  eoc_clock_gate u_expiry_start_gate (
+    .clk        (clk),
+    .enable     (lookup_entry.start != expiry_start),
+    .test_enable(scan_en),
+    .gated_clk  (expiry_start_clock)
+  );
+
+  always_ff @(posedge expiry_start_clock) begin
     expiry_start <= lookup_entry.start;
   end
 
@@ -361,6 +382,7 @@ module eoc_buffer_ctrl #(
       lookup_kind <= request_valid[0] ? lookup_t'(lookup_step) : LOOKUP_EXPIRY;
       lookup_fresh <= ~request_valid[0] & ~expiry_change;
     end
+    // every edge: the entry at the lookup index, which moves every cycle
     lookup_entry <= index_table[lookup_index];
   end
 
@@ -565,9 +587,39 @@ module eoc_buffer_ctrl #(
       read_valid_2 <= read_valid_1;
       read_valid_3 <= read_valid_2;
     end
-    read_tag_1 <= issue_tag;
-    read_tag_2 <= read_tag_1;
-    read_tag_3 <= read_tag_2;
+  end
+
+  // every edge: the bits of each read
+  always_ff @(posedge clk) begin
+    {read_tag_1.real_read, read_tag_1.last, read_tag_1.second} <= {issue_tag.real_read, issue_tag.last, issue_tag.second};
+    {read_tag_2.real_read, read_tag_2.last, read_tag_2.second} <= {read_tag_1.real_read, read_tag_1.last, read_tag_1.second};
+    {read_tag_3.real_read, read_tag_3.last, read_tag_3.second} <= {read_tag_2.real_read, read_tag_2.last, read_tag_2.second};
+  end
+
+  // fields of the scan, clocked only when the stage before differs
+  assign tag_change[0] = scan_fields(issue_tag) != scan_fields(read_tag_1);
+  assign tag_change[1] = scan_fields(read_tag_1) != scan_fields(read_tag_2);
+  assign tag_change[2] = scan_fields(read_tag_2) != scan_fields(read_tag_3);
+
+  for (genvar n = 0; n < 3; n++) begin : g_tag
+    eoc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (tag_change[n]),
+      .test_enable(scan_en),
+      .gated_clk  (tag_clock[n])
+    );
+  end
+
+  always_ff @(posedge tag_clock[0]) begin
+    {read_tag_1.context_id, read_tag_1.start_offset, read_tag_1.end_offset, read_tag_1.overflow} <= scan_fields(issue_tag);
+  end
+
+  always_ff @(posedge tag_clock[1]) begin
+    {read_tag_2.context_id, read_tag_2.start_offset, read_tag_2.end_offset, read_tag_2.overflow} <= scan_fields(read_tag_1);
+  end
+
+  always_ff @(posedge tag_clock[2]) begin
+    {read_tag_3.context_id, read_tag_3.start_offset, read_tag_3.end_offset, read_tag_3.overflow} <= scan_fields(read_tag_2);
   end
 
   // match against the window and stage
@@ -583,8 +635,25 @@ module eoc_buffer_ctrl #(
       match_valid <= read_valid_3 & read_tag_3.real_read & sram_rdata_valid & hit_in_window;
       done_valid <= read_valid_3 & read_tag_3.last;
     end
-    match_context <= read_tag_3.context_id;
+  end
+
+  // every edge: the word follows each read of the SRAM
+  always_ff @(posedge clk) begin
     match_word <= {hit_offset, sram_rdata[29:0]};
+  end
+
+  // context outputs, clocked only when their next value differs
+  assign context_change = (read_tag_3.context_id != match_context) | (read_tag_3.context_id != done_context) | (read_tag_3.overflow != done_overflow);
+
+  eoc_clock_gate u_context_gate (
+    .clk        (clk),
+    .enable     (context_change),
+    .test_enable(scan_en),
+    .gated_clk  (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    match_context <= read_tag_3.context_id;
     done_context <= read_tag_3.context_id;
     done_overflow <= read_tag_3.overflow;
   end

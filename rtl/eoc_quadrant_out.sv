@@ -272,6 +272,7 @@ module eoc_quadrant_out #(
     drain_region <= region;
     drain_index <= index;
     pick_start <= issue_start;
+    // every edge: follows the sum of the counts, too deep for a change test
     pick_start_word <= start_word;
   end
 
@@ -294,6 +295,7 @@ module eoc_quadrant_out #(
     end
     word_start <= pick_start;
     word_context <= drain_context;
+    // every edge: copy of the start word a cycle later
     word_data <= pick_start_word;
   end
 
