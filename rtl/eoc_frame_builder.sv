@@ -19,7 +19,8 @@ module eoc_frame_builder (
   output logic [31:0]  word_data,
   output logic         word_first,
   output logic         word_last,
-  input  logic         word_ready
+  input  logic         word_ready,
+  input  logic         scan_en
 );
 
   typedef enum logic [1:0] {
@@ -72,7 +73,8 @@ module eoc_frame_builder (
     .head_valid(fifo_valid[0]),
     .head_data (fifo_data[0]),
     .head_start(fifo_start[0]),
-    .pop       (fifo_pop[0])
+    .pop       (fifo_pop[0]),
+    .scan_en   (scan_en)
   );
 
   eoc_receive_fifo u_receive_fifo_1 (
@@ -86,7 +88,8 @@ module eoc_frame_builder (
     .head_valid(fifo_valid[1]),
     .head_data (fifo_data[1]),
     .head_start(fifo_start[1]),
-    .pop       (fifo_pop[1])
+    .pop       (fifo_pop[1]),
+    .scan_en   (scan_en)
   );
 
   eoc_receive_fifo u_receive_fifo_2 (
@@ -100,7 +103,8 @@ module eoc_frame_builder (
     .head_valid(fifo_valid[2]),
     .head_data (fifo_data[2]),
     .head_start(fifo_start[2]),
-    .pop       (fifo_pop[2])
+    .pop       (fifo_pop[2]),
+    .scan_en   (scan_en)
   );
 
   eoc_receive_fifo u_receive_fifo_3 (
@@ -114,7 +118,8 @@ module eoc_frame_builder (
     .head_valid(fifo_valid[3]),
     .head_data (fifo_data[3]),
     .head_start(fifo_start[3]),
-    .pop       (fifo_pop[3])
+    .pop       (fifo_pop[3]),
+    .scan_en   (scan_en)
   );
 
   // section order, lowest present quadrant first

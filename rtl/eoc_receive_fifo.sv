@@ -9,7 +9,8 @@ module eoc_receive_fifo (
   output logic        head_valid,
   output logic [31:0] head_data,
   output logic        head_start,
-  input  logic        pop
+  input  logic        pop,
+  input  logic        scan_en
 );
 
   localparam int DEPTH = 16;
@@ -35,15 +36,34 @@ module eoc_receive_fifo (
   logic        unload;
   logic [5:0]  occupancy_next;
   logic [5:0]  free_next;
+  logic        sample_clock;
+  logic        head_load;
+  logic        head_clock;
+  logic [3:0]  storage_clock;
 
   // input register at the pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= in_valid;
+    end
+  end
+
+  // The word is only read while sample_valid is high, so it loads with
+  // in_valid alone.
+  eoc_clock_gate u_sample_gate (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
       sample_data <= 32'd0;
       sample_start <= 1'b0;
     end else begin
-      sample_valid <= in_valid;
       sample_data <= in_data;
       sample_start <= in_start;
     end
@@ -89,8 +109,6 @@ module eoc_receive_fifo (
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
       head_valid <= 1'b0;
-      head_data <= 32'd0;
-      head_start <= 1'b0;
     end else if (discard) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
@@ -102,19 +120,56 @@ module eoc_receive_fifo (
       if (unload) begin
         read_pointer <= read_pointer + 5'd1;
         head_valid <= 1'b1;
-        {head_start, head_data} <= storage[read_pointer[3:0]];
       end else if (bypass) begin
         head_valid <= 1'b1;
-        {head_start, head_data} <= {sample_start, sample_data};
       end else if (read) begin
         head_valid <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      storage[write_pointer[3:0]] <= {sample_start, sample_data};
+  // head word
+  assign head_load = (~head_valid | pop) & (write | (write_pointer != read_pointer));
+
+  eoc_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= 32'd0;
+      head_start <= 1'b0;
+    end else if (!discard) begin
+      if (unload) begin
+        {head_start, head_data} <= storage[read_pointer[3:0]];
+      end else if (bypass) begin
+        {head_start, head_data} <= {sample_start, sample_data};
+      end
+    end
+  end
+
+  // storage, one gated clock per four entries
+  for (genvar g = 0; g < 4; g++) begin : storage_group
+    logic [32:0] entry [4];
+
+    eoc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write & (write_pointer[3:2] == g[1:0])),
+      .test_enable(scan_en),
+      .gated_clk  (storage_clock[g])
+    );
+
+    always_ff @(posedge storage_clock[g]) begin
+      if (store && write_pointer[3:2] == g[1:0]) begin
+        entry[write_pointer[1:0]] <= {sample_start, sample_data};
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : word
+      assign storage[4*g+k] = entry[k];
     end
   end
 

@@ -594,7 +594,8 @@ module recife_eoc (
     .word_data         (word_data),
     .word_first        (word_first),
     .word_last         (word_last),
-    .word_ready        (word_ready)
+    .word_ready        (word_ready),
+    .scan_en           (scan_en)
   );
 
   // links
