@@ -18,7 +18,8 @@ module eoc_link_assigner (
   output logic [63:0] link_data,
   output logic [3:0]  link_valid,
   output logic        link_phase,
-  output logic [15:0] frames_sent
+  output logic [15:0] frames_sent,
+  input  logic        scan_en
 );
 
   localparam int LINKS = eoc_pkg::LINKS;
@@ -73,6 +74,13 @@ module eoc_link_assigner (
   logic        collar_read;
   logic [7:0]  collar_addr;
   logic [1:0]  collar_pattern;
+  logic        hold_clock;
+  logic        skid_clock;
+  logic        frames_clock;
+  logic        lower_clock;
+  logic        link_word_clock;
+  logic        bist_pipe_load;
+  logic        bist_pipe_clock;
 
   // slot counter and link phase, both free-running from reset release
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,10 +134,29 @@ module eoc_link_assigner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The hold word is read only while hold_valid is high, so its clock waits
+  // for a word in the skid buffer or at the input.
+  eoc_clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (hold_load & (skid_valid | word_valid)),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
     if (hold_load) begin
       hold_data <= skid_valid ? skid_data : word_data;
     end
+  end
+
+  eoc_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (word_taken),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
     if (!hold_load && word_taken) begin
       skid_data <= word_data;
     end
@@ -183,14 +210,41 @@ module eoc_link_assigner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done <= 1'b0;
-      frames_sent <= 16'd0;
     end else begin
       frame_done <= accept & hold_last;
-      if (frame_done) begin
-        frames_sent <= frames_sent + 16'd1;
-      end
     end
   end
+
+  eoc_clock_gate u_frames_gate (
+    .clk        (clk),
+    .enable     (frame_done),
+    .test_enable(scan_en),
+    .gated_clk  (frames_clock)
+  );
+
+  always_ff @(posedge frames_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_sent <= 16'd0;
+    end else if (frame_done) begin
+      frames_sent <= frames_sent + 16'd1;
+    end
+  end
+
+  // serializer clocks, shared by the links: lower halves load in slot 3 and
+  // the link words in slots 1 and 3
+  eoc_clock_gate u_lower_gate (
+    .clk        (clk),
+    .enable     (clear | (slot == 2'd3)),
+    .test_enable(scan_en),
+    .gated_clk  (lower_clock)
+  );
+
+  eoc_clock_gate u_link_word_gate (
+    .clk        (clk),
+    .enable     (clear | slot[0]),
+    .test_enable(scan_en),
+    .gated_clk  (link_word_clock)
+  );
 
   for (genvar n = 0; n < LINKS; n++) begin : link
 
@@ -218,10 +272,25 @@ module eoc_link_assigner (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (front_push[n]) begin
-        front_data[n][front_write_pointer[n]] <= hold_data;
+    // one gated clock per entry
+    for (genvar k = 0; k < 2; k++) begin : front_entry
+      logic        entry_clock;
+      logic [31:0] entry;
+
+      eoc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (hold_valid & (target == n[1:0]) & (front_write_pointer[n] == k[0])),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        if (front_push[n] && front_write_pointer[n] == k[0]) begin
+          entry <= hold_data;
+        end
       end
+
+      assign front_data[n][k] = entry;
     end
 
     // The SRAM op is registered one cycle ahead: writes reach the macro in
@@ -229,24 +298,42 @@ module eoc_link_assigner (
     assign write_due[n] = (slot == 2'd1) & (front_count[n] != 2'd0) & ~sram_count[n][8];
     assign read_due[n] = (slot == 2'd3) & (sram_count[n] != 9'd0);
 
+    // every edge: op strobes, low again the cycle after an op
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         func_enable[n] <= 1'b0;
         func_write[n] <= 1'b0;
+      end else if (clear) begin
+        func_enable[n] <= 1'b0;
+        func_write[n] <= 1'b0;
+      end else begin
+        func_enable[n] <= write_due[n] | read_due[n];
+        func_write[n] <= write_due[n];
+      end
+    end
+
+    // address and pointers, clocked for an op or a clear
+    logic sram_clock;
+
+    eoc_clock_gate u_sram_gate (
+      .clk        (clk),
+      .enable     (clear | write_due[n] | read_due[n]),
+      .test_enable(scan_en),
+      .gated_clk  (sram_clock)
+    );
+
+    always_ff @(posedge sram_clock or negedge rst_n) begin
+      if (!rst_n) begin
         func_addr[n] <= 8'd0;
         sram_write_pointer[n] <= 8'd0;
         sram_read_pointer[n] <= 8'd0;
         sram_count[n] <= 9'd0;
       end else if (clear) begin
-        func_enable[n] <= 1'b0;
-        func_write[n] <= 1'b0;
         func_addr[n] <= 8'd0;
         sram_write_pointer[n] <= 8'd0;
         sram_read_pointer[n] <= 8'd0;
         sram_count[n] <= 9'd0;
       end else begin
-        func_enable[n] <= write_due[n] | read_due[n];
-        func_write[n] <= write_due[n];
         if (write_due[n]) begin
           func_addr[n] <= sram_write_pointer[n];
           sram_write_pointer[n] <= sram_write_pointer[n] + 8'd1;
@@ -266,36 +353,61 @@ module eoc_link_assigner (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         word_available[n] <= 1'b0;
-        lower_half[n] <= 16'd0;
-        link_word[n] <= 16'd0;
         link_word_valid[n] <= 1'b0;
       end else if (clear) begin
         word_available[n] <= 1'b0;
-        lower_half[n] <= 16'd0;
-        link_word[n] <= 16'd0;
         link_word_valid[n] <= 1'b0;
       end else if (slot == 2'd3) begin
         word_available[n] <= 1'b0;
-        if (word_available[n] || rdata_valid[n]) begin
-          link_word[n] <= rdata[n][31:16];
-          lower_half[n] <= rdata[n][15:0];
-          link_word_valid[n] <= 1'b1;
-        end else begin
-          link_word[n] <= 16'd0;
-          link_word_valid[n] <= 1'b0;
-        end
+        link_word_valid[n] <= word_available[n] | rdata_valid[n];
       end else begin
         word_available[n] <= word_available[n] | rdata_valid[n];
-        if (slot == 2'd1) begin
-          link_word[n] <= lower_half[n];
+      end
+    end
+
+    always_ff @(posedge lower_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        lower_half[n] <= 16'd0;
+      end else if (clear) begin
+        lower_half[n] <= 16'd0;
+      end else if (slot == 2'd3 && (word_available[n] || rdata_valid[n])) begin
+        lower_half[n] <= rdata[n][15:0];
+      end
+    end
+
+    always_ff @(posedge link_word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        link_word[n] <= 16'd0;
+      end else if (clear) begin
+        link_word[n] <= 16'd0;
+      end else if (slot == 2'd3) begin
+        if (word_available[n] || rdata_valid[n]) begin
+          link_word[n] <= rdata[n][31:16];
+        end else begin
+          link_word[n] <= 16'd0;
         end
+      end else if (slot == 2'd1) begin
+        link_word[n] <= lower_half[n];
       end
     end
 
   end
 
-  // bist ops delayed to the timing of the quadrants' region stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Bist ops are delayed to the timing of the quadrants' region stage. The
+  // collars read the other fields only with active set, so the pipe is
+  // clocked only while an active or clear bit is in it or at its input.
+  assign bist_pipe_load = bist_active | bist_clear
+    | bist_pipe[0][13] | bist_pipe[0][12] | bist_pipe[1][13] | bist_pipe[1][12]
+    | bist_pipe[2][13] | bist_pipe[2][12];
+
+  eoc_clock_gate u_bist_pipe_gate (
+    .clk        (clk),
+    .enable     (bist_pipe_load),
+    .test_enable(scan_en),
+    .gated_clk  (bist_pipe_clock)
+  );
+
+  always_ff @(posedge bist_pipe_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < BIST_STAGES; i++) begin
         bist_pipe[i] <= 14'd0;

@@ -18,7 +18,8 @@ module eoc_trigger_queue (
   input  logic        lost,
   input  logic        trailer_taken,
   output logic [7:0]  lost_since_trailer,
-  output logic [15:0] lost_total
+  output logic [15:0] lost_total,
+  input  logic        scan_en
 );
 
   localparam int DEPTH = eoc_pkg::TRIGGER_QUEUE_DEPTH;
@@ -31,6 +32,7 @@ module eoc_trigger_queue (
   logic [2:0]  read_pointer;
   logic [3:0]  count;
   logic [3:0]  count_next;
+  logic        lost_clock;
 
   // space after this cycle, for the acceptance register
   assign count_next = clear ? 4'd0 : count + {3'd0, push} - {3'd0, pop};
@@ -62,9 +64,19 @@ module eoc_trigger_queue (
     end
   end
 
-  // isolation moves a quadrant from live to truncated in every entry
+  // Isolation moves a quadrant from live to truncated in every entry. An
+  // entry is clocked only for a push into it or for a live quadrant that drops.
   for (genvar i = 0; i < DEPTH; i++) begin : entry
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic entry_clock;
+
+    eoc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((push & (write_pointer == i[2:0])) | (|(live_mask[i] & ~live))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
       if (!rst_n) begin
         number[i] <= 12'd0;
         crossing[i] <= 12'd0;
@@ -83,19 +95,31 @@ module eoc_trigger_queue (
   end
 
   // lost triggers
+  // every edge: trailer_taken arrives late from the frame builder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_since_trailer <= 8'd0;
-      lost_total <= 16'd0;
     end else begin
       if (trailer_taken) begin
         lost_since_trailer <= {7'd0, lost};
       end else if (lost && lost_since_trailer != 8'hFF) begin
         lost_since_trailer <= lost_since_trailer + 8'd1;
       end
-      if (lost && lost_total != 16'hFFFF) begin
-        lost_total <= lost_total + 16'd1;
-      end
+    end
+  end
+
+  eoc_clock_gate u_lost_gate (
+    .clk        (clk),
+    .enable     (lost),
+    .test_enable(scan_en),
+    .gated_clk  (lost_clock)
+  );
+
+  always_ff @(posedge lost_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_total <= 16'd0;
+    end else if (lost && lost_total != 16'hFFFF) begin
+      lost_total <= lost_total + 16'd1;
     end
   end
 

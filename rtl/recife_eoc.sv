@@ -206,7 +206,8 @@ module recife_eoc (
     .lost              (lost),
     .trailer_taken     (trailer_taken),
     .lost_since_trailer(lost_since_trailer),
-    .lost_total        (lost_total)
+    .lost_total        (lost_total),
+    .scan_en           (scan_en)
   );
 
   // memory test
@@ -619,7 +620,8 @@ module recife_eoc (
     .link_data   (link_data),
     .link_valid  (link_valid),
     .link_phase  (link_phase),
-    .frames_sent (frames_sent)
+    .frames_sent (frames_sent),
+    .scan_en     (scan_en)
   );
 
 endmodule
