@@ -25,7 +25,8 @@ module eoc_apb_regs #(
   output logic [3:0]  isolate,
   output logic [3:0]  quad_reset,
   output logic [3:0]  link_enable,
-  output logic        bist_run
+  output logic        bist_run,
+  input  logic        scan_en
 );
 
   localparam int LATENCY_MAX = eoc_pkg::latency_max(CONTEXTS);
@@ -70,6 +71,8 @@ module eoc_apb_regs #(
   logic                     status_ack;
   logic [31:0]              status_word;
   logic [31:0]              status_hold;
+  logic                     settings_clock;
+  logic                     status_clock;
 
   // address decode
   assign word_address = paddr[11:2];
@@ -240,6 +243,26 @@ module eoc_apb_regs #(
     if (!clk_rst_n) begin
       clk_running <= 1'b0;
       settings_ack <= 1'b0;
+    end else begin
+      clk_running <= 1'b1;
+      if (settings_request_clk && !settings_ack) begin
+        settings_ack <= 1'b1;
+      end else if (!settings_request_clk) begin
+        settings_ack <= 1'b0;
+      end
+    end
+  end
+
+  // The gate takes its enable after the synchronizer, never from the pclk side.
+  eoc_clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (settings_request_clk & ~settings_ack),
+    .test_enable(scan_en),
+    .gated_clk  (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
       latency <= 7'd40;
       window <= 3'd4;
       isolate <= 4'hF;
@@ -247,13 +270,7 @@ module eoc_apb_regs #(
       link_enable <= 4'hF;
       bist_run <= 1'b0;
     end else begin
-      clk_running <= 1'b1;
-      if (settings_request_clk && !settings_ack) begin
-        settings_ack <= 1'b1;
-        {bist_run, link_enable, quad_reset, isolate, window, latency} <= settings_hold;
-      end else if (!settings_request_clk) begin
-        settings_ack <= 1'b0;
-      end
+      {bist_run, link_enable, quad_reset, isolate, window, latency} <= settings_hold;
     end
   end
 
@@ -285,10 +302,15 @@ module eoc_apb_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_request_clk && !status_ack) begin
-      status_hold <= status_word;
-    end
+  eoc_clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (status_request_clk & ~status_ack),
+    .test_enable(scan_en),
+    .gated_clk  (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    status_hold <= status_word;
   end
 
 endmodule

@@ -22,7 +22,8 @@ module eoc_crossing_counter (
   output logic [11:0] push_crossing,
   output logic [3:0]  push_mask,
   output logic        lost,
-  output logic [11:0] trigger_number
+  output logic [11:0] trigger_number,
+  input  logic        scan_en
 );
 
   logic        count_reset_sample;
@@ -53,6 +54,11 @@ module eoc_crossing_counter (
   logic [7:0]  eligible_above;
   logic [3:0]  eligible;
   logic [3:0]  sent;
+  logic        count_clock;
+  logic        crossing_clock;
+  logic        age_clock;
+  logic        cfg_clock;
+  logic        number_clock;
 
   // count reset input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,15 +93,29 @@ module eoc_crossing_counter (
     if (!rst_n) begin
       aligned <= 1'b0;
       phase <= 2'd0;
-      bx_count <= 12'd0;
       bx_start <= 1'b0;
       crossing_begins <= 1'b0;
     end else begin
       aligned <= running;
       phase <= phase_next;
-      bx_count <= count_next;
       bx_start <= running & (phase_next == 2'd0);
       crossing_begins <= running & (phase_next == 2'd3);
+    end
+  end
+
+  // crossing count, clocked at alignment and once per crossing
+  eoc_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (align_now | (aligned & (phase == 2'd3))),
+    .test_enable(scan_en),
+    .gated_clk  (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_count <= 12'd0;
+    end else begin
+      bx_count <= count_next;
     end
   end
 
@@ -114,11 +134,26 @@ module eoc_crossing_counter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crossing_id_last <= 12'd0;
       id_reset_pending <= 1'b0;
     end else if (running) begin
-      crossing_id_last <= crossing_id;
       id_reset_pending <= reset_seen & ~crossing_first;
+    end
+  end
+
+  // The id and its copy in the acceptance register change only when a
+  // crossing opens.
+  eoc_clock_gate u_crossing_gate (
+    .clk        (clk),
+    .enable     (crossing_first),
+    .test_enable(scan_en),
+    .gated_clk  (crossing_clock)
+  );
+
+  always_ff @(posedge crossing_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_id_last <= 12'd0;
+    end else if (running) begin
+      crossing_id_last <= crossing_id;
     end
   end
 
@@ -147,7 +182,15 @@ module eoc_crossing_counter (
     end
   end
 
-  // crossings since each quadrant was enabled, counting the current one
+  // Crossings since each quadrant was enabled, counting the current one. The
+  // ages move only when a crossing opens or a quadrant is not live.
+  eoc_clock_gate u_age_gate (
+    .clk        (clk),
+    .enable     (running & (crossing_first | ~(&live))),
+    .test_enable(scan_en),
+    .gated_clk  (age_clock)
+  );
+
   for (genvar q = 0; q < 4; q++) begin : enable_age
     always_comb begin
       enabled_crossings_now[q] = enabled_crossings[q];
@@ -158,7 +201,7 @@ module eoc_crossing_counter (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge age_clock or negedge rst_n) begin
       if (!rst_n) begin
         enabled_crossings[q] <= 8'd0;
       end else if (running) begin
@@ -180,20 +223,31 @@ module eoc_crossing_counter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet <= 4'hF;
-      cfg_latency <= 7'd40;
-      cfg_window <= 3'd4;
-      eligible_above <= 8'd41;
     end else begin
       if (push) begin
         quiet <= 4'd0;
       end else if (quiet != 4'hF) begin
         quiet <= quiet + 4'd1;
       end
-      if (cfg_update) begin
-        cfg_latency <= latency;
-        cfg_window <= window;
-        eligible_above <= {1'b0, latency} + 8'd1;
-      end
+    end
+  end
+
+  eoc_clock_gate u_cfg_gate (
+    .clk        (clk),
+    .enable     (cfg_update),
+    .test_enable(scan_en),
+    .gated_clk  (cfg_clock)
+  );
+
+  always_ff @(posedge cfg_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_latency <= 7'd40;
+      cfg_window <= 3'd4;
+      eligible_above <= 8'd41;
+    end else begin
+      cfg_latency <= latency;
+      cfg_window <= window;
+      eligible_above <= {1'b0, latency} + 8'd1;
     end
   end
 
@@ -205,25 +259,47 @@ module eoc_crossing_counter (
   assign number_now = trigger_number + {11'd0, push};
 
   // acceptance register
+  // every edge: the strobes and the mask follow the trigger pin
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_valid <= 4'h0;
-      trig_tag <= 8'd0;
       push <= 1'b0;
-      push_number <= 12'd0;
-      push_crossing <= 12'd0;
       push_mask <= 4'h0;
       lost <= 1'b0;
-      trigger_number <= 12'd0;
     end else begin
       trig_valid <= {4{ttc_trigger}} & send_enable;
       push <= ttc_trigger & push_enable;
       lost <= ttc_trigger & lost_enable;
+      push_mask <= sent;
+    end
+  end
+
+  // The trigger number and its copies load the same value in every cycle
+  // without a push, so they are clocked by push alone.
+  eoc_clock_gate u_number_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (number_clock)
+  );
+
+  always_ff @(posedge number_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_tag <= 8'd0;
+      push_number <= 12'd0;
+      trigger_number <= 12'd0;
+    end else begin
       trig_tag <= number_now[7:0];
       push_number <= number_now;
-      push_crossing <= crossing_id;
-      push_mask <= sent;
       trigger_number <= number_now;
+    end
+  end
+
+  always_ff @(posedge crossing_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      push_crossing <= 12'd0;
+    end else begin
+      push_crossing <= crossing_id;
     end
   end
 

@@ -60,6 +60,9 @@ module eoc_frame_builder (
   logic        load_hits;
   logic [3:0]  open_present;
   logic [3:0]  open_truncated;
+  logic        frame_number_clock;
+  logic        word_load;
+  logic        word_clock;
 
   // receive fifos
   eoc_receive_fifo u_receive_fifo_0 (
@@ -243,7 +246,6 @@ module eoc_frame_builder (
       truncated <= 4'h0;
       remaining <= 6'd0;
       word_count <= 8'd0;
-      frame_number <= 12'd0;
     end else if (clear) begin
       state <= IDLE;
       current <= 2'd0;
@@ -260,7 +262,6 @@ module eoc_frame_builder (
         done <= 4'h0;
         truncated <= open_truncated;
         word_count <= 8'd1;
-        frame_number <= head_number;
       end else begin
         if (close_section) begin
           current <= lowest(pending & ~current_mask);
@@ -282,23 +283,57 @@ module eoc_frame_builder (
     end
   end
 
+  // frame number, taken at the header
+  eoc_clock_gate u_frame_number_gate (
+    .clk        (clk),
+    .enable     ((state == IDLE) & head_valid),
+    .test_enable(scan_en),
+    .gated_clk  (frame_number_clock)
+  );
+
+  always_ff @(posedge frame_number_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= 12'd0;
+    end else if (!clear && open_frame) begin
+      frame_number <= head_number;
+    end
+  end
+
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_data <= 32'd0;
       word_first <= 1'b0;
       word_last <= 1'b0;
     end else if (clear) begin
       word_valid <= 1'b0;
-      word_data <= 32'd0;
       word_first <= 1'b0;
       word_last <= 1'b0;
     end else if (advance) begin
       word_valid <= emit;
-      word_data <= emit_data;
       word_first <= emit_first;
       word_last <= emit_last;
+    end
+  end
+
+  // An idle builder with no word out emits nothing and would load zeros
+  // over zeros, so the data word is clocked only outside that state.
+  assign word_load = clear | word_valid | head_valid | (state != IDLE);
+
+  eoc_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (word_load),
+    .test_enable(scan_en),
+    .gated_clk  (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word_data <= 32'd0;
+    end else if (clear) begin
+      word_data <= 32'd0;
+    end else if (advance) begin
+      word_data <= emit_data;
     end
   end
 

@@ -13,7 +13,8 @@ module eoc_mbist (
   output logic [1:0]  bist_pattern,
   output logic        done,
   output logic [19:0] pass,
-  output logic        all_pass
+  output logic        all_pass,
+  input  logic        scan_en
 );
 
   localparam int SETTLE_CYCLES = 16;
@@ -43,6 +44,8 @@ module eoc_mbist (
   logic        slot_fits;
   logic        issue;
   logic [19:0] pass_sample;
+  logic        pass_clock;
+  logic        sample_clock;
 
   // March C-: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0.
   // It runs on a solid background (patterns 0, 1), then on a checkerboard (2, 3).
@@ -67,7 +70,6 @@ module eoc_mbist (
       operation <= 1'b0;
       address <= 8'd0;
       done <= 1'b0;
-      pass <= 20'd0;
     end else begin
       run_last <= run;
       if (!run) begin
@@ -78,7 +80,6 @@ module eoc_mbist (
             if (!run_last) begin
               state <= CLEAR;
               done <= 1'b0;
-              pass <= 20'd0;
             end
           end
           CLEAR: begin
@@ -122,7 +123,6 @@ module eoc_mbist (
             if (timer == 6'(DRAIN_CYCLES - 1)) begin
               state <= HOLD;
               done <= 1'b1;
-              pass <= pass_sample;
             end
           end
           default: begin
@@ -153,8 +153,36 @@ module eoc_mbist (
     end
   end
 
-  // pass flags come from far across the strip, so they are registered first
-  always_ff @(posedge clk or negedge rst_n) begin
+  // result, cleared at the start of a run and taken at the end of the drain
+  eoc_clock_gate u_pass_gate (
+    .clk        (clk),
+    .enable     (run & ((state == IDLE) | (state == DRAIN))),
+    .test_enable(scan_en),
+    .gated_clk  (pass_clock)
+  );
+
+  always_ff @(posedge pass_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= 20'd0;
+    end else if (run) begin
+      if (state == IDLE && !run_last) begin
+        pass <= 20'd0;
+      end else if (state == DRAIN && timer == 6'(DRAIN_CYCLES - 1)) begin
+        pass <= pass_sample;
+      end
+    end
+  end
+
+  // Pass flags come from far across the strip, so they are registered first.
+  // Only the drain reads them.
+  eoc_clock_gate u_sample_gate (
+    .clk        (clk),
+    .enable     (state == DRAIN),
+    .test_enable(scan_en),
+    .gated_clk  (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       pass_sample <= 20'd0;
     end else begin

@@ -155,7 +155,8 @@ module recife_eoc (
     .isolate       (isolate),
     .quad_reset    (quad_reset),
     .link_enable   (link_enable),
-    .bist_run      (bist_run)
+    .bist_run      (bist_run),
+    .scan_en       (scan_en)
   );
 
   // crossing counter and trigger acceptance
@@ -183,7 +184,8 @@ module recife_eoc (
     .push_crossing  (push_crossing),
     .push_mask      (push_mask),
     .lost           (lost),
-    .trigger_number (trigger_number)
+    .trigger_number (trigger_number),
+    .scan_en        (scan_en)
   );
 
   eoc_trigger_queue u_trigger_queue (
@@ -226,7 +228,8 @@ module recife_eoc (
     .bist_pattern (bist_pattern),
     .done         (bist_done),
     .pass         (bist_pass),
-    .all_pass     (bist_all_pass)
+    .all_pass     (bist_all_pass),
+    .scan_en      (scan_en)
   );
 
   // Mirrored quadrants (2 and 3) see the global regions in reverse order.
