@@ -29,6 +29,8 @@ module eoc_channel_regs (
   output logic [1:0]  bist_pattern
 );
 
+  // every edge: these copies have no load condition of their own, and a
+  // compare enable would cost some 750 um2 per channel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quad_rst_n <= 1'b0;

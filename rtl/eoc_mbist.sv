@@ -46,6 +46,8 @@ module eoc_mbist (
   logic [19:0] pass_sample;
   logic        pass_clock;
   logic        sample_clock;
+  logic        control_clock;
+  logic        op_clock;
 
   // March C-: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0.
   // It runs on a solid background (patterns 0, 1), then on a checkerboard (2, 3).
@@ -62,8 +64,23 @@ module eoc_mbist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       run_last <= 1'b0;
+    end else begin
+      run_last <= run;
+    end
+  end
+
+  // the sequencer is clocked only during a run and on its return to idle
+  eoc_clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (run | (state != IDLE)),
+    .test_enable(scan_en),
+    .gated_clk  (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       timer <= 6'd0;
       background <= 1'b0;
       element <= 3'd0;
@@ -71,7 +88,6 @@ module eoc_mbist (
       address <= 8'd0;
       done <= 1'b0;
     end else begin
-      run_last <= run;
       if (!run) begin
         state <= IDLE;
       end else begin
@@ -132,8 +148,16 @@ module eoc_mbist (
     end
   end
 
-  // op register, first distribution stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Op register, first distribution stage. Without a run every op bit falls
+  // the cycle after bist_active does, so the clock stops with bist_active.
+  eoc_clock_gate u_op_gate (
+    .clk        (clk),
+    .enable     (run | bist_active),
+    .test_enable(scan_en),
+    .gated_clk  (op_clock)
+  );
+
+  always_ff @(posedge op_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_active <= 1'b0;
       bist_clear <= 1'b0;

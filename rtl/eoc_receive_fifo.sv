@@ -40,6 +40,7 @@ module eoc_receive_fifo (
   logic        head_load;
   logic        head_clock;
   logic [3:0]  storage_clock;
+  logic        discard_clock;
 
   // input register at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,7 +81,14 @@ module eoc_receive_fifo (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  eoc_clock_gate u_discard_gate (
+    .clk        (clk),
+    .enable     (~live_sample | discarding),
+    .test_enable(scan_en),
+    .gated_clk  (discard_clock)
+  );
+
+  always_ff @(posedge discard_clock or negedge rst_n) begin
     if (!rst_n) begin
       discard_timer <= 5'd16;
       discarding <= 1'b1;
