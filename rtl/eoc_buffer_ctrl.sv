@@ -306,18 +306,22 @@ module eoc_buffer_ctrl #(
       .gated_clk  (entry_clock[g])
     );
 
+    index_entry_t entry;
+
     always_ff @(posedge entry_clock[g]) begin
       if (!rst_n) begin
-        index_table[g].valid <= 1'b0;
+        entry.valid <= 1'b0;
       end else if (open_now && (current_group[4:0] == 5'(g))) begin
-        index_table[g].valid <= 1'b1;
-        index_table[g].tag <= current_group[9:5];
-        index_table[g].drop <= 1'b0;
-        index_table[g].start <= write_pointer;
+        entry.valid <= 1'b1;
+        entry.tag <= current_group[9:5];
+        entry.drop <= 1'b0;
+        entry.start <= write_pointer;
       end else if (do_drop && (pend_index == 5'(g))) begin
-        index_table[g].drop <= 1'b1;
+        entry.drop <= 1'b1;
       end
     end
+
+    assign index_table[g] = entry;
   end
 
   // setup requests, two deep: triggers come at most once per crossing and
@@ -515,9 +519,13 @@ module eoc_buffer_ctrl #(
       .gated_clk  (queue_entry_clock[i])
     );
 
+    scan_t entry;
+
     always_ff @(posedge queue_entry_clock[i]) begin
-      queue_entry[i] <= checked;
+      entry <= checked;
     end
+
+    assign queue_entry[i] = entry;
   end
 
   // read slot: the scan at the head reads its next address
