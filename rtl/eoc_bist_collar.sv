@@ -61,7 +61,7 @@ module eoc_bist_collar (
     .rdata (sram_rdata)
   );
 
-  // read tracking
+  // read tracking, every edge: one-bit stages and the pattern beside them
   always_ff @(posedge clk) begin
     read_stage_1 <= read_issued;
     read_stage_2 <= read_stage_1;

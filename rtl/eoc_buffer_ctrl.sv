@@ -585,6 +585,7 @@ module eoc_buffer_ctrl #(
 
   assign issue_valid = issue_real | issue_null;
 
+  // every edge: valids of the read pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_1 <= 1'b0;

@@ -73,7 +73,7 @@ module eoc_quadrant #(
   logic [N_CONTEXTS-1:0]           buffer_overflow;
   logic [N_CONTEXTS-1:0][31:0]     context_word;
 
-  // input registers
+  // input registers, every edge as they sample the pins
   always_ff @(posedge clk) begin
     quad_rst_n <= rst_n;
     quad_crossing <= bx_count;
