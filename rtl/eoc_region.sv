@@ -53,9 +53,6 @@ module eoc_region #(
   logic        region_bist_read;
   logic [7:0]  region_bist_addr;
   logic [1:0]  region_bist_pattern;
-  logic        crossing_clock;
-  logic        setting_clock;
-  logic        bist_address_clock;
 
   logic        pend_valid;
   logic [31:0] pend_word;
@@ -68,12 +65,14 @@ module eoc_region #(
   logic [31:0] sram_rdata;
   logic        sram_rdata_valid;
 
-  // every edge: copies of the quadrant stage that change from cycle to cycle
-  // (the window start comes from an adder, too late for a change test)
+  // every edge: the fourth distribution stage, which follows the quadrant stage each cycle
   always_ff @(posedge clk) begin
     region_rst_n <= rst_n;
     region_aligned <= aligned;
     region_phase <= phase;
+    region_crossing <= crossing;
+    region_latency <= latency;
+    region_window <= window;
     region_trig_valid <= trig_valid;
     region_trig_context <= trig_context;
     region_window_start <= window_start;
@@ -81,40 +80,6 @@ module eoc_region #(
     region_bist_clear <= bist_clear;
     region_bist_write <= bist_write;
     region_bist_read <= bist_read;
-  end
-
-  // copies clocked only when the quadrant stage differs
-  eoc_clock_gate u_crossing_gate (
-    .clk        (clk),
-    .enable     (crossing != region_crossing),
-    .test_enable(scan_en),
-    .gated_clk  (crossing_clock)
-  );
-
-  eoc_clock_gate u_setting_gate (
-    .clk        (clk),
-    .enable     ({latency, window} != {region_latency, region_window}),
-    .test_enable(scan_en),
-    .gated_clk  (setting_clock)
-  );
-
-  eoc_clock_gate u_bist_address_gate (
-    .clk        (clk),
-    .enable     ({bist_addr, bist_pattern} != {region_bist_addr, region_bist_pattern}),
-    .test_enable(scan_en),
-    .gated_clk  (bist_address_clock)
-  );
-
-  always_ff @(posedge crossing_clock) begin
-    region_crossing <= crossing;
-  end
-
-  always_ff @(posedge setting_clock) begin
-    region_latency <= latency;
-    region_window <= window;
-  end
-
-  always_ff @(posedge bist_address_clock) begin
     region_bist_addr <= bist_addr;
     region_bist_pattern <= bist_pattern;
   end
