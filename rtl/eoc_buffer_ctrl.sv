@@ -172,15 +172,14 @@ module eoc_buffer_ctrl #(
   read_tag_t    read_tag_1;
   read_tag_t    read_tag_2;
   read_tag_t    read_tag_3;
-  logic [2:0]   tag_change;
+  logic [2:0]   tag_load;
   logic [2:0]   tag_clock;
 
   // match
   logic [2:0]   relative_crossing;
   logic [1:0]   hit_offset;
   logic         hit_in_window;
-  logic         context_change;
-  logic         context_clock;
+  logic         match_clock;
   logic         expiry_start_clock;
 
   function automatic logic [QUEUE_BITS-1:0] queue_next(input logic [QUEUE_BITS-1:0] pointer);
@@ -189,11 +188,6 @@ module eoc_buffer_ctrl #(
     end else begin
       queue_next = pointer + 1'b1;
     end
-  endfunction
-
-  // fields a read tag takes from the scan
-  function automatic logic [8:0] scan_fields(input read_tag_t tag);
-    scan_fields = {tag.context_id, tag.start_offset, tag.end_offset, tag.overflow};
   endfunction
 
   // true when group a lies before group b
@@ -245,7 +239,7 @@ module eoc_buffer_ctrl #(
 
   eoc_clock_gate u_expiry_start_gate (
     .clk        (clk),
-    .enable     (lookup_entry.start != expiry_start),
+    .enable     (read_slot),
     .test_enable(scan_en),
     .gated_clk  (expiry_start_clock)
   );
@@ -598,37 +592,28 @@ module eoc_buffer_ctrl #(
     end
   end
 
-  // every edge: the bits of each read
-  always_ff @(posedge clk) begin
-    {read_tag_1.real_read, read_tag_1.last, read_tag_1.second} <= {issue_tag.real_read, issue_tag.last, issue_tag.second};
-    {read_tag_2.real_read, read_tag_2.last, read_tag_2.second} <= {read_tag_1.real_read, read_tag_1.last, read_tag_1.second};
-    {read_tag_3.real_read, read_tag_3.last, read_tag_3.second} <= {read_tag_2.real_read, read_tag_2.last, read_tag_2.second};
-  end
-
-  // fields of the scan, clocked only when the stage before differs
-  assign tag_change[0] = scan_fields(issue_tag) != scan_fields(read_tag_1);
-  assign tag_change[1] = scan_fields(read_tag_1) != scan_fields(read_tag_2);
-  assign tag_change[2] = scan_fields(read_tag_2) != scan_fields(read_tag_3);
+  // read tags, each stage loaded with its valid
+  assign tag_load = {read_valid_2, read_valid_1, issue_valid};
 
   for (genvar n = 0; n < 3; n++) begin : g_tag
     eoc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (tag_change[n]),
+      .enable     (tag_load[n]),
       .test_enable(scan_en),
       .gated_clk  (tag_clock[n])
     );
   end
 
   always_ff @(posedge tag_clock[0]) begin
-    {read_tag_1.context_id, read_tag_1.start_offset, read_tag_1.end_offset, read_tag_1.overflow} <= scan_fields(issue_tag);
+    read_tag_1 <= issue_tag;
   end
 
   always_ff @(posedge tag_clock[1]) begin
-    {read_tag_2.context_id, read_tag_2.start_offset, read_tag_2.end_offset, read_tag_2.overflow} <= scan_fields(read_tag_1);
+    read_tag_2 <= read_tag_1;
   end
 
   always_ff @(posedge tag_clock[2]) begin
-    {read_tag_3.context_id, read_tag_3.start_offset, read_tag_3.end_offset, read_tag_3.overflow} <= scan_fields(read_tag_2);
+    read_tag_3 <= read_tag_2;
   end
 
   // match against the window and stage
@@ -646,22 +631,16 @@ module eoc_buffer_ctrl #(
     end
   end
 
-  // every edge: the word follows each read of the SRAM
-  always_ff @(posedge clk) begin
-    match_word <= {hit_offset, sram_rdata[29:0]};
-  end
-
-  // context outputs, clocked only when their next value differs
-  assign context_change = (read_tag_3.context_id != match_context) | (read_tag_3.context_id != done_context) | (read_tag_3.overflow != done_overflow);
-
-  eoc_clock_gate u_context_gate (
+  // outputs to the contexts, loaded with the last stage's valid
+  eoc_clock_gate u_match_gate (
     .clk        (clk),
-    .enable     (context_change),
+    .enable     (read_valid_3),
     .test_enable(scan_en),
-    .gated_clk  (context_clock)
+    .gated_clk  (match_clock)
   );
 
-  always_ff @(posedge context_clock) begin
+  always_ff @(posedge match_clock) begin
+    match_word <= {hit_offset, sram_rdata[29:0]};
     match_context <= read_tag_3.context_id;
     done_context <= read_tag_3.context_id;
     done_overflow <= read_tag_3.overflow;
