@@ -108,12 +108,3 @@ foreach {left right} {0 1 2 3} {
     [expr {round($quadrant_bottom * $dbu)}] [expr {round($quadrant_x($right) * $dbu)}] \
     [expr {round(($quadrant_bottom + $quadrant_height) * $dbu)}]
 }
-
-# The quadrants' interface pins lie within 120 um of the bottom on both edges of the center,
-# where their nets turn down to the bottom strip: the cells beside the pins are thinned out
-# to leave those nets their vertical tracks.
-foreach {x0 x1} [list $center_left [expr {$center_left + 20}] [expr {$center_right - 20}] $center_right] {
-  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($quadrant_bottom * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($quadrant_bottom + 130) * $dbu)}]]
-  $blockage setMaxDensity 40
-}
