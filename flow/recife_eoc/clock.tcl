@@ -103,22 +103,31 @@ foreach iterm $quadrant_pins {
 }
 
 # Registers and SRAMs hang on three taps: the center's at the root, and one for each side's
-# strip at the trunk repeater nearest the middle of that side's registers.
-array set tap_sinks {center {} west {} east {}}
+# strip at the trunk repeater nearest the middle of that side's registers. The clock gates of
+# each side hang on a tap of their own beside it, so that each tap's delay chain below can bring
+# its registers to the quadrants' edge: behind a gate and its own tree, the registers see the
+# edge about 0.6 ns after those on the same tap without one.
+set tap_names {}
 foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set side [expr {$x < $center_left ? "west" : ($x > $center_right ? "east" : "center")}]
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    append side _gates
+  }
+  if {$side ni $tap_names} {
+    lappend tap_names $side
+    set tap_sinks($side) {}
+  }
   lappend tap_sinks($side) [list $x $iterm]
 }
 set tap_nets {}
-foreach side {center west east} {
-  if {[llength $tap_sinks($side)] == 0} {
-    continue
-  }
+foreach side [lsort $tap_names] {
   set middle [expr {[tcl::mathop::+ {*}[lmap sink $tap_sinks($side) {lindex $sink 0}]] / [llength $tap_sinks($side)]}]
   set node [lindex [lsort -real -index 0 [lmap node $trunk_nodes {list [expr {abs([lindex $node 0] - $middle)}] {*}$node}]] 0]
-  set tap [place_buffer clk_tap_$side sg13g2_buf_8 [lindex $node 1] [expr {$trunk_y - 3.78}] [lindex $node 2]]
+  set row [expr {[string match *_gates $side] ? 2 : 1}]
+  set tap [place_buffer clk_tap_$side sg13g2_buf_8 [lindex $node 1] [expr {$trunk_y - $row * 3.78}] [lindex $node 2]]
   foreach sink $tap_sinks($side) {
     [lindex $sink 1] connect $tap
   }
