@@ -205,13 +205,14 @@ fix on the design.
        register loads on any rising edge. With the kit's models of ``sg13g2_slgcp_1`` and
        ``sg13g2_sdfrbpq_1``, Q was still unknown after six edges with a known D.
      - high
-     - Each of the three enables in ``eoc_region`` also takes the quadrant's synchronous
-       reset, as in ``~rst_n | (crossing != region_crossing)``. A quadrant is held in reset
-       for at least 8 cycles after power-up, isolation or ``QUAD_RESET`` while the channel
-       registers drive known values, so every copy is loaded then. The same cell trial
-       with the reset term gives a known Q.
+     - The region stage takes every edge again, as the other distribution stages do. A reset
+       term in each enable (``~rst_n | (crossing != region_crossing)``) would also load every
+       copy while the quadrant is held in reset, and the same cell trial with it gives a
+       known Q, but the change tests cost placed area that the quadrant's 62% utilization
+       could not take, for about 1.1 mW.
      - ``make netlist-xprop`` (own checks), isolated runs of the four quadrants on the
-       netlists. The RTL runs of ``make xprop`` in CI do not show it.
+       netlists, which pass on the release 1.1 layouts. The RTL runs of ``make xprop`` in
+       CI do not show it.
    * - 20
      - In the buffer controller the scan fields of the three read tags, ``match_context``,
        ``done_context``, ``done_overflow`` and ``expiry_start`` are clocked when their input
@@ -224,14 +225,14 @@ fix on the design.
        context's ``ready`` is unknown, the order queue drains on it, and ``out_valid`` and
        then ``link_valid`` are unknown (XPROP FAIL). The isolated runs fail the same way.
      - high
-     - The scan fields of ``read_tag_1``, ``read_tag_2`` and ``read_tag_3`` are clocked
-       with the valid of the stage before (``issue_valid``, ``read_valid_1``,
-       ``read_valid_2``), the three context outputs with ``read_valid_3`` and
-       ``expiry_start`` with ``read_slot``. These enables come from registers with a reset,
-       and each register is read only after such a load, so the outputs are unchanged
-       wherever they are used.
-     - ``make netlist-xprop`` (own checks), reset run and isolated runs on the netlists.
-       The RTL runs of ``make xprop`` in CI do not show it.
+     - Each read tag stage is loaded whole with the valid of the stage before
+       (``issue_valid``, ``read_valid_1``, ``read_valid_2``), the three context outputs and
+       ``match_word`` with ``read_valid_3``, and ``expiry_start`` in the read slot. These
+       enables come from registers with a reset, and each register is read only after such
+       a load, so the outputs are unchanged wherever they are used.
+     - ``make netlist-xprop`` (own checks), reset run and isolated runs on the netlists,
+       which pass on the release 1.1 layouts. The RTL runs of ``make xprop`` in CI do not
+       show it.
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the

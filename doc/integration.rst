@@ -32,7 +32,9 @@ the repository. For each level, ``build/LEVEL/views/`` holds:
      - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in a
        session with only its corner loaded
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extracted parasitics with the kit's nominal rules
+     - extracted parasitics as sign-off extracts them: the via resistances of the kit's
+       technology LEF, and the nominal rules' capacitance times 1.12 (slow) and 0.88
+       (fast), carried in the file's capacitance unit
    * - ``LEVEL.v``
      - routed netlist without filler cells
    * - ``LEVEL.sdc``
@@ -148,10 +150,12 @@ Clocks and resets
 
 ``clk`` (160 MHz in operation, 20 MHz for scan shift) and ``pclk`` (20 MHz) are
 asynchronous to each other and enter on the bottom edge near the center. Inside the
-block, ``clk`` drives a trunk of equal lengths to the four quadrants and three taps for
-the top's registers, balanced to the quadrants' insertion delay. The top's timing views
-give the clock insertion delay from the ``clk`` pin; at the smallest input transition
-it is 2.75 to 3.19 ns at the slow corner and 1.24 to 1.43 ns at the fast corner
+block, ``clk`` drives a trunk of equal lengths to the four quadrants and six taps for
+the top's registers and clock gates, each balanced to the quadrants' insertion delay. Most
+registers of both levels are clocked through gates (Recife-EOC Specification, Clock gating
+and power). The top's timing views give the clock insertion delay from the ``clk`` pin; at
+the smallest input transition it is 3.39 to 4.06 ns at the slow corner and 1.41 to 1.78 ns at
+the fast corner
 (``min_clock_tree_path`` and ``max_clock_tree_path``). A chip-level clock tree should
 balance the block's ``clk`` pin against the chip's own registers with these figures.
 
