@@ -256,7 +256,7 @@ module eoc_apb_regs #(
   // The gate takes its enable after the synchronizer, never from the pclk side.
   eoc_clock_gate u_settings_gate (
     .clk        (clk),
-    .enable     (settings_request_clk & ~settings_ack),
+    .enable     (~clk_rst_n | (settings_request_clk & ~settings_ack)),
     .test_enable(scan_en),
     .gated_clk  (settings_clock)
   );
@@ -304,7 +304,7 @@ module eoc_apb_regs #(
 
   eoc_clock_gate u_status_gate (
     .clk        (clk),
-    .enable     (status_request_clk & ~status_ack),
+    .enable     (~clk_rst_n | (status_request_clk & ~status_ack)),
     .test_enable(scan_en),
     .gated_clk  (status_clock)
   );

@@ -106,7 +106,7 @@ module eoc_crossing_counter (
   // crossing count, clocked at alignment and once per crossing
   eoc_clock_gate u_count_gate (
     .clk        (clk),
-    .enable     (align_now | (aligned & (phase == 2'd3))),
+    .enable     (~rst_n | (align_now | (aligned & (phase == 2'd3)))),
     .test_enable(scan_en),
     .gated_clk  (count_clock)
   );
@@ -144,7 +144,7 @@ module eoc_crossing_counter (
   // crossing opens.
   eoc_clock_gate u_crossing_gate (
     .clk        (clk),
-    .enable     (crossing_first),
+    .enable     (~rst_n | crossing_first),
     .test_enable(scan_en),
     .gated_clk  (crossing_clock)
   );
@@ -186,7 +186,7 @@ module eoc_crossing_counter (
   // ages move only when a crossing opens or a quadrant is not live.
   eoc_clock_gate u_age_gate (
     .clk        (clk),
-    .enable     (running & (crossing_first | ~(&live))),
+    .enable     (~rst_n | (running & (crossing_first | ~(&live)))),
     .test_enable(scan_en),
     .gated_clk  (age_clock)
   );
@@ -234,7 +234,7 @@ module eoc_crossing_counter (
 
   eoc_clock_gate u_cfg_gate (
     .clk        (clk),
-    .enable     (cfg_update),
+    .enable     (~rst_n | cfg_update),
     .test_enable(scan_en),
     .gated_clk  (cfg_clock)
   );
@@ -278,7 +278,7 @@ module eoc_crossing_counter (
   // without a push, so they are clocked by push alone.
   eoc_clock_gate u_number_gate (
     .clk        (clk),
-    .enable     (push),
+    .enable     (~rst_n | push),
     .test_enable(scan_en),
     .gated_clk  (number_clock)
   );

@@ -286,7 +286,7 @@ module eoc_frame_builder (
   // frame number, taken at the header
   eoc_clock_gate u_frame_number_gate (
     .clk        (clk),
-    .enable     ((state == IDLE) & head_valid),
+    .enable     (~rst_n | ((state == IDLE) & head_valid)),
     .test_enable(scan_en),
     .gated_clk  (frame_number_clock)
   );
@@ -322,7 +322,7 @@ module eoc_frame_builder (
 
   eoc_clock_gate u_word_gate (
     .clk        (clk),
-    .enable     (word_load),
+    .enable     (~rst_n | word_load),
     .test_enable(scan_en),
     .gated_clk  (word_clock)
   );

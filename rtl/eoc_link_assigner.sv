@@ -138,7 +138,7 @@ module eoc_link_assigner (
   // for a word in the skid buffer or at the input.
   eoc_clock_gate u_hold_gate (
     .clk        (clk),
-    .enable     (hold_load & (skid_valid | word_valid)),
+    .enable     (~rst_n | (hold_load & (skid_valid | word_valid))),
     .test_enable(scan_en),
     .gated_clk  (hold_clock)
   );
@@ -151,7 +151,7 @@ module eoc_link_assigner (
 
   eoc_clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (word_taken),
+    .enable     (~rst_n | word_taken),
     .test_enable(scan_en),
     .gated_clk  (skid_clock)
   );
@@ -217,7 +217,7 @@ module eoc_link_assigner (
 
   eoc_clock_gate u_frames_gate (
     .clk        (clk),
-    .enable     (frame_done),
+    .enable     (~rst_n | frame_done),
     .test_enable(scan_en),
     .gated_clk  (frames_clock)
   );
@@ -234,14 +234,14 @@ module eoc_link_assigner (
   // the link words in slots 1 and 3
   eoc_clock_gate u_lower_gate (
     .clk        (clk),
-    .enable     (clear | (slot == 2'd3)),
+    .enable     (~rst_n | (clear | (slot == 2'd3))),
     .test_enable(scan_en),
     .gated_clk  (lower_clock)
   );
 
   eoc_clock_gate u_link_word_gate (
     .clk        (clk),
-    .enable     (clear | slot[0]),
+    .enable     (~rst_n | (clear | slot[0])),
     .test_enable(scan_en),
     .gated_clk  (link_word_clock)
   );
@@ -279,7 +279,7 @@ module eoc_link_assigner (
 
       eoc_clock_gate u_gate (
         .clk        (clk),
-        .enable     (hold_valid & (target == n[1:0]) & (front_write_pointer[n] == k[0])),
+        .enable     (~rst_n | (hold_valid & (target == n[1:0]) & (front_write_pointer[n] == k[0]))),
         .test_enable(scan_en),
         .gated_clk  (entry_clock)
       );
@@ -317,7 +317,7 @@ module eoc_link_assigner (
 
     eoc_clock_gate u_sram_gate (
       .clk        (clk),
-      .enable     (clear | write_due[n] | read_due[n]),
+      .enable     (~rst_n | (clear | write_due[n] | read_due[n])),
       .test_enable(scan_en),
       .gated_clk  (sram_clock)
     );
@@ -402,7 +402,7 @@ module eoc_link_assigner (
 
   eoc_clock_gate u_bist_pipe_gate (
     .clk        (clk),
-    .enable     (bist_pipe_load),
+    .enable     (~rst_n | bist_pipe_load),
     .test_enable(scan_en),
     .gated_clk  (bist_pipe_clock)
   );

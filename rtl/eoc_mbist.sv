@@ -73,7 +73,7 @@ module eoc_mbist (
   // the sequencer is clocked only during a run and on its return to idle
   eoc_clock_gate u_control_gate (
     .clk        (clk),
-    .enable     (run | (state != IDLE)),
+    .enable     (~rst_n | (run | (state != IDLE))),
     .test_enable(scan_en),
     .gated_clk  (control_clock)
   );
@@ -152,7 +152,7 @@ module eoc_mbist (
   // the cycle after bist_active does, so the clock stops with bist_active.
   eoc_clock_gate u_op_gate (
     .clk        (clk),
-    .enable     (run | bist_active),
+    .enable     (~rst_n | (run | bist_active)),
     .test_enable(scan_en),
     .gated_clk  (op_clock)
   );
@@ -180,7 +180,7 @@ module eoc_mbist (
   // result, cleared at the start of a run and taken at the end of the drain
   eoc_clock_gate u_pass_gate (
     .clk        (clk),
-    .enable     (run & ((state == IDLE) | (state == DRAIN))),
+    .enable     (~rst_n | (run & ((state == IDLE) | (state == DRAIN)))),
     .test_enable(scan_en),
     .gated_clk  (pass_clock)
   );
@@ -201,7 +201,7 @@ module eoc_mbist (
   // Only the drain reads them.
   eoc_clock_gate u_sample_gate (
     .clk        (clk),
-    .enable     (state == DRAIN),
+    .enable     (~rst_n | (state == DRAIN)),
     .test_enable(scan_en),
     .gated_clk  (sample_clock)
   );

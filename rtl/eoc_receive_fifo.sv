@@ -55,7 +55,7 @@ module eoc_receive_fifo (
   // in_valid alone.
   eoc_clock_gate u_sample_gate (
     .clk        (clk),
-    .enable     (in_valid),
+    .enable     (~rst_n | in_valid),
     .test_enable(scan_en),
     .gated_clk  (sample_clock)
   );
@@ -83,7 +83,7 @@ module eoc_receive_fifo (
 
   eoc_clock_gate u_discard_gate (
     .clk        (clk),
-    .enable     (~live_sample | discarding),
+    .enable     (~rst_n | (~live_sample | discarding)),
     .test_enable(scan_en),
     .gated_clk  (discard_clock)
   );
@@ -141,7 +141,7 @@ module eoc_receive_fifo (
 
   eoc_clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (head_load),
+    .enable     (~rst_n | head_load),
     .test_enable(scan_en),
     .gated_clk  (head_clock)
   );
@@ -165,7 +165,7 @@ module eoc_receive_fifo (
 
     eoc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (write & (write_pointer[3:2] == g[1:0])),
+      .enable     (~rst_n | (write & (write_pointer[3:2] == g[1:0]))),
       .test_enable(scan_en),
       .gated_clk  (storage_clock[g])
     );

@@ -71,7 +71,7 @@ module eoc_trigger_queue (
 
     eoc_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((push & (write_pointer == i[2:0])) | (|(live_mask[i] & ~live))),
+      .enable     (~rst_n | ((push & (write_pointer == i[2:0])) | (|(live_mask[i] & ~live)))),
       .test_enable(scan_en),
       .gated_clk  (entry_clock)
     );
@@ -110,7 +110,7 @@ module eoc_trigger_queue (
 
   eoc_clock_gate u_lost_gate (
     .clk        (clk),
-    .enable     (lost),
+    .enable     (~rst_n | lost),
     .test_enable(scan_en),
     .gated_clk  (lost_clock)
   );
