@@ -1,18 +1,18 @@
 name,figure,value
 eoc_quadrant,bench_trigger_period_cycles,160
-eoc_quadrant,cell_area_um2,1.05156e+06
+eoc_quadrant,cell_area_um2,1.06208e+06
 eoc_quadrant,core_area_um2,1.88875e+06
 eoc_quadrant,die_area_um2,1.92229e+06
 eoc_quadrant,excepted_endpoints,256
 eoc_quadrant,exceptions,6
-eoc_quadrant,hold_slack_ns,0.060645
+eoc_quadrant,hold_slack_ns,0.038454
 eoc_quadrant,multicycles,3
 eoc_quadrant,period_ns,6.25
-eoc_quadrant,power_mw,28.5442
-eoc_quadrant,setup_slack_ns,1.18948
-eoc_quadrant,synth_cells,27926
-eoc_quadrant,timed_endpoints,49906
-eoc_quadrant,wire_length_um,3.03532e+06
+eoc_quadrant,power_mw,18.6648
+eoc_quadrant,setup_slack_ns,1.04967
+eoc_quadrant,synth_cells,28053
+eoc_quadrant,timed_endpoints,49774
+eoc_quadrant,wire_length_um,3.14383e+06
 recife_eoc,bench_trigger_period_cycles,160
 recife_eoc,cell_area_um2,463391
 recife_eoc,core_area_um2,9.43377e+06
