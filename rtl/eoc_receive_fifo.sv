@@ -37,8 +37,6 @@ module eoc_receive_fifo (
   logic [5:0]  occupancy_next;
   logic [5:0]  free_next;
   logic        sample_clock;
-  logic        head_load;
-  logic        head_clock;
   logic [3:0]  storage_clock;
   logic        discard_clock;
 
@@ -137,16 +135,8 @@ module eoc_receive_fifo (
   end
 
   // head word
-  assign head_load = (~head_valid | pop) & (write | (write_pointer != read_pointer));
-
-  eoc_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (~rst_n | head_load),
-    .test_enable(scan_en),
-    .gated_clk  (head_clock)
-  );
-
-  always_ff @(posedge head_clock or negedge rst_n) begin
+  // every edge: its load waits on the frame builder's pop, too late for a gate's enable
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_data <= 32'd0;
       head_start <= 1'b0;
