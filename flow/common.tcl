@@ -187,8 +187,13 @@ proc rebuffer_chains {least} {
     if {![string match rebuffer* [$inst getName]]} {
       continue
     }
-    set net [[$inst findITerm A] getNet]
+    set input [$inst findITerm A]
     set before ""
+    if {$input eq "NULL"} {
+      dict set previous [$inst getName] $before
+      continue
+    }
+    set net [$input getNet]
     if {$net ne "NULL"} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {

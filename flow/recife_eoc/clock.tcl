@@ -253,18 +253,56 @@ proc tap_registers {net} {
   return $found
 }
 
+# the clock gates that a tap's tree reaches, through its buffers and inverters
+proc tap_gates {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[tap_gates $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc register_pins {iterms} {
+  set every [expr {max(1, [llength $iterms] / 300)}]
+  set pins {}
+  for {set index 0} {$index < [llength $iterms]} {incr index $every} {
+    set iterm [lindex $iterms $index]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
+
 set chain 0
 dict for {side net} $tap_nets {
   set tap_driver [[$net getFirstOutput] getInst]
   set tap_input [get_pins "[$tap_driver getName]/A"]
   lassign [$tap_driver getLocation] tap_x tap_y
   set location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
-  set registers [tap_registers [dict get $tap_nets $side]]
-  set every [expr {max(1, [llength $registers] / 300)}]
-  set pins {}
-  for {set index 0} {$index < [llength $registers]} {incr index $every} {
-    set iterm [lindex $registers $index]
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  # A gates tap's chain is set for its latest gate, and the earlier gates get delays of their
+  # own below, since one chain cannot bring gates whose registers lie far apart to one edge.
+  if {[string match *_gates $side]} {
+    set latest {}
+    foreach gate [tap_gates $net] {
+      set gate_pins [register_pins [tap_registers [[$gate findITerm GCLK] getNet]]]
+      if {[llength $gate_pins] > 0 && ([llength $latest] == 0 || [shortfall $gate_pins] < [lindex $latest 0])} {
+        set latest [list [shortfall $gate_pins] $gate_pins]
+      }
+    }
+    set pins [lindex $latest 1]
+  } else {
+    set pins [register_pins [tap_registers $net]]
   }
   set shortfall [shortfall $pins]
   foreach cell {sg13g2_buf_2} share {0.5} {
@@ -292,7 +330,37 @@ dict for {side net} $tap_nets {
   }
 }
 puts "clk delay cells: $chain"
+
+# each gate of a gates tap that leaves its registers short of the quadrants' edge gets buffers
+# ahead of its clock pin, one at a time, until it is within half a step
+set gate_delays 0
+dict for {side net} $tap_nets {
+  if {![string match *_gates $side]} {
+    continue
+  }
+  foreach gate [tap_gates $net] {
+    set gate_pins [register_pins [tap_registers [[$gate findITerm GCLK] getNet]]]
+    if {[llength $gate_pins] == 0} {
+      continue
+    }
+    set clock_pin [get_pins "[$gate getName]/CLK"]
+    lassign [$gate getLocation] gate_x gate_y
+    set location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+    set shortfall [shortfall $gate_pins]
+    set step 0.0
+    while {$shortfall > max(0.5 * $step, 0.02) && $gate_delays < 600} {
+      set name clk_gate_delay_$gate_delays
+      insert_buffer -load_pins $clock_pin -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name -location $location
+      incr gate_delays
+      estimate_parasitics -placement
+      set later [shortfall $gate_pins]
+      set step [expr {$shortfall - $later}]
+      set shortfall $later
+    }
+  }
+}
+puts "clk gate delay cells: $gate_delays"
 detailed_placement
 
 # repairs leave the trunk, the taps and their delays as they are
-set_dont_touch [concat $trunk_cells [lmap cell [get_cells clk_delay_*] {get_name $cell}]]
+set_dont_touch [concat $trunk_cells [lmap cell [get_cells -quiet {clk_delay_* clk_gate_delay_*}] {get_name $cell}]]

@@ -1,7 +1,7 @@
 source $::env(FLOW_ROOT)/flow/common.tcl
 load_stage 3_pdn
 
-global_placement -timing_driven -density 0.7 -random_seed 1
+global_placement -timing_driven -density 0.8 -random_seed 1
 
 # Global placement leaves some registers of the center's units over a quadrant or in a strip
 # beside the center, and legalization would put each in the nearest strip. A register within
@@ -37,10 +37,10 @@ foreach inst [$block getInsts] {
   }
   set height [expr {min(max($y, $strip_bottom + $inside), $strip_top - $inside - [$master getHeight])}]
   if {$x < $center_left && $center_left - $x < $reach} {
-    $inst setLocation [expr {$center_left + $inside}] $height
+    $inst setLocation [expr {2 * $center_left - $x + $inside}] $height
     incr moved_in
   } elseif {$x >= $center_right && $x - $center_right < $reach} {
-    $inst setLocation [expr {$center_right - $inside - [$master getWidth]}] $height
+    $inst setLocation [expr {2 * $center_right - $x - $inside - [$master getWidth]}] $height
     incr moved_in
   } elseif {$y >= $strip_bottom && $y < $strip_top} {
     $inst setLocation $x [expr {$strip_bottom / 2}]
