@@ -379,11 +379,18 @@ proc buffer_bare_ports {} {
 # constant and unchecked, but shift switches them. Slew and load are repaired a second time with
 # that hold lifted.
 proc repair_electrical {} {
-  repair_design -slew_margin 20 -cap_margin 20
+  # The top's nets run for millimetres, and the quadrant isolation enables reach forty clamps
+  # across a quadrant's width: unbuffered wires longer than 800 um left six clamp inputs at
+  # 1.26 ns against the 1.0 ns data limit at sign-off, which the routed repair could not cut.
+  set options {-slew_margin 20 -cap_margin 20}
+  if {$::level eq "recife_eoc"} {
+    lappend options -max_wire_length 800
+  }
+  repair_design {*}$options
   set held [get_ports -quiet {scan_en scan_mode}]
   if {[llength $held] > 0} {
     unset_case_analysis $held
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design {*}$options
     set_case_analysis 0 $held
   }
 }

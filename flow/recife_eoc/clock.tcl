@@ -173,6 +173,30 @@ set leaf_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $clk_gat
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.15
 report_cts
 
+# A compact tree may hang more leaves on its port than the fanout limit of 8 allows (twelve on
+# pclk): they are shared out among root buffers.
+foreach port {pclk} {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach pin $members {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double($dbu) / [llength $members]}]
+      set y [expr {$y + $pin_y / double($dbu) / [llength $members]}]
+    }
+    insert_buffer -load_pins $members -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root_$group \
+      -net_name ${port}_root_$group -location [list $x $y]
+  }
+  puts "$port: [llength $loads] leaves shared out among $groups root buffers"
+}
+
 # Each tap waits, behind a chain of buffers, until the quadrants' registers see the edge: the
 # arrival at the quadrant's pin plus its insertion delay, which the quadrant's timing view of
 # each corner gives as the mean of its shortest and longest clock tree path.
