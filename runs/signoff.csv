@@ -14,17 +14,17 @@ eoc_quadrant,synth_cells,28053
 eoc_quadrant,timed_endpoints,49774
 eoc_quadrant,wire_length_um,3.14383e+06
 recife_eoc,bench_trigger_period_cycles,160
-recife_eoc,cell_area_um2,463391
+recife_eoc,cell_area_um2,498720
 recife_eoc,core_area_um2,9.43377e+06
 recife_eoc,die_area_um2,9.50753e+06
-recife_eoc,excepted_endpoints,3864
+recife_eoc,excepted_endpoints,3992
 recife_eoc,exceptions,18
-recife_eoc,hold_slack_ns,0.069992
+recife_eoc,hold_slack_ns,0.058112
 recife_eoc,max_delays_ns,6.25
 recife_eoc,multicycles,3
 recife_eoc,period_ns,6.25
-recife_eoc,power_mw,156.153
-recife_eoc,setup_slack_ns,0.431511
-recife_eoc,synth_cells,18247
-recife_eoc,timed_endpoints,22337
-recife_eoc,wire_length_um,2.16374e+06
+recife_eoc,power_mw,95.4196
+recife_eoc,setup_slack_ns,0.224303
+recife_eoc,synth_cells,18260
+recife_eoc,timed_endpoints,22465
+recife_eoc,wire_length_um,2.27484e+06
