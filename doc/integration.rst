@@ -126,15 +126,15 @@ each quadrant at the workload's power, which is 1.875% of the 2% allowed at 1.25
 that power (Recife-EOC Specification, Power grid and IR drop). The drop from the chip's
 supplies to the taps must therefore stay within 0.1% at the workload's power, which is
 0.125% at 1.25 times. At the workload's power (typical corner) each quadrant draws
-28.5 mW and the whole block 156.2 mW. The measured drops at that power, and their sums at 1.25
+18.7 mW and the whole block 95.4 mW. The measured drops at that power, and their sums at 1.25
 times, are given below.
 
 =========  =========================  ==================  ====================
 rail       top, up to the quadrants   inside a quadrant   sum at 1.25 times
 =========  =========================  ==================  ====================
-VDD        0.407%                     none                0.51%
-VDD_Qn     0.099%                     0.049%              0.19%
-VSS        0.459%                     0.041%              0.63%
+VDD        0.222%                     none                0.28%
+VDD_Qn     0.065%                     0.026%              0.11%
+VSS        0.294%                     0.041%              0.42%
 =========  =========================  ==================  ====================
 
 The UPF has the five domains, a supply port for each tap net, and power states ON for
@@ -154,7 +154,7 @@ block, ``clk`` drives a trunk of equal lengths to the four quadrants and six tap
 the top's registers and clock gates, each balanced to the quadrants' insertion delay. Most
 registers of both levels are clocked through gates (Recife-EOC Specification, Clock gating
 and power). The top's timing views give the clock insertion delay from the ``clk`` pin; at
-the smallest input transition it is 3.39 to 4.06 ns at the slow corner and 1.41 to 1.78 ns at
+the smallest input transition it is 3.39 to 4.02 ns at the slow corner and 1.49 to 1.77 ns at
 the fast corner
 (``min_clock_tree_path`` and ``max_clock_tree_path``). A chip-level clock tree should
 balance the block's ``clk`` pin against the chip's own registers with these figures.

@@ -1,6 +1,48 @@
 Surviving mutants of both levels
 ================================
 
+Release 1.1
+-----------
+
+The clock gating of release 1.1 changed the RTL of both levels, and the draw comes from each
+expression's text, so the whole runs with ``--record`` of release 1.1 (``eoc_quadrant`` on the
+build of e808e83, ``recife_eoc`` on the build of 818515e) drew partly new mutants. The testbench
+is locked for this release, so no survivor could be answered with a better test. Each was traced
+to the ports; one shows a gap of the testbench.
+
+=====  ======  ===========================================================  ==========================
+level  number  change                                                       result
+=====  ======  ===========================================================  ==========================
+quad   18      expiry ignores held groups                                   not observable (B)
+quad   20      one bit of the held-group comparison inverted                not observable (B)
+quad   109     collar reads its SRAM in every BIST cycle without a write    not observable (E)
+quad   111     expiry pointer follows the expiry start in every cycle       not observable (B)
+top    9       trigger queue entry numbers without a reset                  not observable (I)
+top    20      quadrant 1 scan chain output stuck at 0 before its AND gate  not observable (G)
+top    25      clk-side copy of ``QUAD_RESET[0]`` stuck at 0                 testbench gap (J)
+top    94      order queue of quadrant 3 pushes when full                   not observable (H)
+top    101     every read slot issues a read tag, real or not               not observable (K)
+top    103     expiry pointer moves without a matching index tag            not observable (A)
+top    107     every read tag marked as a real read                         not observable (K)
+=====  ======  ===========================================================  ==========================
+
+Caught: quadrant 28 of 30 (93.3%) and 18 of 20 in control logic (90.0%); top 27 of 30 (90.0%)
+and 16 of 20 (80.0%); the bars are 85% and 70%. Reasons A, B, E, G and H are given for release
+1.0 below.
+
+I. An entry's number is written by the push that makes it valid, and the queue's count, which
+has its reset, lets the head read no entry before that.
+
+J. No run of the testbench sets ``QUAD_RESET`` of quadrant 0, so the mutant is not seen: the
+``isolate_queued`` run restarts quadrant 2 by it, and isolates quadrant 1. This needs a run that restarts
+quadrant 0, which the locked testbench of this release cannot take; it is listed as open.
+
+K. A read slot without a scan issues no SRAM read, so the collar's read valid stays low and no
+match can follow, and the last flag of such a tag is low, so it ends no scan.
+
+Release 1.0
+-----------
+
 The mutants check draws 30 mutants over all modules and 20 more in control logic at each
 level. The quadrant is checked through the top's testbench, with each of its mutants
 placed in all four quadrant instances. The last whole sign-off of each level, which

@@ -208,6 +208,24 @@ the router's checker after detailed routing. Area is the design area over the co
      - 132 edges
      - 0
      - center 63.4% (62.1% placed)
+   * - power 1.1
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +0.969
+     - 0
+     - +0.049
+     - 44 edges
+     - 0
+     - 65.5% (61.7% placed)
+   * - power 1.1
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.002
+     - 0
+     - +0.049
+     - 126 edges
+     - 0
+     - center 66.8% (62.2% placed)
 
 The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
 replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
@@ -237,6 +255,10 @@ build. The top's routed stages extract as sign-off does from here on, so its flo
 below sign-off's (+0.307 ns against +0.432 ns); earlier rows read above it (run record "Outline
 for 62% utilization").
 
+The rows "power 1.1" are the clock-gated layouts of release 1.1 (commit 818515e, the same at
+a8c28f5). Both levels passed whole sign-off with ``--record`` (quadrant setup +1.050 ns, top
++0.224 ns; run record "Power recovery").
+
 Records
 -------
 
@@ -259,6 +281,8 @@ figures before and after, in the order of the runs:
 - "Flow against sign-off on the top's long wires"
 - "Outline for 62% utilization"
 - "Release 1.0 from a clean checkout"
+- "Power recovery"
+- "Release 1.1 from a clean checkout"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants

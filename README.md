@@ -12,62 +12,73 @@ placed four times (Q2 and Q3 mirrored), each quadrant on its own supply.
 The documents are in `doc/`: the Recife-EOC Specification, the Recife-EOC Interface (every
 port and register), the Recife-EOC Integration Notes (hand-off views, outline and pins,
 supplies, clocks, and what chip assembly does) and the Recife-EOC Design Review (the review
-table). Run records are in `runs/`, the release's in "Release 1.0 from a clean checkout".
+table). Run records are in `runs/`, the release's in "Release 1.1 from a clean checkout".
 
 ## Targets and results
 
-This is release 1.0. Figures come from the layouts that `make flow` builds at commit 7135729
-(RTL frozen at a7fbbd9, layouts unchanged since 35c98f2 but for the GDS files' time stamps), and
-from the sign-off runs on them: whole runs with `--record` of both levels on one build of 57ed923,
-and `make signoff` under the release bars from a clean checkout of 7135729 (run record "Release 1.0
-from a clean checkout"). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.19 ns
-uncertainty after extraction, hold at the fast corner.
+This is release 1.1, which cuts the block's power at the peak workload from 156.2 mW to
+95.4 mW by clock gating (run record "Power recovery"). Figures come from the layouts that
+`make flow` builds at commit a8c28f5 and from the sign-off runs on them: whole runs with
+`--record` of `eoc_quadrant` on the build of e808e83 and of `recife_eoc` on the build of 818515e
+(the quadrant's layout is the same bit for bit at both), and `make signoff` under the release
+bars from a clean checkout of a8c28f5 (run record "Release 1.1 from a clean checkout"). Slack
+is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.19 ns uncertainty after extraction,
+hold at the fast corner.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 6.25 ns (160 MHz) | setup +1.189 ns quadrant, +0.432 ns top `func` (+1.127 ns `shift`); hold +0.061 / +0.070 ns | whole sign-off of both levels |
-| flat timing across the hierarchy | met | `func`: setup +0.458 ns slow, hold +0.066 ns fast; `shift`: +1.199 ns, +0.066 ns (nominal extraction of the views) | own checks |
+| power at the peak workload | 125 mW for the block | block 95.4 mW; each quadrant 18.66 mW; the top's own cells 20.76 mW (typical corner) | sign-off `power` at both levels, `goals` at the top |
+| clock `clk` | 6.25 ns (160 MHz) | setup +1.050 ns quadrant, +0.224 ns top `func` (+1.682 ns `shift`); hold +0.038 / +0.058 ns | whole sign-off of both levels |
+| flat timing across the hierarchy | met | `func`: setup +0.002 ns slow, hold +0.013 ns fast; `shift`: +1.556 ns, +0.013 ns (sign-off's extraction of each corner) | own checks |
 | data transitions | kit 2.5 ns, project 1.0 ns on data | met in both modes at every corner, both levels | sign-off `electrical` |
 | setup / hold uncertainty, port budgets | 190 / 50 ps; 2.5, 3.1, 2.8, 25 ns | as set in every SDC (`sdc` passes at both levels) | sign-off |
-| skew on `clk` across the strip | 0.7 ns | 0.344 ns slow, 0.140 ns fast, 51,660 registers | own checks |
-| utilization | 62% | quadrant 61.7% placed (65.0% final), top center 62.1% placed (63.4% final) | floorplan check |
+| skew on `clk` across the strip | 0.7 ns | 0.552 ns slow, 0.226 ns fast, 51,660 registers | own checks |
+| utilization | 62% | quadrant 61.7% placed (65.5% final), top center 62.2% placed (66.8% final) | floorplan check |
 | strip proportions | about 23 to 1 | 22.1 to 1 (14,510 um by 655.24 um); 23 to 1 cannot hold 62% (specification, Floorplan, Sizes) | floorplan |
 | die area (locked goals) | quadrant 1.900 to 1.935 mm2, top 9.45 to 9.60 mm2 | 1.9223 mm2, 9.5075 mm2 | sign-off `goals` |
 | channels between partitions | at most 30 um | 29.76 um, no cells | floorplan check |
-| IR drop at 1.25 times the workload's power | 2% per rail, top and quadrant added | VDD 0.51% (0.407% x 1.25); VDD_Qn 0.19% ((0.099% + 0.049%) x 1.25); VSS 0.63% ((0.459% + 0.041%) x 1.25) | sign-off `ir` at both levels |
-| power at the workload | | 156.2 mW in all, 28.5 mW of it in each quadrant (typical corner) | sign-off `power` |
+| IR drop at 1.25 times the workload's power | 2% per rail, top and quadrant added | VDD 0.28% (0.222% x 1.25); VDD_Qn 0.11% ((0.065% + 0.026%) x 1.25); VSS 0.42% ((0.294% + 0.041%) x 1.25) | sign-off `ir` at both levels |
 | trigger period at full occupancy | at most 160 cycles | 160, every frame within the bench's bound of 134 words | bench, workload run |
-| cells | 54,000 quadrant, 50,000 top | 27,926 and 18,247 synthesized | sign-off `size` |
-| bench, coverage | all runs, 90% | 12 of 12 at both levels; top 98.25% lines, 97.24% branches; quadrant 98.46%, 97.78% | sign-off `bench`, `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | quadrant 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`, run record "Surviving mutants of both levels" |
+| cells | 54,000 quadrant, 50,000 top | 28,053 and 18,260 synthesized | sign-off `size` |
+| bench, coverage | all runs, 90% | all runs at both levels; top 98.34% lines, 95.46% branches; quadrant 98.49%, 97.09% | sign-off `bench`, `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | quadrant 28 of 30 and 18 of 20; top 27 of 30 and 16 of 20 | sign-off `mutants`, run record "Surviving mutants of both levels" |
 | four-state isolation | no unknown at the top's outputs | each of the four quadrants isolated in turn, RTL and netlists: no unknown, frames mark it absent | `make xprop`, own checks |
 | memory BIST on the netlists | all 20 SRAMs | `BIST_PASS 000fffff`, 20 of 20; the planted stuck bit fails SRAM 9 | own checks |
 | scan | every chain | 19 chains shift their length | own checks |
 | router DRC, antennas | none | 0 and 0 at both levels; 0 strict antenna markers in the top's GDS | flow, sign-off `routing`, `antenna`, own check `antenna-strict` |
 | kit DRC and LVS | no marker | none at both levels, with the kit's extra rules | sign-off `drc`, `lvs` (extra rules in the `--record` runs) |
-| metal density | 35% (Metal1-5), 25% (TopMetal1-2) | not signed off, left to chip assembly: a kit-rule fill reaches 18.2%, 22.4%, 23.2% and 27.9% on the quadrant's Metal2 to Metal5 | `make fill-trial`, run record "Metal density: a block-level fill trial" |
+| metal density | 35% (Metal1-5), 25% (TopMetal1-2) | not signed off, left to chip assembly: a kit-rule fill reaches 18.2%, 22.4%, 23.2% and 27.9% on the quadrant's Metal2 to Metal5 (release 1.0 layout) | `make fill-trial`, run record "Metal density: a block-level fill trial" |
 
 ## State
 
-**Closed.** Both levels are signed off on the outline that 62% utilization gives (155 rows of
-3.78 um; specification, Floorplan, Sizes): `eoc_quadrant` SIGNOFF PASS with 29 checks and
-`recife_eoc` SIGNOFF PASS with 30, in `--record` runs with the kit's extra DRC rules, and again
-under the release bars from a clean checkout, where the command leaves the extra rules out above
-10,000 cells and the own checks passed too. The hand-off views of that checkout are byte for byte
-those of the build that was recorded. The top's routed
-stages extract as sign-off does, and its flow slack reads 0.08 to 0.25 ns below sign-off's on the
-20 worst endpoints (run records "Flow against sign-off on the top's long wires" and "Outline for
-62% utilization").
+**Closed.** Both levels are signed off on the release 1.1 layouts: `eoc_quadrant` SIGNOFF PASS
+with 29 checks and `recife_eoc` SIGNOFF PASS with 30, in `--record` runs with the kit's
+extra DRC rules, and again under the release bars from a clean checkout, where the command
+leaves the extra rules out above 10,000 cells and the own checks passed too. The block's power at
+the peak workload is 95.4 mW against 125 mW. The clock gating plan is in the specification
+(Clock gating and power), and its review findings are cases 19 and 20 of the design review.
 
-**Open.** Metal density is not signed off: no fill is drawn, the sign-off configuration leaves
-the density rules out, and a block-level trial fill stays below the kit's minima on Metal2 to
-Metal5, so fill is left to chip assembly (integration notes). Shift mode across the hierarchy is
-judged by the project's flat check only, since the top's sign-off reads the quadrant's functional
-view. The flat check reads the hand-off SPEF views, which keep the nominal extraction, so it reads
-the top's long wires optimistically. Eleven mutants survive within the bars, each with a written
-reason (run record "Surviving mutants of both levels"). Global routing of the top reports 132
-edges over their derated capacity between the link FIFO SRAM columns, all with free tracks, and
-detailed routing is clean there.
+**Open.** Global routing of the top still reports 126 edges over their derated capacity (46 of
+them with more wires than free tracks), in the bottom strip at the center's west edge and over
+Q2; the release 1.0 review asked for none. Widening the gap between the link FIFO SRAM columns
+cleared the gap itself, but the gated netlist's placement spills into the strips beside the
+center (run record "Power recovery"). Detailed routing is clean. The top's flat setup slack is
++0.002 ns on sign-off's extraction, with no margin left; sign-off of the top, which reads the
+quadrant's Liberty view, gives +0.224 ns. Metal density is not signed off: no fill is drawn,
+and fill is left to chip assembly (integration notes). Shift mode across the hierarchy is judged
+by the project's flat check only, since the top's sign-off reads the quadrant's functional view.
+Mutants survive within the bars, each with a written reason (run record "Surviving mutants of
+both levels"). One of them, the top's mutant 25 (the clock side's copy of `QUAD_RESET[0]` stuck
+at 0), shows a gap of the testbench: no run restarts quadrant 0 by `QUAD_RESET`, and the
+testbench was locked for this release. The SRAM read capture registers and the region stage stay on the free clock
+(specification, Clock gating and power).
+
+## Release history
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | 7135729 | both levels signed off on the 155-row outline; 156.2 mW at the peak workload. Its checkout builds and signs off on its own with `make signoff` (run record "Release 1.0 from a clean checkout"). |
+| 1.1 | a8c28f5 | clock gating at both levels (gates above the contexts' word gates, the index table and read queue; valid-loaded read tags; the top's FIFOs, link assigner, trigger queue, crossing counter and BIST behind 64 gates), gates open during reset, the top's gates on taps of their own with a delay for each early gate, the link FIFO SRAM columns 63 um apart, SPEF views with sign-off's extraction; 95.4 mW. |
 
 ## Building and testing
 
