@@ -70,8 +70,8 @@ by the project's flat check only, since the top's sign-off reads the quadrant's 
 Mutants survive within the bars, each with a written reason (run record "Surviving mutants of
 both levels"). One of them, the top's mutant 25 (the clock side's copy of `QUAD_RESET[0]` stuck
 at 0), shows a gap of the testbench: no run restarts quadrant 0 by `QUAD_RESET`, and the
-testbench was locked for this release. The SRAM read capture registers and the region stage stay on the free clock
-(specification, Clock gating and power).
+testbench was locked for this release. The SRAM read capture registers and the region stage
+stay on the free clock (specification, Clock gating and power).
 
 ## Release history
 
