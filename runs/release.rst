@@ -33,7 +33,6 @@ Quadrant, excerpt::
 
 Top, excerpt::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  slack        45 of 45 items passed, 140 s
           note: timed by the project's Liberty views as given, not flat: eoc_quadrant
   PASS  power        4 of 4 items passed, 330 s
