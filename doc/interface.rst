@@ -199,6 +199,14 @@ ascending order, counted mod the number of enabled links. Links are not aligned 
 each other, and a receiver joins the frame words in the same order. The links used
 by a frame are those enabled when its header enters the link path.
 
+While ``LINK_TEST[0]`` is 1 on the clk side, every enabled link sends the PRBS-7
+test pattern instead of frames, one link word every two cycles in the same
+``link_phase`` timing, with ``link_valid[n]`` high in both cycles of every word. All
+enabled links send the same word. Bit 15 of each link word is the first bit of the
+sequence, so a serializer that sends bit 15 first gives the standard bit stream. The
+seed, the generator and the timing of the start and end are given in the Recife-EOC
+Specification, Link test.
+
 ``link_phase`` is high while the clk domain is in reset and in the first cycle after
 it leaves reset, and then toggles in each cycle. ``link_valid`` is low in reset.
 
@@ -436,6 +444,11 @@ read as 0 and are ignored on write. Reads have no side effects.
      - 0
      - [0] run: BIST is in force while this bit is 1 on the clk side, and a run
        starts each time it becomes 1 there
+   * - 0x1C
+     - ``LINK_TEST``
+     - RW
+     - 0
+     - [0] test: the links send the test pattern while this bit is 1 on the clk side
    * - 0x40
      - ``STATUS``
      - RO, clk
@@ -463,7 +476,7 @@ read as 0 and are ignored on write. Reads have no side effects.
      - RO, clk
      - 0x00F0_F428
      - settings in force on the clk side: [6:0] L, [10:8] W, [15:12] isolate,
-       [19:16] quadrant reset, [23:20] link enable, [24] BIST run
+       [19:16] quadrant reset, [23:20] link enable, [24] BIST run, [25] link test
 
 All other addresses are unmapped. The RW registers read back the value held in the
 pclk domain. The registers marked clk are read from the clk domain through the
@@ -546,6 +559,35 @@ middle, with ``link_valid`` low from then on. Software therefore starts BIST wit
 triggers stopped and the frames sent. The clamps stay as the isolation settings have
 them. After BIST, each quadrant is counted present again from the first trigger whose
 window starts after its release.
+
+Link test against traffic
+-------------------------
+
+The link test stops the traffic exactly as BIST does (see BIST against traffic): the
+quadrants are held in reset, the trigger queue, the frame builder, the receive FIFOs and
+the link path are emptied at once, and every trigger while the test is in force is lost
+and counted. From the cycle after the test comes into force ``link_valid`` is low until
+the next frame word boundary (slot 0), where the pattern starts, so a frame being sent
+stops in the middle and the rest of it is discarded. When the test leaves force, the
+last pattern word ends at the next frame word boundary, and frames start again from the
+first trigger after it, with each quadrant counted present from the first trigger whose
+window starts after its release. No link word carries both frame and pattern bits.
+
+* ``LINK_ENABLE`` changed during the test: a newly enabled link starts sending, and a
+  disabled link stops, at the next frame word boundary. A link that joins sends the
+  word that the other links send.
+* BIST during the test: both run. The march tests the link FIFOs while the pattern goes
+  out, and the traffic stays stopped until both have left force.
+* Isolation or quadrant reset during the test: the clamps follow the settings as during
+  BIST, and the pattern is not affected.
+* A reset of the clk domain alone ends the test, sets the generator to its seed and
+  brings the links to reset, with ``link_valid`` low. The test comes into force again,
+  from the seed, when the settings arrive after the reset, if ``LINK_TEST[0]`` is still
+  1.
+* A reset of the pclk domain alone clears ``LINK_TEST``. The clk side keeps the test in
+  force until the settings transfer after the reset carries the 0, within 16 ``pclk``
+  cycles once both domains run.
+* The generator keeps its state between tests, so a second test continues the sequence.
 
 Trigger and counter reset in one crossing
 -----------------------------------------

@@ -222,3 +222,26 @@ def trigger_cycles(case):
 def case_frames(case):
     triggers = [crossing(t) for t in trigger_cycles(case)]
     return build_frames(case.settings(), case_hits(case), triggers)
+
+
+# link test pattern
+
+PATTERN_SEED = 0x7F
+
+
+def pattern_bits(state, count):
+    """Next count bits of PRBS-7 (x^7 + x^6 + 1) after the seven in state, oldest in bit 6."""
+    bits = [(state >> (6 - k)) & 1 for k in range(7)]
+    for _ in range(count):
+        bits.append(bits[-6] ^ bits[-7])
+    return bits[7:]
+
+
+def pattern_words(count, state=PATTERN_SEED):
+    """Link words of the test pattern from a generator state, first bit in bit 15 of each."""
+    words = []
+    for _ in range(count):
+        bits = pattern_bits(state, 16)
+        words.append(sum(bit << (15 - index) for index, bit in enumerate(bits)))
+        state = words[-1] & 0x7F
+    return words, state

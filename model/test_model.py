@@ -1,8 +1,8 @@
 import pytest
 
 from eoc_model import (FRAME_WORDS_MAX, RATE_FULL, Case, Hit, Settings, build_frames,
-                       case_frames, crossing, global_region, h, hit_word, mix, stream_hit,
-                       trigger_cycles)
+                       case_frames, crossing, global_region, h, hit_word, mix, pattern_words,
+                       stream_hit, trigger_cycles)
 from gen_cases import workload_case
 
 
@@ -132,3 +132,13 @@ def test_workload_frames_are_full():
     for frame in frames:
         assert len(frame.words) == FRAME_WORDS_MAX
         assert frame.words[-1] >> 24 == FRAME_WORDS_MAX
+
+
+def test_pattern_is_prbs7_from_the_seed():
+    words, state = pattern_words(127)
+    bits = [(word >> (15 - index)) & 1 for word in words for index in range(16)]
+    assert all(bits[n] == bits[n - 6] ^ bits[n - 7] for n in range(7, len(bits)))
+    assert bits[:127] == bits[127:254]
+    assert sum(bits[:127]) == 64
+    assert words[:4] == [0x020C, 0x28F2, 0x2CEA, 0x7D0E]
+    assert state == words[-1] & 0x7F
