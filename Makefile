@@ -358,6 +358,18 @@ $(ECO_BUILD)/final/synth.v: $(ECO_BUILD)/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+# global route overflow of the release 1.1 top and of its ECO, measured alike
+$(ECO_BUILD)/reports/overflow_%.rpt: flow/$(TOP)/overflow.tcl FORCE
+	@mkdir -p $(@D)
+	@$(eco_env) FLOW_OVERFLOW_DB=$(CURDIR)/$(if $(filter release_1_1,$*),$(BUILD)/$(TOP),$(ECO_BUILD))/11_eco.odb \
+	  FLOW_OVERFLOW_REPORT=$(CURDIR)/$(@D)/overflow_$*_edges.rpt \
+	  $(call place_and_route,flow/$(TOP)/overflow.tcl,$(ECO_BUILD)/logs/overflow_$*.log) \
+	  || { tail -5 $(ECO_BUILD)/logs/overflow_$*.log; exit 1; }
+	@{ grep -E 'GRT-9010' $(ECO_BUILD)/logs/overflow_$*.log \
+	  || { grep -q 'stored no congestion markers' $(ECO_BUILD)/logs/overflow_$*.log && echo "no gcell edge over capacity"; }; } > $@ \
+	  || { echo "no overflow figure in overflow_$*.log"; exit 1; }
+	@echo "global route, $*: $$(cat $@)"
+
 runs/$(ECO)_routed.png: $(ECO_BUILD)/11_eco.odb flow/picture.py
 	@mkdir -p runs
 	$(call picture,$(ECO_BUILD)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(ECO_BUILD)/logs/picture_routed.log,-rd wires=1)
@@ -451,7 +463,10 @@ clean:
 OWN := $(BUILD)/own_checks
 OWN_CORNERS := slow fast
 QUADRANT_NETLIST := $(VIEWS)/$(QUADRANT).v
-TOP_NETLIST := $(TOP_VIEWS)/$(TOP).v
+# the own checks read the top as it is handed off, the link test ECO's since release 1.2
+OWN_TOP := $(ECO_BUILD)
+OWN_TOP_VIEWS := $(OWN_TOP)/views
+TOP_NETLIST := $(OWN_TOP_VIEWS)/$(TOP).v
 LIBERTY_CELLS := $(OWN)/cells/sg13g2_cells.v
 NETLIST_MODELS := $(LIBERTY_CELLS) tests/netlist/sg13g2_slgcp_1.v tb/models/$(SRAM).sv
 BIST_PLUSARGS = $(shell python3 -c 'import json; print(next(p for p in json.load(open("designs/$(TOP).json"))["bench"]["plusargs"] if p.startswith("+test=bist")))')
@@ -467,7 +482,7 @@ verdict = grep -E '$(2)' $(1) || { echo "$(3) FAIL: no result in $(1)"; tail -5 
 # flat timing and clk skew, one session a corner
 # $(call flat_settings,corner,top netlist,quadrant netlist,report)
 flat_settings = CHECK_CORNER=$(1) CHECK_OUTPUT=$(CURDIR)/$(4) CHECK_SDC=$(TOP_SDC) CHECK_TOP_NETLIST=$(2) \
-  CHECK_QUADRANT_NETLIST=$(3) CHECK_TOP_SPEF=$(TOP_VIEWS)/$(TOP)_$(1).spef \
+  CHECK_QUADRANT_NETLIST=$(3) CHECK_TOP_SPEF=$(OWN_TOP_VIEWS)/$(TOP)_$(1).spef \
   CHECK_QUADRANT_SPEF=$(VIEWS)/$(QUADRANT)_$(1).spef
 
 flat-timing: $(foreach corner,$(OWN_CORNERS),$(OWN)/flat/$(corner).check $(OWN)/flat/shift_$(corner).check)
@@ -495,12 +510,12 @@ chain_lengths = $(shell awk -F'\t' 'FNR > 2 { count[$$1 " " $$2]++ } \
   END { for (key in count) { split(key, part, " "); if (part[1] == "$(QUADRANT)") quadrant[part[2]] = count[key]; else top[part[2]] = count[key] } \
         for (chain = 0; chain < 16; chain++) printf "+chain_length_%d=%d ", chain, quadrant[chain % 4]; \
         for (chain = 16; chain < 19; chain++) printf "+chain_length_%d=%d ", chain, top[chain] }' \
-  $(BUILD)/$(QUADRANT)/reports/scan_chains.tsv $(BUILD)/$(TOP)/reports/scan_chains.tsv)
+  $(BUILD)/$(QUADRANT)/reports/scan_chains.tsv $(OWN_TOP)/reports/scan_chains.tsv)
 
 # $(call scan_shift,top netlist,quadrant netlist,folder)
 define scan_shift
 	@mkdir -p $(3)
-	@test -s $(BUILD)/$(QUADRANT)/reports/scan_chains.tsv && test -s $(BUILD)/$(TOP)/reports/scan_chains.tsv \
+	@test -s $(BUILD)/$(QUADRANT)/reports/scan_chains.tsv && test -s $(OWN_TOP)/reports/scan_chains.tsv \
 	  || { echo "SCAN FAIL: no chain report"; exit 1; }
 	@$(call verilate,eoc_scan_shift_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) tests/netlist/eoc_scan_shift_tb.sv,$(3)/build.log) \
 	  || { echo "SCAN FAIL: the bench does not build"; tail -5 $(3)/build.log; exit 1; }
@@ -517,7 +532,7 @@ scan-shift: $(LIBERTY_CELLS) FORCE
 # $(call netlist_bist,top netlist,quadrant netlist,folder,plusargs)
 define netlist_bist
 	@mkdir -p $(3)
-	@$(call verilate,$(TOP)_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) tb/$(TOP)_tb.sv,$(3)/build.log) \
+	@$(call verilate,$(TOP)_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) $(ECO_SRC)/tb/$(TOP)_tb.sv,$(3)/build.log) \
 	  || { echo "BIST FAIL: the testbench does not build"; tail -5 $(3)/build.log; exit 1; }
 	@start=$$(date +%s); $(call run_verilated,$(3)/obj,$(4),$(3)/run.log); \
 	  grep -E 'BIST done|STATUS|BIST_PASS|stuck at' $(3)/run.log | head -12; \
@@ -528,7 +543,7 @@ define netlist_bist
 	  else echo "NETLIST BIST FAIL: $$bench, $$reads of 4 BIST_PASS reads, $$(grep -c '^ERROR' $(3)/run.log) error lines"; exit 1; fi
 endef
 
-netlist-bist: $(LIBERTY_CELLS) FORCE
+netlist-bist: $(LIBERTY_CELLS) $(ECO_SRC)/applied FORCE
 	$(call netlist_bist,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(OWN)/bist,$(BIST_PLUSARGS))
 
 # four-state runs on the netlists, with the kit's cell models
@@ -551,10 +566,10 @@ $(OWN)/xprop/%.done: FORCE
 # Equivalence of each level's routed netlist with its RTL, scan held off and the scan outputs taken
 # off both sides. The equivalence checker refuses paths through the build link and inputs in its own folder, so it
 # runs in the real folder with the inputs in in/.
-# $(call equivalence,level,netlist,black boxes,sources,clocks,folder)
+# $(call equivalence,level,netlist,black boxes,sources,clocks,folder,synthesis results)
 define equivalence
 	@rm -rf $(6) && mkdir -p $(6)/in
-	@cp -r $(BUILD)/$(1)/synth_stages $(6)/in/stages && python3 scripts/remove_port.py --top $(1) --port scan_out $(2) $(6)/in/netlist.v \
+	@cp -r $(7)/synth_stages $(6)/in/stages && python3 scripts/remove_port.py --top $(1) --port scan_out $(2) $(6)/in/netlist.v \
 	  || { echo "EQUIVALENCE $(1) FAIL: no netlist or synthesis stages"; exit 1; }
 	@$(call reference,$(1),$(3),scan_out,$(6)/in/reference.v,$(4),$(6)/reference.log) \
 	  || { echo "EQUIVALENCE $(1) FAIL: no reference"; tail -5 $(6)/reference.log; exit 1; }
@@ -568,10 +583,14 @@ endef
 equivalence: equivalence-quadrant equivalence-top
 
 equivalence-quadrant: FORCE
-	$(call equivalence,$(QUADRANT),$(QUADRANT_NETLIST),,$(QUADRANT_RTL),clk,$(OWN)/equivalence/$(QUADRANT))
+	$(call equivalence,$(QUADRANT),$(QUADRANT_NETLIST),,$(QUADRANT_RTL),clk,$(OWN)/equivalence/$(QUADRANT),$(BUILD)/$(QUADRANT))
 
 equivalence-top: FORCE
-	$(call equivalence,$(TOP),$(TOP_NETLIST),$(QUADRANT),$(RTL),clk pclk,$(OWN)/equivalence/$(TOP))
+	$(call equivalence,$(TOP),$(TOP_NETLIST),$(QUADRANT),$(ECO_RTL),clk pclk,$(OWN)/equivalence/$(TOP),$(ECO_BUILD))
+
+# the top of release 1.1 against its own RTL
+equivalence-base: FORCE
+	$(call equivalence,$(TOP),$(BUILD)/$(TOP)/views/$(TOP).v,$(QUADRANT),$(RTL),clk pclk,$(OWN)/equivalence/$(TOP)_base,$(BUILD)/$(TOP))
 
 # Each check once on a planted fault, which it must report: a slow clock leaf in the top (clk skew,
 # and shift hold across the hierarchy at the fast corner), a scan chain
@@ -584,7 +603,7 @@ equivalence-top: FORCE
 # strict copy of that deck, made at run time outside the repository, counts a diffusion only from
 # the layer on which it joins (about 20 minutes on 4 threads; outside CI).
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS := $(BUILD)/$(TOP)/final/final.gds
+ANTENNA_GDS := $(OWN_TOP)/final/final.gds
 ANTENNA_TOP := $(TOP)
 antenna-strict: $(ANTENNA_GDS) scripts/antenna_verdict.py
 	@mkdir -p $(OWN)/antenna
@@ -600,8 +619,8 @@ antenna-strict: $(ANTENNA_GDS) scripts/antenna_verdict.py
 # Flow slack of the routed top against sign-off's reports on the same layout, on sign-off's 20
 # worst endpoints (setup at the slow corner in both modes, hold at the fast one), one session
 # each. It needs the reports of a sign-off run, which own-checks does not make, so it stands apart.
-CORRELATE_DB := $(BUILD)/$(TOP)/11_eco.odb
-CORRELATE_SIGNOFF := $(BUILD)/signoff/$(TOP)/timing
+CORRELATE_DB := $(OWN_TOP)/11_eco.odb
+CORRELATE_SIGNOFF := $(BUILD)/signoff/$(ECO)/timing
 CORRELATE_VIEWS := $(CURDIR)/$(VIEWS)
 CORRELATIONS := func_setup shift_setup func_hold
 
@@ -633,7 +652,7 @@ own-checks-bad: $(LIBERTY_CELLS) FORCE
 	@python3 scripts/bad_netlist.py --cell sg13g2_buf_8 --recell 'clkbuf_leaf_\S*_clk' sg13g2_dlygate4sd3_1 $(TOP_NETLIST) $(BAD)/skew.v
 	$(call expect_failure,skew,flat-timing OWN_CORNERS=slow OWN=$(BAD)/skew TOP_NETLIST=$(BAD)/skew.v,^CLK SKEW slow FAIL)
 	$(call expect_failure,shift,$(BAD)/shift/flat/shift_fast.check OWN=$(BAD)/shift TOP_NETLIST=$(BAD)/skew.v,^FLAT TIMING shift fast FAIL)
-	@python3 scripts/bad_netlist.py --cut "$$(awk -F'\t' '$$2 == 17 && $$4 == 1000 { print $$5 }' $(BUILD)/$(TOP)/reports/scan_chains.tsv \
+	@python3 scripts/bad_netlist.py --cut "$$(awk -F'\t' '$$2 == 17 && $$4 == 1000 { print $$5 }' $(OWN_TOP)/reports/scan_chains.tsv \
 	  | python3 -c 'import re, sys; print(re.escape(sys.stdin.read().strip()))')" $(TOP_NETLIST) $(BAD)/cut.v
 	$(call expect_failure,cut,scan-shift OWN=$(BAD)/cut LIBERTY_CELLS=$(LIBERTY_CELLS) TOP_NETLIST=$(BAD)/cut.v,^chain 17:.*wrong)
 	$(call expect_failure,sram,netlist-bist OWN=$(BAD)/sram LIBERTY_CELLS=$(LIBERTY_CELLS) \

@@ -1,12 +1,13 @@
 diff --git a/rtl/eoc_apb_regs.sv b/rtl/eoc_apb_regs.sv
-index 2015ab1..13ed87b 100644
+index 2015ab1..d295168 100644
 --- a/rtl/eoc_apb_regs.sv
 +++ b/rtl/eoc_apb_regs.sv
-@@ -26,12 +26,13 @@ module eoc_apb_regs #(
+@@ -26,12 +26,14 @@ module eoc_apb_regs #(
    output logic [3:0]  quad_reset,
    output logic [3:0]  link_enable,
    output logic        bist_run,
 +  output logic        link_test,
++  output logic        traffic_stop,
    input  logic        scan_en
  );
  
@@ -17,7 +18,7 @@ index 2015ab1..13ed87b 100644
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -47,6 +48,7 @@ module eoc_apb_regs #(
+@@ -47,6 +49,7 @@ module eoc_apb_regs #(
    logic [3:0]               quad_reset_reg;
    logic [3:0]               link_enable_reg;
    logic                     bist_run_reg;
@@ -25,7 +26,7 @@ index 2015ab1..13ed87b 100644
    logic [9:0]               word_address;
    logic                     address_error;
    logic                     status_address;
-@@ -77,7 +79,7 @@ module eoc_apb_regs #(
+@@ -77,7 +80,7 @@ module eoc_apb_regs #(
    // address decode
    assign word_address = paddr[11:2];
    assign status_address = (word_address >= 10'h010) & (word_address <= 10'h014);
@@ -34,7 +35,7 @@ index 2015ab1..13ed87b 100644
  
    always_comb begin
      write_error = 1'b0;
-@@ -99,6 +101,7 @@ module eoc_apb_regs #(
+@@ -99,6 +102,7 @@ module eoc_apb_regs #(
        10'h004: config_data = {28'd0, quad_reset_reg};
        10'h005: config_data = {28'd0, link_enable_reg};
        10'h006: config_data = {31'd0, bist_run_reg};
@@ -42,7 +43,7 @@ index 2015ab1..13ed87b 100644
        default: config_data = 32'd0;
      endcase
    end
-@@ -175,6 +178,7 @@ module eoc_apb_regs #(
+@@ -175,6 +179,7 @@ module eoc_apb_regs #(
        quad_reset_reg <= 4'h0;
        link_enable_reg <= 4'hF;
        bist_run_reg <= 1'b0;
@@ -50,7 +51,7 @@ index 2015ab1..13ed87b 100644
      end else if (commit) begin
        case (word_address)
          10'h001: latency_reg <= pwdata[6:0];
-@@ -183,6 +187,7 @@ module eoc_apb_regs #(
+@@ -183,6 +188,7 @@ module eoc_apb_regs #(
          10'h004: quad_reset_reg <= pwdata[3:0];
          10'h005: link_enable_reg <= pwdata[3:0];
          10'h006: bist_run_reg <= pwdata[0];
@@ -58,7 +59,7 @@ index 2015ab1..13ed87b 100644
          default: begin
          end
        endcase
-@@ -190,7 +195,7 @@ module eoc_apb_regs #(
+@@ -190,7 +196,7 @@ module eoc_apb_regs #(
    end
  
    // settings transfer, repeated for as long as both domains run
@@ -67,18 +68,31 @@ index 2015ab1..13ed87b 100644
  
    always_ff @(posedge pclk or negedge pclk_rst_n) begin
      if (!pclk_rst_n) begin
-@@ -269,8 +274,9 @@ module eoc_apb_regs #(
+@@ -253,7 +259,9 @@ module eoc_apb_regs #(
+     end
+   end
+ 
+-  // The gate takes its enable after the synchronizer, never from the pclk side.
++  // The gate takes its enable after the synchronizer, never from the pclk side. BIST and
++  // the link test both stop the traffic, and the stop is registered with them so that it
++  // reaches its many loads straight from a register.
+   eoc_clock_gate u_settings_gate (
+     .clk        (clk),
+     .enable     (~clk_rst_n | (settings_request_clk & ~settings_ack)),
+@@ -269,8 +277,11 @@ module eoc_apb_regs #(
        quad_reset <= 4'h0;
        link_enable <= 4'hF;
        bist_run <= 1'b0;
 +      link_test <= 1'b0;
++      traffic_stop <= 1'b0;
      end else begin
 -      {bist_run, link_enable, quad_reset, isolate, window, latency} <= settings_hold;
 +      {link_test, bist_run, link_enable, quad_reset, isolate, window, latency} <= settings_hold;
++      traffic_stop <= settings_hold[23] | settings_hold[22];
      end
    end
  
-@@ -288,7 +294,7 @@ module eoc_apb_regs #(
+@@ -288,7 +299,7 @@ module eoc_apb_regs #(
        3'd1: status_word = {12'd0, bist_pass};
        3'd2: status_word = {lost_total, 4'd0, trigger_number};
        3'd3: status_word = {16'd0, frames_sent};
@@ -88,7 +102,7 @@ index 2015ab1..13ed87b 100644
    end
  
 diff --git a/rtl/eoc_link_assigner.sv b/rtl/eoc_link_assigner.sv
-index c422ee1..2a1a208 100644
+index c422ee1..be851e9 100644
 --- a/rtl/eoc_link_assigner.sv
 +++ b/rtl/eoc_link_assigner.sv
 @@ -2,6 +2,7 @@ module eoc_link_assigner (
@@ -99,7 +113,15 @@ index c422ee1..2a1a208 100644
    input  logic [3:0]  link_enable,
    input  logic        word_valid,
    input  logic [31:0] word_data,
-@@ -81,6 +82,14 @@ module eoc_link_assigner (
+@@ -66,6 +67,7 @@ module eoc_link_assigner (
+   logic [3:0]  word_available;
+   logic [15:0] lower_half [LINKS];
+   logic [15:0] link_word [LINKS];
++  logic [15:0] frame_half [LINKS];
+   logic [3:0]  link_word_valid;
+   logic [13:0] bist_pipe [BIST_STAGES];
+   logic        collar_active;
+@@ -81,6 +83,14 @@ module eoc_link_assigner (
    logic        link_word_clock;
    logic        bist_pipe_load;
    logic        bist_pipe_clock;
@@ -114,7 +136,7 @@ index c422ee1..2a1a208 100644
  
    // slot counter and link phase, both free-running from reset release
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -241,11 +250,54 @@ module eoc_link_assigner (
+@@ -241,11 +251,54 @@ module eoc_link_assigner (
  
    eoc_clock_gate u_link_word_gate (
      .clk        (clk),
@@ -170,7 +192,7 @@ index c422ee1..2a1a208 100644
    for (genvar n = 0; n < LINKS; n++) begin : link
  
      // front buffer
-@@ -354,14 +406,21 @@ module eoc_link_assigner (
+@@ -354,14 +407,21 @@ module eoc_link_assigner (
        if (!rst_n) begin
          word_available[n] <= 1'b0;
          link_word_valid[n] <= 1'b0;
@@ -199,17 +221,44 @@ index c422ee1..2a1a208 100644
        end
      end
  
-@@ -378,6 +437,8 @@ module eoc_link_assigner (
+@@ -375,19 +435,25 @@ module eoc_link_assigner (
+       end
+     end
+ 
++    always_comb begin
++      if (clear) begin
++        frame_half[n] = 16'd0;
++      end else if (slot == 2'd3) begin
++        frame_half[n] = (word_available[n] || rdata_valid[n]) ? rdata[n][31:16] : 16'd0;
++      end else if (slot == 2'd1) begin
++        frame_half[n] = lower_half[n];
++      end else begin
++        frame_half[n] = link_word[n];
++      end
++    end
++
++    // A pattern word loads only while the frame half is 0: under the stop, and in the
++    // last pattern word after it, before any lower half has loaded. The two merge with an OR.
      always_ff @(posedge link_word_clock or negedge rst_n) begin
        if (!rst_n) begin
          link_word[n] <= 16'd0;
-+      end else if (pattern_load) begin
-+        link_word[n] <= pattern_word;
-       end else if (clear) begin
-         link_word[n] <= 16'd0;
-       end else if (slot == 2'd3) begin
+-      end else if (clear) begin
+-        link_word[n] <= 16'd0;
+-      end else if (slot == 2'd3) begin
+-        if (word_available[n] || rdata_valid[n]) begin
+-          link_word[n] <= rdata[n][31:16];
+-        end else begin
+-          link_word[n] <= 16'd0;
+-        end
+-      end else if (slot == 2'd1) begin
+-        link_word[n] <= lower_half[n];
++      end else begin
++        link_word[n] <= frame_half[n] | (pattern_load ? pattern_word : 16'd0);
+       end
+     end
+ 
 diff --git a/rtl/recife_eoc.sv b/rtl/recife_eoc.sv
-index 1986164..2d6d0b0 100644
+index 1986164..821df38 100644
 --- a/rtl/recife_eoc.sv
 +++ b/rtl/recife_eoc.sv
 @@ -37,6 +37,8 @@ module recife_eoc (
@@ -230,21 +279,16 @@ index 1986164..2d6d0b0 100644
      .clk_rst_n (clk_rst_n),
      .pclk_rst_n(pclk_rst_n),
      .quad_run  (quad_run),
-@@ -156,9 +158,13 @@ module recife_eoc (
+@@ -156,6 +158,8 @@ module recife_eoc (
      .quad_reset    (quad_reset),
      .link_enable   (link_enable),
      .bist_run      (bist_run),
 +    .link_test     (link_test),
++    .traffic_stop  (traffic_stop),
      .scan_en       (scan_en)
    );
  
-+  // BIST and the link test both stop the traffic
-+  assign traffic_stop = bist_run | link_test;
-+
-   // crossing counter and trigger acceptance
-   eoc_crossing_counter u_crossing_counter (
-     .clk            (clk),
-@@ -166,7 +172,7 @@ module recife_eoc (
+@@ -166,7 +170,7 @@ module recife_eoc (
      .ttc_trigger    (ttc_trigger),
      .ttc_count_reset(ttc_count_reset),
      .live           (quad_run),
@@ -253,7 +297,7 @@ index 1986164..2d6d0b0 100644
      .queue_free_one (queue_free_one),
      .queue_free_two (queue_free_two),
      .latency        (latency),
-@@ -191,7 +197,7 @@ module recife_eoc (
+@@ -191,7 +195,7 @@ module recife_eoc (
    eoc_trigger_queue u_trigger_queue (
      .clk               (clk),
      .rst_n             (clk_rst_n),
@@ -262,7 +306,7 @@ index 1986164..2d6d0b0 100644
      .live              (quad_run),
      .push              (push),
      .push_number       (push_number),
-@@ -580,7 +586,7 @@ module recife_eoc (
+@@ -580,7 +584,7 @@ module recife_eoc (
    eoc_frame_builder u_frame_builder (
      .clk               (clk),
      .rst_n             (clk_rst_n),
@@ -271,7 +315,7 @@ index 1986164..2d6d0b0 100644
      .live              (quad_run),
      .stream_valid      (stream_valid),
      .stream_data       (stream_data),
-@@ -606,7 +612,8 @@ module recife_eoc (
+@@ -606,7 +610,8 @@ module recife_eoc (
    eoc_link_assigner u_link_assigner (
      .clk         (clk),
      .rst_n       (clk_rst_n),

@@ -27,3 +27,12 @@ gds = "$final/final.gds"
 
 [decks]
 extra_rules = true
+
+# The link test ECO starts from the routed top of release 1.1. Pins and outline are kept
+# because the quadrants' frame and chip assembly place against them; ports because the
+# change uses the APB and link ports as they are; placement because every cell of release
+# 1.1 stays where it was signed off. Filler cells give way to the new cells and are drawn
+# again afterwards.
+[frozen]
+start = "build/recife_eoc/11_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
