@@ -4,6 +4,7 @@ from eoc_model import (FRAME_WORDS_MAX, RATE_FULL, Case, Hit, Settings, build_fr
                        case_frames, crossing, global_region, h, hit_word, mix, pattern_words,
                        stream_hit, trigger_cycles)
 from gen_cases import workload_case
+from gen_link_cases import write_cases as write_link_cases
 
 
 def matrix_word(row, column, tot, fine):
@@ -142,3 +143,17 @@ def test_pattern_is_prbs7_from_the_seed():
     assert sum(bits[:127]) == 64
     assert words[:4] == [0x020C, 0x28F2, 0x2CEA, 0x7D0E]
     assert state == words[-1] & 0x7F
+
+
+def test_link_pattern_file_holds_one_period(tmp_path):
+    write_link_cases(tmp_path)
+    lines = (tmp_path / "link_pattern.expect.hex").read_text().splitlines()
+    assert lines[0].startswith("//")
+    words = [int(line, 16) for line in lines[1:]]
+    assert len(words) == 127
+    assert words == pattern_words(127)[0]
+    assert words[:4] == [0x020C, 0x28F2, 0x2CEA, 0x7D0E]
+
+    # a second period continues from the state that the first left
+    again, _ = pattern_words(127, words[-1] & 0x7F)
+    assert again == words
