@@ -71,12 +71,7 @@
       "+test=apb_clk_held",
       "+test=enable_midtraffic",
       "+test=isolate_queued",
-      "+test=bist +sram_fault=9,37,13,1 +sram_fault_from_ns=150000",
-      "+test=link_test +cases=build/recife_eoc_eco/src/tests/cases/",
-      "+test=link_test_frames +cases=build/recife_eoc_eco/src/tests/cases/",
-      "+test=link_test_traffic +cases=build/recife_eoc_eco/src/tests/cases/",
-      "+test=link_test_resets +cases=build/recife_eoc_eco/src/tests/cases/",
-      "+test=quad_reset_restart"
+      "+test=bist +sram_fault=9,37,13,1 +sram_fault_from_ns=150000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -165,7 +165,7 @@ on ``mx_valid``. A matrix that offers a hit keeps ``mx_valid[g]`` and the data s
 until the hit is taken. ``mx_ready[g]`` is high in cycle t when the region is running
 and no hit was taken on g in cycle t-1. A region therefore takes at most one hit every
 two cycles. A region is running when its quadrant is out of reset, the design is aligned
-and BIST is not in force.
+and neither BIST nor the link test is in force.
 
 Local region r of quadrant q is global region 4q+r for Q0 and Q1 and 4q+3-r for the
 mirrored Q2 and Q3. The hit is stamped with the crossing of the cycle in which it is

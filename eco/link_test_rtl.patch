@@ -102,7 +102,7 @@ index 2015ab1..d295168 100644
    end
  
 diff --git a/rtl/eoc_link_assigner.sv b/rtl/eoc_link_assigner.sv
-index c422ee1..be851e9 100644
+index c422ee1..714e253 100644
 --- a/rtl/eoc_link_assigner.sv
 +++ b/rtl/eoc_link_assigner.sv
 @@ -2,6 +2,7 @@ module eoc_link_assigner (
@@ -141,7 +141,7 @@ index c422ee1..be851e9 100644
    eoc_clock_gate u_link_word_gate (
      .clk        (clk),
 -    .enable     (~rst_n | (clear | slot[0])),
-+    .enable     (~rst_n | ((clear & ~link_test) | slot[0])),
++    .enable     (~rst_n | ((clear & ~(link_test | test_run)) | slot[0])),
      .test_enable(scan_en),
      .gated_clk  (link_word_clock)
    );

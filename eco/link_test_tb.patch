@@ -17,12 +17,14 @@
    localparam int CONTEXTS = 6;
    localparam int LATENCY_MAX = 128 - 8 - 8 * CONTEXTS;
    localparam logic [31:0] ID_VALUE = 32'h4543_0100 | CONTEXTS;
-@@ -226,6 +229,40 @@
+@@ -226,6 +229,42 @@
    } frame_record_t;
    frame_record_t frames [$];
  
 +  // link test
 +  string       case_dir = "tests/cases/";
++  // the pattern words exist only in the ECO's copy of the cases
++  string       pattern_dir = "build/recife_eoc_eco/src/tests/cases/";
 +  logic [31:0] pattern_table [PATTERN_WORDS + 1];
 +  bit          pattern_watch = 1'b0;
 +  bit          pattern_on = 1'b0;
@@ -58,7 +60,7 @@
    // reporting
    function automatic longint port_cycle();
      return (align_cycle >= 0) ? clk_cycle - align_cycle : -1;
-@@ -540,9 +577,14 @@
+@@ -540,9 +579,14 @@
        if (link_valid !== 4'h0) fail($sformatf("link_valid %h during the clk reset", link_valid));
        cycles_out_of_reset = 0;
        reset_link_capture();
@@ -73,7 +75,7 @@
      if (links_quiet && link_valid !== 4'h0) begin
        fail($sformatf("link_valid %h before any trigger since the clk reset", link_valid));
      end
-@@ -991,6 +1033,16 @@
+@@ -991,6 +1035,16 @@
      end
    end
  
@@ -90,17 +92,24 @@
    // waiting
    task automatic wait_cycles(input int count);
      repeat (count) @(posedge clk);
-@@ -2140,6 +2192,707 @@
+@@ -2140,6 +2194,755 @@
      #(1500.0);
    endtask
  
 +  // link test: pattern file from the model, one period of 127 words
++  // The bench has twelve runs at most, so the link test parts follow the base runs whose
++  // subject they share: link enables, clk resets and isolation.
++  task automatic link_test_start();
++    pattern_watch = 1'b1;
++    load_pattern();
++  endtask
++
 +  task automatic load_pattern();
 +    for (int k = 0; k <= PATTERN_WORDS; k++) pattern_table[k] = 32'hFFFF_FFFF;
-+    $readmemh({case_dir, "link_pattern.expect.hex"}, pattern_table);
++    $readmemh({pattern_dir, "link_pattern.expect.hex"}, pattern_table);
 +    for (int k = 0; k < PATTERN_WORDS; k++) begin
 +      if (pattern_table[k] > 32'h0000_FFFF) begin
-+        fail($sformatf("link pattern in %s: word %0d missing", case_dir, k));
++        fail($sformatf("link pattern in %s: word %0d missing", pattern_dir, k));
 +        return;
 +      end
 +    end
@@ -621,6 +630,7 @@
 +    end
 +
 +    // link 3 joins and link 0 leaves
++    mask_changes = 0;
 +    links_now = 4'hE;
 +    apb_write(ADDR_LINK_ENABLE, 4'hE);
 +    wait_pattern_words(60);
@@ -664,6 +674,46 @@
 +    wait_cycles(4 * (latency_now + 12) + 800);
 +    account_since("after the link test");
 +    expect_restart_presence(first_frame, 4'hF, 5);
++  endtask
++
++  // The test ends while BIST still holds the stop. A clk reset of another length before
++  // each round moves the slot counter against pclk, so that the end falls in every slot,
++  // and the last pattern word must still go out whole.
++  task automatic test_link_test_bist_end();
++    logic [3:0] ended_in;
++    int waited;
++    ended_in = '0;
++    bring_up(16, 4, 4'h0, 4'h0, 4'hF);
++    apb_write(ADDR_BIST_CTRL, 1);
++    start_link_test(32'h0000_0001);
++    for (int round = 0; round < 8; round++) begin
++      @(posedge clk);
++      #(2.2);
++      rst_n = 1'b0;
++      clk_reset_begin();
++      repeat (8 + round) @(posedge clk);
++      #(2.2);
++      rst_n = 1'b1;
++      clk_reset_release_cycle = clk_cycle;
++      while (!pattern_on && clk_cycle < clk_reset_release_cycle + 400) @(posedge clk);
++      if (!pattern_on) fail("no pattern after the clk reset under BIST");
++      wait_pattern_words(16);
++      test_setting = 1'b0;
++      test_leaving = 1'b1;
++      apb_write(ADDR_LINK_TEST, 0);
++      ended_in[link_slot] = 1'b1;
++      waited = 0;
++      while (pattern_on && waited < 400) begin
++        @(posedge clk);
++        waited++;
++      end
++      if (pattern_on) fail("the pattern went on for 400 cycles after LINK_TEST was cleared under BIST");
++      wait_cycles(20);
++      if (round < 7) start_link_test(32'h0000_0001);
++    end
++    apb_write(ADDR_BIST_CTRL, 0);
++    note($sformatf("LINK_TEST cleared under BIST in slots %b", ended_in));
++    if (ended_in != 4'hF) fail($sformatf("LINK_TEST was cleared under BIST in slots %b only", ended_in));
 +  endtask
 +
 +  // each clock domain reset alone while the pattern runs
@@ -798,15 +848,16 @@
    // watchdog
    initial begin
      realtime limit;
-@@ -2156,6 +2909,7 @@
+@@ -2156,6 +2959,8 @@
      string text;
      if ($value$plusargs("test=%s", text)) test_name = text;
      if ($value$plusargs("seed=%d", run_seed)) begin end
 +    if ($value$plusargs("cases=%s", text)) case_dir = text;
++    if ($value$plusargs("pattern_cases=%s", text)) pattern_dir = text;
      random_state = mix(32'(run_seed) ^ 32'h9E37_79B1);
      for (int g = 0; g < REGIONS; g++) begin
        pending_word[g] = '0;
-@@ -2163,6 +2917,7 @@
+@@ -2163,6 +2968,7 @@
        ready_high_last[g] = -1;
        for (int c = 0; c < CROSSINGS; c++) stored_count[g][c] = 0;
      end
@@ -814,22 +865,36 @@
      note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, run_seed, clk_period));
  
      case (test_name)
-@@ -2183,6 +2938,15 @@
-       "enable_midtraffic": test_enable_midtraffic();
-       "isolate_queued": test_isolate_queued();
-       "bist": test_bist();
-+      "link_test", "link_test_frames", "link_test_traffic", "link_test_resets": begin
-+        pattern_watch = 1'b1;
-+        load_pattern();
-+        if (test_name == "link_test") test_link_test();
-+        if (test_name == "link_test_frames") test_link_test_frames();
-+        if (test_name == "link_test_traffic") test_link_test_traffic();
-+        if (test_name == "link_test_resets") test_link_test_resets();
+@@ -2176,12 +2982,26 @@
+         run_case("ctx_overflow");
+         buffer_overflow_check();
+       end
+-      "reset_clk": test_reset_clk();
++      "reset_clk": begin
++        test_reset_clk();
++        link_test_start();
++        test_link_test_resets();
++        test_link_test_frames();
++        test_link_test_bist_end();
 +      end
-+      "quad_reset_restart": test_quad_reset_restart();
+       "reset_pclk": test_reset_pclk();
+       "reset_both": test_reset_both();
+       "apb_clk_held": test_apb_clk_held();
+-      "enable_midtraffic": test_enable_midtraffic();
+-      "isolate_queued": test_isolate_queued();
++      "enable_midtraffic": begin
++        test_enable_midtraffic();
++        link_test_start();
++        test_link_test();
++        test_link_test_traffic();
++      end
++      "isolate_queued": begin
++        test_isolate_queued();
++        test_quad_reset_restart();
++      end
+       "bist": test_bist();
        default: fail({"unknown test ", test_name});
      endcase
- 
 --- /dev/null
 +++ b/tests/cases/link_pattern.expect.hex
 @@ -0,0 +1,128 @@

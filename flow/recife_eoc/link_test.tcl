@@ -109,7 +109,7 @@ proc move_pin {inst pin net} {
   $iterm connect $net
 }
 
-# A clock, reset or scan enable net of the same repeater tree as net, of the same polarity,
+# A clock, reset or scan enable leaf of the same repeater tree as net, of the same polarity,
 # with room for one more load under the fanout limit of 8 and nearest to the cell near. The
 # search widens one level of the tree at a time.
 proc tree_nets {net inverted} {
@@ -127,13 +127,20 @@ proc spare_leaf {net near} {
   lassign [$near getLocation] x y
   set top $net
   set inverted 0
-  for {set level 0} {$level < 4} {incr level} {
+  for {set level 0} {$level < 10} {incr level} {
     set best NULL
     set best_distance 1e12
     foreach item [tree_nets $top 0] {
       lassign $item leaf leaf_inverted
-      set loads [llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-      if {$leaf_inverted != $inverted || $loads >= 8} {
+      set loads 0
+      set repeaters 0
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+          incr repeaters [is_repeater [[[$iterm getInst] getMaster] getName]]
+        }
+      }
+      if {$leaf_inverted != $inverted || $loads >= 8 || $repeaters > 0} {
         continue
       }
       lassign [[driver_of $leaf] getLocation] leaf_x leaf_y
@@ -417,10 +424,50 @@ set test_or_run [add_cell eco_link_test_or_run sg13g2_or2_1 $generator [list A $
 set test_run_take [add_cell eco_link_test_run_take_n sg13g2_nand2_1 $generator [list A $slot3 B $test_or_run] Y]
 set test_run_enable [add_cell eco_link_test_run_enable sg13g2_nand2_1 $generator \
   [list A [spare_leaf $clk_reset $generator] B $test_run_take] Y]
-set gate_clock [spare_leaf [pin_net $word_gate CLK] $generator]
-set gate_test [spare_leaf [pin_net $word_gate SCE] $generator]
-set test_run_gate [add_cell u_link_assigner.u_test_run_gate.u_cell sg13g2_slgcp_1 $generator \
-  [list CLK $gate_clock SCE $gate_test GATE $test_run_enable]]
+# Every clk gate of the top has a delay chain of its own from the gates' tap, which brings its
+# clock to the same arrival. A new gate takes the chain of the nearest gate that has not
+# lent it yet and stands beside that gate, so the arrival holds and the lending gate's net
+# grows by one short branch.
+set lent {}
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![is_repeater [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [pin_net $inst A]
+  }
+}
+proc lending_gate {near} {
+  lassign [$near getLocation] x y
+  set best NULL
+  set best_distance 1e12
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [lsearch -exact $::added $inst] >= 0
+        || [lsearch -exact $::lent $inst] >= 0 || $inst eq $::word_gate} {
+      continue
+    }
+    set clock [pin_net $inst CLK]
+    if {[llength [$clock getITerms]] != 2 || [clock_root $clock] ne "clk"} {
+      continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend ::lent $best
+  return $best
+}
+set lender [lending_gate $generator]
+set test_run_gate [add_cell u_link_assigner.u_test_run_gate.u_cell sg13g2_slgcp_1 $lender \
+  [list CLK [pin_net $lender CLK] SCE [spare_leaf [pin_net $lender SCE] $lender] GATE $test_run_enable]]
 set test_run_clock [new_net u_link_assigner.test_run_clock]
 [$test_run_gate findITerm GCLK] connect $test_run_clock
 set scan_enable [pin_net $generator SCE]
@@ -433,8 +480,9 @@ set load_select [add_cell eco_link_pattern_select sg13g2_mux2_1 $generator [list
 set pattern_load [add_cell eco_link_pattern_load sg13g2_and2_1 $generator [list A $slot0 B $load_select] X]
 set pattern_enable [add_cell eco_link_pattern_enable sg13g2_nand2b_1 $generator \
   [list A_N $pattern_load B [spare_leaf $clk_reset $generator]] Y]
-set pattern_gate [add_cell u_link_assigner.u_pattern_gate.u_cell sg13g2_slgcp_1 $generator \
-  [list CLK [spare_leaf $gate_clock $generator] SCE [spare_leaf $gate_test $generator] GATE $pattern_enable]]
+set lender [lending_gate $generator]
+set pattern_gate [add_cell u_link_assigner.u_pattern_gate.u_cell sg13g2_slgcp_1 $lender \
+  [list CLK [pin_net $lender CLK] SCE [spare_leaf [pin_net $lender SCE] $lender] GATE $pattern_enable]]
 set pattern_clock [new_net u_link_assigner.pattern_clock]
 [$pattern_gate findITerm GCLK] connect $pattern_clock
 
@@ -486,8 +534,9 @@ for {set link 0} {$link < 4} {incr link} {
   }
 }
 
-# The link word gate used to open on every cycle of a stop; under the test it opens only
-# at the loads, so that each pattern word is held for two cycles.
+# The link word gate used to open on every cycle of a stop; while the test is in force or
+# its last word goes out (test_run), it opens only at the loads, so that each pattern word
+# is held for two cycles also under BIST.
 # Its enable is NAND(reset, A) with A = NOT(slot0 OR stop) through repeaters; the new
 # A leaves the stop out while the test is in force.
 set gate_logic [driver_of [pin_net $word_gate GATE]]
@@ -501,7 +550,26 @@ if {[[$gate_logic getMaster] getName] ne "sg13g2_nand2_1" || ![string match sg13
     || [pin_net $gate_term A] ne $slot0 || $inversions % 2 != 1} {
   error "the link word gate's enable is no longer NAND(reset, NOT(slot0 OR stop))"
 }
-set stop_not_test [add_cell eco_link_word_stop_not_test sg13g2_nor2b_1 $gate_logic [list A $link_test B_N $traffic_stop] Y]
+# That OR took the stop through the tree of BIST run, past a hold delay that serves other
+# loads. It now takes it from a buffer of traffic_stop, which pays for the detour of the
+# link word inputs to their ORs along the bottom edge.
+set stop_branch [pin_net $gate_term B]
+set inversions 0
+while {$stop_branch ne $traffic_stop} {
+  set driver [driver_of $stop_branch]
+  if {![is_repeater [[$driver getMaster] getName]]} {
+    error "the link word gate's OR does not take the stop through repeaters"
+  }
+  incr inversions [regexp {^sg13g2_inv} [[$driver getMaster] getName]]
+  set stop_branch [pin_net $driver A]
+}
+if {$inversions % 2 != 0} {
+  error "the link word gate's OR takes the stop inverted"
+}
+set stop_fast [add_cell eco_link_stop_fast sg13g2_buf_2 $gate_term [list A $traffic_stop] X]
+move_pin $gate_term B $stop_fast
+
+set stop_not_test [add_cell eco_link_word_stop_not_test sg13g2_nor2b_1 $gate_logic [list A $test_or_run B_N $traffic_stop] Y]
 set word_hold [add_cell eco_link_word_hold_n sg13g2_nor2_1 $gate_logic [list A $stop_not_test B $slot0] Y]
 move_pin $gate_logic A $word_hold
 
@@ -522,9 +590,38 @@ puts "link test eco: [llength $added] cells added before repair"
 
 # places: every new cell is legalized into a free site beside the cell that it serves,
 # while every cell of release 1.1 stays locked where it is
+# The flat timing of both levels, which reads the kit's Liberty with its ranges of pin
+# capacitance and the router's extraction, left 0.002 ns on receive FIFO 3 (sample_data to
+# head_data), and the coupling of the new wires along the bottom strip to the clock trunk
+# takes more than that. The three drivers of that path's long wires are sized up in place,
+# each into the fill beside it.
+remove_fillers
+set resized {}
+foreach {name old_master new_master} {_25705_ sg13g2_inv_1 sg13g2_inv_4 load_slew9180 sg13g2_buf_1 sg13g2_buf_4
+    max_length10996 sg13g2_buf_2 sg13g2_buf_4} {
+  set inst [cell $name]
+  if {[[$inst getMaster] getName] ne $old_master} {
+    error "$name is no longer a $old_master"
+  }
+  set box [$inst getBBox]
+  set grown [expr {[$box xMin] + [[[ord::get_db] findMaster $new_master] getWidth]}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+        && [$other_box xMin] < $grown && [$other_box xMax] > [$box xMin]} {
+      error "$name has no room to grow into a $new_master beside [$other getName]"
+    }
+  }
+  # the origin stays where it was, also for a mirrored cell
+  set origin [$inst getLocation]
+  $inst swapMaster [[ord::get_db] findMaster $new_master]
+  $inst setLocation {*}$origin
+  lappend resized $name
+}
+puts "link test eco: sized up in place: [join $resized {, }]"
+
 # Every cell of release 1.1 stays locked where it is, and the repairs may neither size
 # it nor buffer a net that the change left alone.
-remove_fillers
 set start_insts {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -751,6 +848,25 @@ if {[worst_hold] < 0.03} {
 detailed_placement
 global_route -end_incremental
 route_in_detail $reports/11_eco_drc.rpt
+
+# once more on the routed wires, where the long wires to the bottom strip and their
+# coupling show in full
+extract_wires
+if {[sta::worst_slack -max] < 0 || [worst_hold] < 0} {
+  puts "link test eco: routed setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [worst_hold]] ns, repaired again"
+  global_route -start_incremental
+  if {[sta::worst_slack -max] < 0} {
+    release_endpoints max 0
+    repair_timing -setup -few_cells
+  }
+  if {[worst_hold] < 0.03} {
+    release_endpoints min 0.03
+    repair_hold 0.03
+  }
+  detailed_placement
+  global_route -end_incremental
+  route_in_detail $reports/11_eco_drc.rpt
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 foreach inst $start_insts {
   $inst setPlacementStatus PLACED
