@@ -388,40 +388,49 @@ XPROP_RUNS := $(foreach quadrant,0 1 2 3,eoc_xprop_isolated_tb.quadrant$(quadran
 xprop_bench = $(firstword $(subst ., ,$(1)))
 xprop_plusargs = $(patsubst quadrant%,+quadrant=%,$(word 2,$(subst ., ,$(1))))
 
-# whole sign-off of both levels from a clean build under the release bars, which compare the
-# figures with runs/signoff.csv, then the own checks; outside CI. SIGNOFF_FLAGS=--record writes
-# a new record instead.
+# whole sign-off from a clean build under the release bars, which compare the figures with
+# runs/signoff.csv, then the own checks; outside CI. It signs off the quadrant and the top as
+# it is handed off, the link test ECO of release 1.2, whose start the flow rebuilds on the
+# way. SIGNOFF_FLAGS=--record writes a new record instead; signoff-base signs off the release
+# 1.1 top.
 SIGNOFF_FLAGS := --release
-signoff: flow
+signoff: flow eco
 	signoff run signoff/$(QUADRANT).toml -j 8 $(SIGNOFF_FLAGS)
-	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+
+signoff-base: flow
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS)
 
 # the Murphi models run outside CI
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: fill-trial signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
+.PHONY: fill-trial signoff signoff-base model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
-ci: check-model check-function check-mutants flow check-early check-layout check-floorplan flat-timing xprop equivalence
+ci: check-model check-function check-mutants flow eco check-early check-layout check-floorplan flat-timing xprop equivalence
 
 check-model:
 	python3 model/gen_cases.py --check
 	python3 -m pytest -q -p no:cacheprovider model/
 
-check-function:
+check-function: $(ECO_SRC)/applied
 	signoff run signoff/$(QUADRANT).toml --only lock,design,bench,coverage --out $(CHECKS)/$(QUADRANT).function
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(CHECKS)/$(TOP).function
+	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage --out $(CHECKS)/$(ECO).function
 
-check-mutants:
+# The top's mutants are drawn from the ECO's RTL, which holds all of the release 1.1 top and
+# the link test, and caught by its testbench, which holds all of the release 1.1 runs.
+check-mutants: $(ECO_SRC)/applied
 	signoff run signoff/$(QUADRANT).toml --only mutants -j 8 --out $(CHECKS)/$(QUADRANT).mutants
-	signoff run signoff/$(TOP).toml --only mutants -j 8 --out $(CHECKS)/$(TOP).mutants
+	signoff run signoff/$(ECO).toml --only mutants -j 8 --out $(CHECKS)/$(ECO).mutants
 
 # the routed layouts against constraints, macros, supplies, routing and slack; a miss fails
 # unless signoff/pending lists it
-check-layout: signoff-files views-quadrant
+check-layout: signoff-files views-quadrant eco
 	signoff run signoff/$(QUADRANT).toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(CHECKS)/$(QUADRANT).layout
 	signoff run signoff/$(TOP).toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(CHECKS)/$(TOP).layout
+	signoff run signoff/$(ECO).toml --only constrained,sdc,exceptions,macros,grid,routing,slack,frozen,equiv --out $(CHECKS)/$(ECO).layout
 
 check-early: signoff-files
 	signoff run signoff/$(QUADRANT).toml --early $(BUILD)/$(QUADRANT)/6_detail_place.def --out $(CHECKS)/$(QUADRANT).early
@@ -434,9 +443,9 @@ check-floorplan: signoff-files
 # four-state runs: each quadrant in turn isolated with unknown outputs, and control outputs after reset
 xprop: $(foreach run,$(XPROP_RUNS),$(CHECKS)/xprop/$(run).log)
 
-$(CHECKS)/xprop/%.log: $(RTL) $(wildcard tests/xprop/*.sv) tb/models/$(SRAM).sv FORCE
+$(CHECKS)/xprop/%.log: $(ECO_SRC)/applied $(wildcard tests/xprop/*.sv) tb/models/$(SRAM).sv FORCE
 	@mkdir -p $(@D)
-	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/$(TOP).json"))["files"]))'; \
+	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/$(ECO).json"))["files"]))'; \
 	  echo tb/models/$(SRAM).sv; echo tests/xprop/$(call xprop_bench,$*).sv; \
 	  echo "-v $(CELL_MODELS)/sg13g2_udp.v"; echo "-v $(CELL_MODELS)/sg13g2_stdcell.v"; } > $(@D)/$*.f
 	@start=$$(date +%s); $(call simulate,$(@D)/$*.f,$(call xprop_bench,$*),$@.run,$(call xprop_plusargs,$*)) \
@@ -580,7 +589,7 @@ define equivalence
 	  else echo "EQUIVALENCE $(1) FAIL: exit $$status after $$(( $$(date +%s) - start )) s"; exit 1; fi
 endef
 
-equivalence: equivalence-quadrant equivalence-top
+equivalence: equivalence-quadrant equivalence-base equivalence-top
 
 equivalence-quadrant: FORCE
 	$(call equivalence,$(QUADRANT),$(QUADRANT_NETLIST),,$(QUADRANT_RTL),clk,$(OWN)/equivalence/$(QUADRANT),$(BUILD)/$(QUADRANT))

@@ -12,8 +12,12 @@ model, and the RTL was built to them. Cases 16 to 18 come from a review by readi
 outline that was re-planned from the placed areas at RTL freeze; their fixes are in the
 specification's Floorplan section and in the floorplan check. Cases 19 and 20 come from a
 review by reading of the clock gating plan and of its RTL on the quadrant and top branches,
-made before the layouts were rebuilt. The last column names the test or run that shows each
-fix on the design.
+made before the layouts were rebuilt. Cases 21 to 25 come from a review of the link test
+ECO of release 1.2 (the specification's Link test and Link test ECO sections, the
+interface, the RTL patch, the ECO script and its first layout) by a reviewer who had no
+part in it, with simulations of the patched RTL and timing runs of that layout, made
+before its sign-off. The last column names the test or run that shows each fix on the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +237,49 @@ fix on the design.
      - ``make netlist-xprop`` (own checks), reset run and isolated runs on the netlists,
        which pass on the release 1.1 layouts. The RTL runs of ``make xprop`` in CI do not
        show it.
+   * - 21
+     - BIST and the link test both in force, then ``LINK_TEST`` written 0 with BIST still
+       on. The stop keeps the link word gate open in every cycle, while ``test_run`` still
+       holds ``link_valid`` high to the end of slot 3, so each of the last two pattern words
+       is sent for one cycle and then as 0 with ``link_valid`` high (a patched-RTL run
+       showed cabf, 0000, 8106, 0000). It happens when the test ends in slots 0 to 2.
+     - high
+     - The gate enable leaves the stop out while the test or ``test_run`` is in force
+       (``clear & ~(link_test | test_run)``); in the ECO the OR of the two, which the
+       ``test_run`` gate already has, drives the term.
+     - reset_clk run, part that clears ``LINK_TEST`` under BIST in each of the four slots;
+       it fails on the former enable (data changed within a link word)
+   * - 22
+     - Both new clock gates took their clock from the last delay buffer of the link word
+       gate, about 630 um away. That buffer's load rose from 0.008 to 0.136 pF and its slew
+       to 0.438 ns, the link word registers took their clock 0.41 ns later, and the flat
+       clk skew at the slow corner read 0.804 ns against the 0.7 ns limit (0.552 ns at
+       release 1.1).
+     - high
+     - Each new gate borrows the delay chain of the nearest clk gate that has not lent it
+       yet and stands beside that gate.
+     - flat timing of the ECO: skew 0.594 ns slow, 0.297 ns fast
+   * - 23
+     - Only the RTL patch existed: no run wrote 0x1C, read ``APPLIED[25]`` or covered a
+       case of Link test against traffic, and the four-state RTL runs in CI read the
+       unpatched RTL.
+     - medium
+     - The testbench patch adds the link test parts and the quadrant restart to the
+       enable_midtraffic, reset_clk and isolate_queued runs, and the four-state RTL runs
+       read the ECO's RTL.
+     - sign-off bench, coverage and mutants of the ECO; ``make xprop``
+   * - 24
+     - ``settings_hold[23]`` was clocked from a pclk trunk net, not from a leaf, because the
+       search for a net with room took any net of the tree.
+     - low
+     - The search takes only leaves, nets that drive no repeater.
+     - the ECO's netlist (``clknet_leaf_7_pclk``)
+   * - 25
+     - The interface's rule for a running region left out the link test, which holds every
+       quadrant in reset.
+     - low
+     - The rule names the link test beside BIST.
+     - Recife-EOC Interface, Matrix ports
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the
@@ -247,4 +294,9 @@ the load conditions behind every new gate on both branches (the gates above the 
 words, the index table and the scan queue included), the reset term in both levels of the
 index table's gates, the asynchronous reset of every gated register in the top under a reset
 of either domain alone, enables taken after the synchronizers and after the clamps,
-``scan_en`` on the test enable of every gate, and the plan's power arithmetic.
+``scan_en`` on the test enable of every gate, and the plan's power arithmetic. The review of the link test ECO found sound the
+seed, bit order and first words of the pattern, the frame half being 0 at every pattern load
+(in random runs), the entry and exit timing without BIST, link enable changes during the
+test, a reset of either domain alone, the reset values, the crossing of settings bits 22
+and 23, the new registers' scan chains and the shift run, the five four-state runs on the
+ECO netlist and a variant with the test on, and the generators' clock gating.
