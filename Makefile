@@ -264,7 +264,7 @@ ECO_VIEWS := $(ECO_BUILD)/views
 .PHONY: eco eco-sources synth-eco route-eco views-eco signoff-eco
 
 eco: views-eco $(ECO_BUILD)/final/synth.v $(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/final.gds \
-  runs/$(ECO)_routed.png runs/$(ECO)_link_outputs.png
+  runs/$(ECO)_routed.png runs/$(ECO)_cells.png
 eco-sources: $(ECO_SRC)/applied
 synth-eco: $(ECO_BUILD)/synth.v
 route-eco: $(ECO_BUILD)/11_eco.odb
@@ -374,10 +374,12 @@ runs/$(ECO)_routed.png: $(ECO_BUILD)/11_eco.odb flow/picture.py
 	@mkdir -p runs
 	$(call picture,$(ECO_BUILD)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(ECO_BUILD)/logs/picture_routed.log,-rd wires=1)
 
-# the link outputs at the bottom edge of the center, where the new cells stand
-runs/$(ECO)_link_outputs.png: $(ECO_BUILD)/11_eco.odb flow/picture.py
+# the ECO's cells in the center, against the cells of release 1.1
+runs/$(ECO)_cells.png: $(ECO_BUILD)/11_eco.odb flow/$(TOP)/eco_picture.py
 	@mkdir -p runs
-	$(call picture,$(ECO_BUILD)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1200,$@,$(ECO_BUILD)/logs/picture_links.log,-rd wires=1 -rd window=6955:0:7555:80)
+	klayout -zz -r flow/$(TOP)/eco_picture.py -rd def_file=$(ECO_BUILD)/11_eco.def -rd start_def=$(BUILD)/$(TOP)/11_eco.def \
+	  -rd lef_files='$(CELL_LEFS) $(CURDIR)/$(VIEWS)/$(QUADRANT).lef' -rd window=6820:0:7720:520 -rd width_px=1400 \
+	  -rd picture=$@ > $(ECO_BUILD)/logs/picture_cells.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/picture_cells.log; exit 1; }
 
 # checks that CI runs
 
