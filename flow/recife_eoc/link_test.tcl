@@ -483,8 +483,11 @@ set pattern_enable [add_cell eco_link_pattern_enable sg13g2_nand2b_1 $generator 
 set lender [lending_gate $generator]
 set pattern_gate [add_cell u_link_assigner.u_pattern_gate.u_cell sg13g2_slgcp_1 $lender \
   [list CLK [pin_net $lender CLK] SCE [spare_leaf [pin_net $lender SCE] $lender] GATE $pattern_enable]]
-set pattern_clock [new_net u_link_assigner.pattern_clock]
-[$pattern_gate findITerm GCLK] connect $pattern_clock
+# the gate drives the seven state registers through a leaf buffer, as the clock tree's
+# gates do, since on its own it left their clock pins a 182 ps transition against 150 ps
+set pattern_gate_clock [new_net u_link_assigner.pattern_gate_clock]
+[$pattern_gate findITerm GCLK] connect $pattern_gate_clock
+set pattern_clock [add_cell eco_link_pattern_clock_leaf sg13g2_buf_4 $pattern_gate [list A $pattern_gate_clock] X]
 
 # The state registers reset to 1, so as elsewhere in the design they hold the inverse
 # and reset to 0. sequence(16 + k) is state bit k, the oldest bit in 22.
