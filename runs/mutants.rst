@@ -1,6 +1,30 @@
 Surviving mutants of both levels
 ================================
 
+Release 1.2
+-----------
+
+The link test ECO draws the top's mutants from the patched RTL, with the bench's link test
+parts and the quadrant restart run in (``--record`` run of ``recife_eoc_eco`` on the build of
+57782d2). The draw is that of release 1.1 wherever the RTL is unchanged, and the survivors are
+those of release 1.1 but two: mutant 25, the clk-side copy of ``QUAD_RESET[0]`` stuck at 0, is
+now caught by the restart part of ``isolate_queued``, which restarts each quadrant in turn,
+and mutant 107 is a different change this time, which the command proved equivalent.
+
+=====  ======  ===========================================================  ==========================
+level  number  change                                                       result
+=====  ======  ===========================================================  ==========================
+top    9       trigger queue entry numbers without a reset                  not observable (I)
+top    20      quadrant 1 scan chain output stuck at 0 before its AND gate  not observable (G)
+top    94      order queue of quadrant 3 pushes when full                   not observable (H)
+top    101     every read slot issues a read tag, real or not               not observable (K)
+top    103     expiry pointer moves without a matching index tag            not observable (A)
+=====  ======  ===========================================================  ==========================
+
+Caught: top 28 of 30 (93.3%) and 17 of 20 in control logic (85.0%); two more were proved
+equivalent and one set aside by the command's rule. The quadrant is unchanged from release
+1.1.
+
 Release 1.1
 -----------
 
