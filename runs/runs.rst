@@ -226,6 +226,69 @@ the router's checker after detailed routing. Area is the design area over the co
      - 126 edges
      - 0
      - center 66.8% (62.2% placed)
+   * - eco, first repair
+     - recife_eoc
+     - ECO routed
+     - -0.247
+     - -0.247
+     - +0.067
+     - 82 edges (incr.)
+     - 0
+     - center, 197 cells added
+   * - eco, start kept
+     - recife_eoc
+     - ECO routed
+     - -0.819
+     - -0.857
+     - +0.014
+     - 48 edges (incr.)
+     - 0
+     - center, 197 cells added
+   * - eco, placed by query
+     - recife_eoc
+     - ECO routed
+     - -0.173
+     - -0.173
+     - -0.009
+     - 39 edges (incr.)
+     - 0
+     - center, 197 cells added
+   * - eco, stop register
+     - recife_eoc
+     - ECO routed, skew 0.804
+     - +0.019
+     - 0
+     - +0.016
+     - 22 edges (incr.)
+     - 0
+     - center, 197 cells added
+   * - eco, lent gate chains
+     - recife_eoc
+     - ECO routed
+     - -0.061
+     - -0.072
+     - +0.052
+     - 30 edges (incr.)
+     - 0
+     - center, 197 cells added
+   * - eco, stop buffer
+     - recife_eoc
+     - ECO routed
+     - +0.041
+     - 0
+     - +0.051
+     - 18 edges (incr.)
+     - 0
+     - center, 197 cells added
+   * - eco 1.2
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.043
+     - 0
+     - +0.051
+     - 37 edges (incr.); fresh: none
+     - 0
+     - center, 197 cells added
 
 The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
 replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
@@ -283,6 +346,7 @@ figures before and after, in the order of the runs:
 - "Release 1.0 from a clean checkout"
 - "Power recovery"
 - "Release 1.1 from a clean checkout"
+- "Link test ECO"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants
