@@ -14,8 +14,10 @@ Recife-EOC Interface, and the design itself in the Recife-EOC Specification.
 Hand-off views
 ==============
 
-``make flow`` builds every view from the repository; nothing in ``build/`` is kept in
-the repository. For each level, ``build/LEVEL/views/`` holds:
+``make flow`` and ``make eco`` build every view from the repository; nothing in ``build/``
+is kept in the repository. From release 1.2 the top is handed off as its link test ECO, in
+``build/recife_eoc_eco/views/`` under the same file names; ``build/recife_eoc/views/`` holds
+the release 1.1 top, which is the ECO's start. For each level, the views folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +34,10 @@ the repository. For each level, ``build/LEVEL/views/`` holds:
      - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in a
        session with only its corner loaded
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extracted parasitics as sign-off extracts them: the via resistances of the kit's
+     - the router's extraction with sign-off's settings: the via resistances of the kit's
        technology LEF, and the nominal rules' capacitance times 1.12 (slow) and 0.88
-       (fast), carried in the file's capacitance unit
+       (fast), carried in the file's capacitance unit. Sign-off extracts the layout itself
+       and reads about 3% less wire capacitance on the top.
    * - ``LEVEL.v``
      - routed netlist without filler cells
    * - ``LEVEL.sdc``
@@ -202,7 +205,10 @@ In ``shift`` mode both clocks run at 20 MHz with ``scan_en`` and ``scan_mode`` a
 ``scan_mode`` bypasses the reset synchronizers and opens the clamps. In operation both
 are held at 0. The chains were flushed in simulation of the routed netlists. Memory
 BIST of all 20 SRAMs runs from the register block (``BIST_CTRL``) and reports a pass
-flag for each SRAM in ``BIST_PASS`` (Recife-EOC Interface, Registers).
+flag for each SRAM in ``BIST_PASS`` (Recife-EOC Interface, Registers). The link test
+(``LINK_TEST``) sends PRBS-7 on every enabled link while the traffic is stopped, for the
+links' bring-up and bit error rate with a standard tester on each link (Recife-EOC
+Specification, Link test).
 
 Left to chip assembly
 =====================
