@@ -258,7 +258,7 @@ design.
      - high
      - Each new gate borrows the delay chain of the nearest clk gate that has not lent it
        yet and stands beside that gate.
-     - flat timing of the ECO: skew 0.594 ns slow, 0.297 ns fast
+     - flat timing of the ECO: skew 0.582 ns slow, 0.300 ns fast
    * - 23
      - Only the RTL patch existed: no run wrote 0x1C, read ``APPLIED[25]`` or covered a
        case of Link test against traffic, and the four-state RTL runs in CI read the
