@@ -22,7 +22,7 @@ sums of release 1.1 (quadrant ``15ed1b439f1f86e00ee174a14354f5a3``, top
 What the script writes
 ----------------------
 
-160 cells, then repair buffers: 197 cells added, 3 sized up in place, none moved or
+161 cells, then repair buffers: 197 cells added, 3 sized up in place, none moved or
 removed, 475 nets routed again (sign-off ``frozen``, whose keep list holds ports, pins, pin
 order, outline and placement and passes). The parts are listed in the specification. Four
 points decided the design of the script.
