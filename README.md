@@ -36,11 +36,11 @@ checkout (run record "Release 1.2 from a clean checkout"). Slack is at the slow 
 | data transitions | kit 2.5 ns, project 1.0 ns on data | met in both modes at every corner, both levels | sign-off `electrical` |
 | setup / hold uncertainty, port budgets | 190 / 50 ps; 2.5, 3.1, 2.8, 25 ns | as set in every SDC (`sdc` passes at both levels) | sign-off |
 | skew on `clk` across the strip | 0.7 ns | 0.582 ns slow, 0.300 ns fast, 51,670 registers | own checks |
-| utilization | 62% | quadrant 61.7% placed (65.5% final), top center 62.2% placed (66.8% final) | floorplan check |
+| utilization | 62% | quadrant 61.7% placed (65.5% final), top center 62.2% placed (66.8% final) at release 1.1; the ECO places its cells in the free sites of that layout | floorplan check |
 | strip proportions | about 23 to 1 | 22.1 to 1 (14,510 um by 655.24 um); 23 to 1 cannot hold 62% (specification, Floorplan, Sizes) | floorplan |
 | die area (locked goals) | quadrant 1.900 to 1.935 mm2, top 9.45 to 9.60 mm2 | 1.9223 mm2, 9.5075 mm2 | sign-off `goals` |
 | channels between partitions | at most 30 um | 29.76 um, no cells | floorplan check |
-| IR drop at 1.25 times the workload's power | 2% per rail, top and quadrant added | VDD 0.28% (0.222% x 1.25); VDD_Qn 0.11% ((0.065% + 0.026%) x 1.25); VSS 0.42% ((0.294% + 0.041%) x 1.25) | sign-off `ir` at both levels |
+| IR drop at 1.25 times the workload's power | 2% per rail, top and quadrant added | VDD 0.28% (0.223% x 1.25); VDD_Qn 0.11% ((0.065% + 0.026%) x 1.25); VSS 0.42% ((0.294% + 0.041%) x 1.25) | sign-off `ir` at both levels |
 | trigger period at full occupancy | at most 160 cycles | 160, every frame within the bench's bound of 134 words | bench, workload run |
 | cells | 54,000 quadrant, 50,000 top | 28,053 and 18,260 synthesized; the ECO adds 197 cells to the top | sign-off `size`, `frozen` |
 | bench, coverage | all runs, 90% | all runs at both levels and on the ECO; top with the link test 98.52% lines, 95.97% branches; quadrant 98.49%, 97.09% | sign-off `bench`, `coverage` |
