@@ -103,11 +103,36 @@ at release 1.1) is caught by the restart part of isolate_queued. The own checks 
 timing as above, scan through 19 chains at their new lengths, memory BIST on the netlists,
 the five four-state runs on the ECO'd netlist, strict antennas (0 markers).
 
+Sign-off
+--------
+
+``signoff run signoff/recife_eoc_eco.toml -j 8 --record`` on the build of 57782d2, with the
+kit's extra DRC rules, excerpt::
+
+  PASS  equiv        6 of 6 items passed, 92 s
+  PASS  bench        16 of 16 items passed, 117 s
+  PASS  slack        45 of 45 items passed, 132 s
+  PASS  frozen       5 of 5 items passed, 134 s
+  PASS  rtl          6 of 6 items passed, 252 s
+  PASS  clocks       16 of 16 items passed, 267 s
+  PASS  gatesim      24 of 24 items passed, 311 s
+  PASS  power        4 of 4 items passed, 329 s
+  PASS  ir           6 of 6 items passed, 429 s
+  PASS  lvs          11 of 11 items passed, 466 s
+  PASS  mutants      2 of 2 items passed, 1162 s
+  PASS  drc          3 of 3 items passed, 2494 s
+  PASS  goals        9 of 9 items passed, 0 s
+  figures: ... power_mw=95.587 period_ns=6.25 setup_slack_ns=0.23094 hold_slack_ns=0.070916 ...
+  SIGNOFF PASS recife_eoc_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The frozen figures are 197 cells added, 0 removed, 3 resized, 0 moved and 475 nets routed
+again, and the worst clock transition is 78.7 ps.
+
 What failed or stays unchecked
 ------------------------------
 
-* The first ``--record`` run of the ECO failed ``clocks`` (pattern registers, above); the
-  second passes every check.
+* The first ``--record`` run of the ECO (build of af3d81a's parent, 20999c9) failed ``clocks``
+  (pattern registers, above) and passed its 30 other checks; the second passes every check.
 * The bench allows twelve runs, so the five planned runs were folded into three existing
   ones; none of the twelve is removed or loosened.
 * The testbench first missed design review case 21 (the test ending under BIST); the part

@@ -28,3 +28,18 @@ recife_eoc,setup_slack_ns,0.224303
 recife_eoc,synth_cells,18260
 recife_eoc,timed_endpoints,22465
 recife_eoc,wire_length_um,2.27484e+06
+recife_eoc_eco,bench_trigger_period_cycles,160
+recife_eoc_eco,cell_area_um2,501386
+recife_eoc_eco,core_area_um2,9.43377e+06
+recife_eoc_eco,die_area_um2,9.50753e+06
+recife_eoc_eco,excepted_endpoints,4026
+recife_eoc_eco,exceptions,18
+recife_eoc_eco,hold_slack_ns,0.070916
+recife_eoc_eco,max_delays_ns,6.25
+recife_eoc_eco,multicycles,3
+recife_eoc_eco,period_ns,6.25
+recife_eoc_eco,power_mw,95.5871
+recife_eoc_eco,setup_slack_ns,0.230944
+recife_eoc_eco,synth_cells,18356
+recife_eoc_eco,timed_endpoints,22539
+recife_eoc_eco,wire_length_um,2.33539e+06
