@@ -131,7 +131,7 @@ again, and the worst clock transition is 78.7 ps.
 What failed or stays unchecked
 ------------------------------
 
-* The first ``--record`` run of the ECO (build of af3d81a's parent, 20999c9) failed ``clocks``
+* The first ``--record`` run of the ECO (the script of 37531a8, without the leaf buffer) failed ``clocks``
   (pattern registers, above) and passed its 30 other checks; the second passes every check.
 * The bench allows twelve runs, so the five planned runs were folded into three existing
   ones; none of the twelve is removed or loosened.
