@@ -126,7 +126,9 @@ kit's extra DRC rules, excerpt::
   SIGNOFF PASS recife_eoc_eco: 31 passed; not applicable: rebuilt, faults, record
 
 The frozen figures are 197 cells added, 0 removed, 3 resized, 0 moved and 475 nets routed
-again, and the worst clock transition is 78.7 ps.
+again, and the worst clock transition is 78.7 ps. The block's power at the peak workload,
+95.587 mW, lies 0.18% above the 95.42 mW recorded for release 1.1, within the record's 2%;
+the two generator gates stay closed in that run.
 
 What failed or stays unchecked
 ------------------------------
