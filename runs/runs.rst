@@ -347,6 +347,7 @@ figures before and after, in the order of the runs:
 - "Power recovery"
 - "Release 1.1 from a clean checkout"
 - "Link test ECO"
+- "Release 1.2 from a clean checkout"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants
