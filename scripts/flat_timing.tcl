@@ -82,11 +82,15 @@ if {$unannotated > 100} {
   error "$unannotated drivers have no parasitics"
 }
 
-set report [open $output w]
+# The report is also appended to by report_checks, so it is opened for appending and each
+# line is flushed at once; otherwise a line lands over the paths written before it.
+close [open $output w]
+set report [open $output a]
 proc say {line} {
   global report
   puts $line
   puts $report $line
+  flush $report
 }
 proc figure {command side} {
   with_output_to_variable text [list $command -$side -digits 3]
