@@ -62,6 +62,164 @@ the extraction, and derates, propagated clocks, SPEF names, input slew and the q
 view were checked and do not differ. The comment in ``flow/views.tcl`` that calls the views
 sign-off's extraction is therefore wrong; the script is a base flow script and stays as it is.
 
+The 20 worst flat setup endpoints at the slow corner, beside the top's sign-off on the same
+endpoints (the worst path to each, times in ns at the register pins, capture times with the
+period; the sign-off figures reproduce to 0.001 ns in a replay of its session). In rows 7 and
+11 sign-off ends or starts the path at a quadrant pin, so its clock and data figures there
+hold the quadrant view's arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 10 14 14 14
+
+   * - #
+     - endpoint (FIFO n is ``u_frame_builder.u_receive_fifo_n``)
+     - flat slack
+     - sign-off slack
+     - launch clock, flat / sign-off
+     - capture clock, flat / sign-off
+     - data arrival, flat / sign-off
+   * - 1
+     - FIFO 3 ``head_data[16]``
+     - 0.002
+     - 0.225
+     - 4.022 / 3.948
+     - 10.012 / 10.015
+     - 9.509 / 9.283
+   * - 2
+     - FIFO 0 ``head_start``
+     - 0.041
+     - 0.236
+     - 4.107 / 4.035
+     - 9.989 / 9.990
+     - 9.437 / 9.238
+   * - 3
+     - FIFO 0 ``head_data[27]``
+     - 0.054
+     - 0.233
+     - 4.110 / 4.037
+     - 9.998 / 9.999
+     - 9.440 / 9.256
+   * - 4
+     - FIFO 0 ``head_data[28]``
+     - 0.054
+     - 0.241
+     - 4.107 / 4.034
+     - 9.990 / 9.990
+     - 9.428 / 9.237
+   * - 5
+     - FIFO 0 ``head_data[17]``
+     - 0.059
+     - 0.257
+     - 4.110 / 4.037
+     - 9.993 / 9.995
+     - 9.420 / 9.218
+   * - 6
+     - FIFO 3 ``head_data[12]``
+     - 0.061
+     - 0.268
+     - 4.022 / 3.947
+     - 10.011 / 10.013
+     - 9.441 / 9.232
+   * - 7
+     - ``u_quadrant_3/quad_bist_addr[6]``
+     - 0.075
+     - 0.233
+     - 4.030 / 3.934
+     - 9.663 / 8.012
+     - 9.118 / 8.115
+   * - 8
+     - ``u_mbist.pass_sample[13]``
+     - 0.094
+     - 0.224
+     - 3.921 / 3.826
+     - 9.908 / 9.911
+     - 9.267 / 9.136
+   * - 9
+     - FIFO 3 ``head_data[28]``
+     - 0.097
+     - 0.279
+     - 4.026 / 3.951
+     - 10.007 / 10.009
+     - 9.408 / 9.225
+   * - 10
+     - FIFO 3 ``head_data[14]``
+     - 0.123
+     - 0.322
+     - 4.026 / 3.951
+     - 9.997 / 9.999
+     - 9.358 / 9.155
+   * - 11
+     - FIFO 0 ``out_ready``
+     - 0.148
+     - 0.231
+     - 3.844 / 1.945
+     - 9.949 / 9.948
+     - 9.265 / 9.166
+   * - 12
+     - FIFO 3 ``head_data[23]``
+     - 0.165
+     - 0.348
+     - 4.016 / 3.942
+     - 10.011 / 10.013
+     - 9.333 / 9.148
+   * - 13
+     - FIFO 3 ``head_data[31]``
+     - 0.180
+     - 0.369
+     - 4.016 / 3.942
+     - 10.008 / 10.010
+     - 9.321 / 9.130
+   * - 14
+     - FIFO 0 ``head_data[12]``
+     - 0.181
+     - 0.370
+     - 4.106 / 4.034
+     - 9.999 / 9.999
+     - 9.313 / 9.120
+   * - 15
+     - FIFO 0 ``head_data[14]``
+     - 0.193
+     - 0.355
+     - 4.110 / 4.038
+     - 9.993 / 9.994
+     - 9.286 / 9.121
+   * - 16
+     - FIFO 3 ``head_data[18]``
+     - 0.201
+     - 0.433
+     - 4.021 / 3.946
+     - 10.008 / 10.010
+     - 9.303 / 9.069
+   * - 17
+     - ``u_frame_builder.word_data[9]``
+     - 0.209
+     - 0.510
+     - 4.226 / 4.131
+     - 9.883 / 9.885
+     - 9.185 / 8.882
+   * - 18
+     - FIFO 3 ``head_data[0]``
+     - 0.212
+     - 0.430
+     - 4.026 / 3.951
+     - 10.008 / 10.010
+     - 9.295 / 9.075
+   * - 19
+     - FIFO 0 ``head_data[4]``
+     - 0.221
+     - 0.366
+     - 4.104 / 4.032
+     - 9.990 / 9.990
+     - 9.256 / 9.105
+   * - 20
+     - ``u_link_assigner.u_collar_1``
+     - 0.233
+     - 0.415
+     - 4.139 / 4.058
+     - 9.998 / 10.002
+     - 10.267 / 10.081
+
 The flat check is the stricter of the two, so the ECO gives it margin where its path lies in
 the top's cells: the three drivers of the path's long wires are sized up in place, which
 also pays for the new wires along the bottom strip, which slow the clock trunk beside them by
