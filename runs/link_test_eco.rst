@@ -213,7 +213,7 @@ hold the quadrant view's arcs.
      - 9.990 / 9.990
      - 9.256 / 9.105
    * - 20
-     - ``u_link_assigner.u_collar_1``
+     - ``u_link_assigner.u_collar_1`` SRAM ``A_DIN[24]``
      - 0.233
      - 0.415
      - 4.139 / 4.058
