@@ -26,12 +26,14 @@ module eoc_apb_regs #(
   output logic [3:0]  quad_reset,
   output logic [3:0]  link_enable,
   output logic        bist_run,
+  output logic        link_test,
+  output logic        traffic_stop,
   input  logic        scan_en
 );
 
   localparam int LATENCY_MAX = eoc_pkg::latency_max(CONTEXTS);
   localparam logic [31:0] ID_VALUE = {24'h4543_01, 8'(CONTEXTS)};
-  localparam int SETTINGS_BITS = 23;
+  localparam int SETTINGS_BITS = 24;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -47,6 +49,7 @@ module eoc_apb_regs #(
   logic [3:0]               quad_reset_reg;
   logic [3:0]               link_enable_reg;
   logic                     bist_run_reg;
+  logic                     link_test_reg;
   logic [9:0]               word_address;
   logic                     address_error;
   logic                     status_address;
@@ -77,7 +80,7 @@ module eoc_apb_regs #(
   // address decode
   assign word_address = paddr[11:2];
   assign status_address = (word_address >= 10'h010) & (word_address <= 10'h014);
-  assign address_error = (paddr[1:0] != 2'd0) | ~((word_address <= 10'h006) | status_address);
+  assign address_error = (paddr[1:0] != 2'd0) | ~((word_address <= 10'h007) | status_address);
 
   always_comb begin
     write_error = 1'b0;
@@ -99,6 +102,7 @@ module eoc_apb_regs #(
       10'h004: config_data = {28'd0, quad_reset_reg};
       10'h005: config_data = {28'd0, link_enable_reg};
       10'h006: config_data = {31'd0, bist_run_reg};
+      10'h007: config_data = {31'd0, link_test_reg};
       default: config_data = 32'd0;
     endcase
   end
@@ -175,6 +179,7 @@ module eoc_apb_regs #(
       quad_reset_reg <= 4'h0;
       link_enable_reg <= 4'hF;
       bist_run_reg <= 1'b0;
+      link_test_reg <= 1'b0;
     end else if (commit) begin
       case (word_address)
         10'h001: latency_reg <= pwdata[6:0];
@@ -183,6 +188,7 @@ module eoc_apb_regs #(
         10'h004: quad_reset_reg <= pwdata[3:0];
         10'h005: link_enable_reg <= pwdata[3:0];
         10'h006: bist_run_reg <= pwdata[0];
+        10'h007: link_test_reg <= pwdata[0];
         default: begin
         end
       endcase
@@ -190,7 +196,7 @@ module eoc_apb_regs #(
   end
 
   // settings transfer, repeated for as long as both domains run
-  assign settings = {bist_run_reg, link_enable_reg, quad_reset_reg, isolate_reg, window_reg, latency_reg};
+  assign settings = {link_test_reg, bist_run_reg, link_enable_reg, quad_reset_reg, isolate_reg, window_reg, latency_reg};
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
@@ -253,7 +259,9 @@ module eoc_apb_regs #(
     end
   end
 
-  // The gate takes its enable after the synchronizer, never from the pclk side.
+  // The gate takes its enable after the synchronizer, never from the pclk side. BIST and
+  // the link test both stop the traffic, and the stop is registered with them so that it
+  // reaches its many loads straight from a register.
   eoc_clock_gate u_settings_gate (
     .clk        (clk),
     .enable     (~clk_rst_n | (settings_request_clk & ~settings_ack)),
@@ -269,8 +277,11 @@ module eoc_apb_regs #(
       quad_reset <= 4'h0;
       link_enable <= 4'hF;
       bist_run <= 1'b0;
+      link_test <= 1'b0;
+      traffic_stop <= 1'b0;
     end else begin
-      {bist_run, link_enable, quad_reset, isolate, window, latency} <= settings_hold;
+      {link_test, bist_run, link_enable, quad_reset, isolate, window, latency} <= settings_hold;
+      traffic_stop <= settings_hold[23] | settings_hold[22];
     end
   end
 
@@ -288,7 +299,7 @@ module eoc_apb_regs #(
       3'd1: status_word = {12'd0, bist_pass};
       3'd2: status_word = {lost_total, 4'd0, trigger_number};
       3'd3: status_word = {16'd0, frames_sent};
-      default: status_word = {7'd0, bist_run, link_enable, quad_reset, isolate, 1'b0, window, 1'b0, latency};
+      default: status_word = {6'd0, link_test, bist_run, link_enable, quad_reset, isolate, 1'b0, window, 1'b0, latency};
     endcase
   end
 

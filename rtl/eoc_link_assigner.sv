@@ -2,6 +2,7 @@ module eoc_link_assigner (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        link_test,
   input  logic [3:0]  link_enable,
   input  logic        word_valid,
   input  logic [31:0] word_data,
@@ -66,6 +67,7 @@ module eoc_link_assigner (
   logic [3:0]  word_available;
   logic [15:0] lower_half [LINKS];
   logic [15:0] link_word [LINKS];
+  logic [15:0] frame_half [LINKS];
   logic [3:0]  link_word_valid;
   logic [13:0] bist_pipe [BIST_STAGES];
   logic        collar_active;
@@ -81,6 +83,14 @@ module eoc_link_assigner (
   logic        link_word_clock;
   logic        bist_pipe_load;
   logic        bist_pipe_clock;
+  logic        test_run;
+  logic        test_run_clock;
+  logic [6:0]  pattern_state;
+  logic [22:0] pattern_sequence;
+  logic [15:0] pattern_word;
+  logic        pattern_load;
+  logic        pattern_valid_load;
+  logic        pattern_clock;
 
   // slot counter and link phase, both free-running from reset release
   always_ff @(posedge clk or negedge rst_n) begin
@@ -241,10 +251,53 @@ module eoc_link_assigner (
 
   eoc_clock_gate u_link_word_gate (
     .clk        (clk),
-    .enable     (~rst_n | (clear | slot[0])),
+    .enable     (~rst_n | ((clear & ~(link_test | test_run)) | slot[0])),
     .test_enable(scan_en),
     .gated_clk  (link_word_clock)
   );
+
+  // Link test pattern, PRBS-7 (x^7 + x^6 + 1). The state holds the last seven bits sent,
+  // the oldest in bit 6, and each link word carries the next sixteen with the first in bit 15.
+  // test_run follows the setting at frame word boundaries, so a pattern word is always whole.
+  eoc_clock_gate u_test_run_gate (
+    .clk        (clk),
+    .enable     (~rst_n | ((slot == 2'd3) & (link_test | test_run))),
+    .test_enable(scan_en),
+    .gated_clk  (test_run_clock)
+  );
+
+  always_ff @(posedge test_run_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      test_run <= 1'b0;
+    end else begin
+      test_run <= link_test;
+    end
+  end
+
+  assign pattern_sequence[22:16] = pattern_state;
+
+  for (genvar i = 0; i < 16; i++) begin : pattern_bit
+    assign pattern_sequence[i] = pattern_sequence[i+6] ^ pattern_sequence[i+7];
+  end
+
+  assign pattern_word = pattern_sequence[15:0];
+  assign pattern_load = slot[0] & (slot[1] ? link_test : test_run);
+  assign pattern_valid_load = (slot == 2'd3) ? link_test : test_run;
+
+  eoc_clock_gate u_pattern_gate (
+    .clk        (clk),
+    .enable     (~rst_n | pattern_load),
+    .test_enable(scan_en),
+    .gated_clk  (pattern_clock)
+  );
+
+  always_ff @(posedge pattern_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_state <= 7'h7F;
+    end else begin
+      pattern_state <= pattern_word[6:0];
+    end
+  end
 
   for (genvar n = 0; n < LINKS; n++) begin : link
 
@@ -354,14 +407,21 @@ module eoc_link_assigner (
       if (!rst_n) begin
         word_available[n] <= 1'b0;
         link_word_valid[n] <= 1'b0;
-      end else if (clear) begin
-        word_available[n] <= 1'b0;
-        link_word_valid[n] <= 1'b0;
-      end else if (slot == 2'd3) begin
-        word_available[n] <= 1'b0;
-        link_word_valid[n] <= word_available[n] | rdata_valid[n];
       end else begin
-        word_available[n] <= word_available[n] | rdata_valid[n];
+        if (clear) begin
+          word_available[n] <= 1'b0;
+          link_word_valid[n] <= 1'b0;
+        end else if (slot == 2'd3) begin
+          word_available[n] <= 1'b0;
+          link_word_valid[n] <= word_available[n] | rdata_valid[n];
+        end else begin
+          word_available[n] <= word_available[n] | rdata_valid[n];
+        end
+
+        // pattern words go out on the links enabled at each frame word boundary
+        if (pattern_valid_load) begin
+          link_word_valid[n] <= (slot == 2'd3) ? enable_mask[n] : link_word_valid[n];
+        end
       end
     end
 
@@ -375,19 +435,25 @@ module eoc_link_assigner (
       end
     end
 
+    always_comb begin
+      if (clear) begin
+        frame_half[n] = 16'd0;
+      end else if (slot == 2'd3) begin
+        frame_half[n] = (word_available[n] || rdata_valid[n]) ? rdata[n][31:16] : 16'd0;
+      end else if (slot == 2'd1) begin
+        frame_half[n] = lower_half[n];
+      end else begin
+        frame_half[n] = link_word[n];
+      end
+    end
+
+    // A pattern word loads only while the frame half is 0: under the stop, and in the
+    // last pattern word after it, before any lower half has loaded. The two merge with an OR.
     always_ff @(posedge link_word_clock or negedge rst_n) begin
       if (!rst_n) begin
         link_word[n] <= 16'd0;
-      end else if (clear) begin
-        link_word[n] <= 16'd0;
-      end else if (slot == 2'd3) begin
-        if (word_available[n] || rdata_valid[n]) begin
-          link_word[n] <= rdata[n][31:16];
-        end else begin
-          link_word[n] <= 16'd0;
-        end
-      end else if (slot == 2'd1) begin
-        link_word[n] <= lower_half[n];
+      end else begin
+        link_word[n] <= frame_half[n] | (pattern_load ? pattern_word : 16'd0);
       end
     end
 

@@ -37,6 +37,8 @@ module recife_eoc (
   logic [3:0]   quad_reset;
   logic [3:0]   link_enable;
   logic         bist_run;
+  logic         link_test;
+  logic         traffic_stop;
   logic         aligned;
   logic         odd_phase_next;
   logic [11:0]  bx_count;
@@ -120,7 +122,7 @@ module recife_eoc (
     .scan_mode (scan_mode),
     .isolate   (isolate),
     .quad_reset(quad_reset),
-    .bist_force(bist_run),
+    .bist_force(traffic_stop),
     .clk_rst_n (clk_rst_n),
     .pclk_rst_n(pclk_rst_n),
     .quad_run  (quad_run),
@@ -156,6 +158,8 @@ module recife_eoc (
     .quad_reset    (quad_reset),
     .link_enable   (link_enable),
     .bist_run      (bist_run),
+    .link_test     (link_test),
+    .traffic_stop  (traffic_stop),
     .scan_en       (scan_en)
   );
 
@@ -166,7 +170,7 @@ module recife_eoc (
     .ttc_trigger    (ttc_trigger),
     .ttc_count_reset(ttc_count_reset),
     .live           (quad_run),
-    .bist_force     (bist_run),
+    .bist_force     (traffic_stop),
     .queue_free_one (queue_free_one),
     .queue_free_two (queue_free_two),
     .latency        (latency),
@@ -191,7 +195,7 @@ module recife_eoc (
   eoc_trigger_queue u_trigger_queue (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .clear             (bist_run),
+    .clear             (traffic_stop),
     .live              (quad_run),
     .push              (push),
     .push_number       (push_number),
@@ -580,7 +584,7 @@ module recife_eoc (
   eoc_frame_builder u_frame_builder (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .clear             (bist_run),
+    .clear             (traffic_stop),
     .live              (quad_run),
     .stream_valid      (stream_valid),
     .stream_data       (stream_data),
@@ -606,7 +610,8 @@ module recife_eoc (
   eoc_link_assigner u_link_assigner (
     .clk         (clk),
     .rst_n       (clk_rst_n),
-    .clear       (bist_run),
+    .clear       (traffic_stop),
+    .link_test   (link_test),
     .link_enable (link_enable),
     .word_valid  (word_valid),
     .word_data   (word_data),
