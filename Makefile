@@ -251,136 +251,6 @@ runs/cell_counts.rst: $(BUILD)/$(QUADRANT)/synth.v $(BUILD)/$(TOP)/synth.v tools
 	$(call count_cells,$(QUADRANT)=$(BUILD)/$(QUADRANT)/synth_counts.txt $(TOP)=$(BUILD)/$(TOP)/synth_counts.txt,$@)
 
 
-# Link test ECO of release 1.2, on the routed database of the release 1.1 top, whose RTL, testbench
-# and scripts stay as they are. The patches in eco/ are applied to a copy of the sources, which is
-# synthesized for the equivalence checks, and a scripted stage adds the change to the routed top.
-ECO := $(TOP)_eco
-ECO_BUILD := $(BUILD)/$(ECO)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_VIEWS := $(ECO_BUILD)/views
-
-.PHONY: eco eco-sources synth-eco route-eco views-eco signoff-eco
-
-eco: views-eco $(ECO_BUILD)/final/synth.v $(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/final.gds \
-  runs/$(ECO)_routed.png runs/$(ECO)_cells.png
-eco-sources: $(ECO_SRC)/applied
-synth-eco: $(ECO_BUILD)/synth.v
-route-eco: $(ECO_BUILD)/11_eco.odb
-views-eco: $(addprefix $(ECO_VIEWS)/$(TOP),.gds .lef .v .sdc _func.sdc _shift.sdc .upf $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
-
-$(ECO_BUILD)/sources.inputs: FORCE
-	$(call inputs,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.hex)) $(ECO_PATCHES),)
-
-$(ECO_SRC)/applied: $(ECO_BUILD)/sources.inputs
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; done
-	@echo "eco: applied $(notdir $(ECO_PATCHES))"
-	@touch $@
-
-$(ECO_RTL): $(ECO_SRC)/applied
-
-$(ECO_BUILD)/synth.inputs: $(ECO_SRC)/applied FORCE
-	$(call inputs,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(THREADS))
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
-	@mkdir -p $(@D)/logs
-	@echo "$(ECO): synthesis of the patched RTL"
-	@$(call synthesize,$(TOP),$@,$(TOP_SDC),$(QUADRANT),$(ECO_RTL),$(@D)/synth_stages,$(@D)/synth_counts.txt,$(@D)/logs/synth.log) || { tail -20 $(@D)/logs/synth.log; exit 1; }
-	@grep -E $(SYNTH_SUMMARY) $(@D)/logs/synth.log | sed 's/^/  /' || true
-
-eco_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_RESULTS=$(CURDIR)/$(ECO_BUILD) FLOW_THREADS=$(THREADS) \
-  FLOW_NETLIST=$(CURDIR)/$(ECO_BUILD)/synth.v FLOW_SDC=$(CURDIR)/$(TOP_SDC) FLOW_BLOCK_VIEWS=$(CURDIR)/$(VIEWS) \
-  FLOW_START=$(CURDIR)/$(BUILD)/$(TOP)/11_eco.odb FLOW_START_REPORTS=$(CURDIR)/$(BUILD)/$(TOP)/reports
-
-# $(call run_eco_stage,script,log name,extra settings)
-define run_eco_stage
-	@mkdir -p $(ECO_BUILD)/logs
-	@echo "$(ECO): $(2)"
-	@start=$$(date +%s); $(eco_env) $(3) $(call place_and_route,$(1),$(ECO_BUILD)/logs/$(2).log) \
-	  || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }; \
-	  echo "  $$(( $$(date +%s) - start )) s"; grep -E $(PNR_SUMMARY) $(ECO_BUILD)/logs/$(2).log | sed 's/^/  /' || true
-endef
-
-# the stage saves its database as 11_eco, the name that the final and view scripts load
-$(ECO_BUILD)/11_eco.inputs: $(BUILD)/$(TOP)/11_eco.odb FORCE
-	$(call inputs,$(BUILD)/$(TOP)/11_eco.def $(BUILD)/$(TOP)/reports/scan_chains.tsv $(TOP_SDC) flow/common.tcl \
-	  flow/$(TOP)/link_test.tcl,$(THREADS))
-
-$(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/11_eco.inputs
-	$(call run_eco_stage,flow/$(TOP)/link_test.tcl,11_eco_link_test)
-
-$(ECO_BUILD)/12_final.inputs: $(ECO_BUILD)/11_eco.odb FORCE
-	$(call inputs,$(ECO_BUILD)/11_eco.def $(TOP_SDC) flow/common.tcl flow/final.tcl,$(THREADS))
-
-$(ECO_VIEWS)/$(TOP).v: $(ECO_BUILD)/12_final.inputs
-	$(call run_eco_stage,flow/final.tcl,12_final,FLOW_VIEWS=$(CURDIR)/$(ECO_VIEWS))
-
-$(ECO_VIEWS)/$(TOP).sdc: $(ECO_VIEWS)/$(TOP).v
-
-$(ECO_VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEWS)/$(TOP).upf: upf/$(TOP).upf
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEWS)/$(TOP)_%.inputs: $(ECO_BUILD)/11_eco.odb $(BUILD)/$(TOP)/model.sdc FORCE
-	$(call inputs,$(ECO_BUILD)/11_eco.def $(BUILD)/$(TOP)/model.sdc flow/common.tcl flow/views.tcl,$(THREADS))
-
-$(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_VIEWS)/$(TOP)_%.inputs
-	$(call run_eco_stage,flow/views.tcl,views_$*,FLOW_CORNER=$* FLOW_VIEWS=$(CURDIR)/$(ECO_VIEWS) FLOW_SDC=$(CURDIR)/$(BUILD)/$(TOP)/model.sdc)
-
-$(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_VIEWS)/$(TOP)_%.lib
-	@test -f $@
-
-$(ECO_VIEWS)/$(TOP).lef: $(ECO_VIEWS)/$(TOP)_slow.lib
-	@test -f $@
-
-$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/11_eco.odb flow/gds.py $(VIEWS)/$(QUADRANT).gds
-	@mkdir -p $(@D)
-	@echo "$(ECO): gds"
-	$(call merge_gds,$(ECO_BUILD)/11_eco.def,$(CELL_LEFS) $(CURDIR)/$(VIEWS)/$(QUADRANT).lef,$(CELL_GDS) $(CURDIR)/$(VIEWS)/$(QUADRANT).gds,$@,$(ECO_BUILD)/logs/gds.log)
-
-$(ECO_VIEWS)/$(TOP).gds: $(ECO_BUILD)/final/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_BUILD)/final/final.def: $(ECO_BUILD)/11_eco.odb
-	@mkdir -p $(@D)
-	cp $(ECO_BUILD)/11_eco.def $@
-
-$(ECO_BUILD)/final/synth.v: $(ECO_BUILD)/synth.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-# global route overflow of the release 1.1 top and of its ECO, measured alike
-$(ECO_BUILD)/reports/overflow_%.rpt: flow/$(TOP)/overflow.tcl FORCE
-	@mkdir -p $(@D)
-	@$(eco_env) FLOW_OVERFLOW_DB=$(CURDIR)/$(if $(filter release_1_1,$*),$(BUILD)/$(TOP),$(ECO_BUILD))/11_eco.odb \
-	  FLOW_OVERFLOW_REPORT=$(CURDIR)/$(@D)/overflow_$*_edges.rpt \
-	  $(call place_and_route,flow/$(TOP)/overflow.tcl,$(ECO_BUILD)/logs/overflow_$*.log) \
-	  || { tail -5 $(ECO_BUILD)/logs/overflow_$*.log; exit 1; }
-	@{ grep -E 'GRT-9010' $(ECO_BUILD)/logs/overflow_$*.log \
-	  || { grep -q 'stored no congestion markers' $(ECO_BUILD)/logs/overflow_$*.log && echo "no gcell edge over capacity"; }; } > $@ \
-	  || { echo "no overflow figure in overflow_$*.log"; exit 1; }
-	@echo "global route, $*: $$(cat $@)"
-
-runs/$(ECO)_routed.png: $(ECO_BUILD)/11_eco.odb flow/picture.py
-	@mkdir -p runs
-	$(call picture,$(ECO_BUILD)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(ECO_BUILD)/logs/picture_routed.log,-rd wires=1)
-
-# the ECO's cells in the center, against the cells of release 1.1
-runs/$(ECO)_cells.png: $(ECO_BUILD)/11_eco.odb flow/$(TOP)/eco_picture.py
-	@mkdir -p runs
-	klayout -zz -r flow/$(TOP)/eco_picture.py -rd def_file=$(ECO_BUILD)/11_eco.def -rd start_def=$(BUILD)/$(TOP)/11_eco.def \
-	  -rd lef_files='$(CELL_LEFS) $(CURDIR)/$(VIEWS)/$(QUADRANT).lef' -rd window=6820:0:7720:520 -rd width_px=1400 \
-	  -rd picture=$@ > $(ECO_BUILD)/logs/picture_cells.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/picture_cells.log; exit 1; }
-
 # checks that CI runs
 
 CHECKS := $(BUILD)/checks
@@ -391,48 +261,39 @@ xprop_bench = $(firstword $(subst ., ,$(1)))
 xprop_plusargs = $(patsubst quadrant%,+quadrant=%,$(word 2,$(subst ., ,$(1))))
 
 # whole sign-off from a clean build under the release bars, which compare the figures with
-# runs/signoff.csv, then the own checks; outside CI. It signs off the quadrant and the top as
-# it is handed off, the link test ECO of release 1.2, whose start the flow rebuilds on the
-# way. SIGNOFF_FLAGS=--record writes a new record instead; signoff-base signs off the release
-# 1.1 top.
+# runs/signoff.csv, then the own checks; outside CI. SIGNOFF_FLAGS=--record writes a new record
+# instead.
 SIGNOFF_FLAGS := --release
-signoff: flow eco
+signoff: flow
 	signoff run signoff/$(QUADRANT).toml -j 8 $(SIGNOFF_FLAGS)
-	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-
-signoff-base: flow
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks
 
 # the Murphi models run outside CI
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: fill-trial signoff signoff-base model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
+.PHONY: fill-trial signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
-ci: check-model check-function check-mutants flow eco check-early check-layout check-floorplan flat-timing xprop equivalence
+ci: check-model check-function check-mutants flow check-early check-layout check-floorplan flat-timing xprop equivalence
 
 check-model:
 	python3 model/gen_cases.py --check
 	python3 -m pytest -q -p no:cacheprovider model/
 
-check-function: $(ECO_SRC)/applied
+check-function:
 	signoff run signoff/$(QUADRANT).toml --only lock,design,bench,coverage --out $(CHECKS)/$(QUADRANT).function
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(CHECKS)/$(TOP).function
-	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage --out $(CHECKS)/$(ECO).function
 
-# The top's mutants are drawn from the ECO's RTL, which holds all of the release 1.1 top and
-# the link test, and caught by its testbench, which holds all of the release 1.1 runs.
-check-mutants: $(ECO_SRC)/applied
+check-mutants:
 	signoff run signoff/$(QUADRANT).toml --only mutants -j 8 --out $(CHECKS)/$(QUADRANT).mutants
-	signoff run signoff/$(ECO).toml --only mutants -j 8 --out $(CHECKS)/$(ECO).mutants
+	signoff run signoff/$(TOP).toml --only mutants -j 8 --out $(CHECKS)/$(TOP).mutants
 
 # the routed layouts against constraints, macros, supplies, routing and slack; a miss fails
 # unless signoff/pending lists it
-check-layout: signoff-files views-quadrant eco
+check-layout: signoff-files views-quadrant
 	signoff run signoff/$(QUADRANT).toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(CHECKS)/$(QUADRANT).layout
 	signoff run signoff/$(TOP).toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(CHECKS)/$(TOP).layout
-	signoff run signoff/$(ECO).toml --only constrained,sdc,exceptions,macros,grid,routing,slack,frozen,equiv --out $(CHECKS)/$(ECO).layout
 
 check-early: signoff-files
 	signoff run signoff/$(QUADRANT).toml --early $(BUILD)/$(QUADRANT)/6_detail_place.def --out $(CHECKS)/$(QUADRANT).early
@@ -445,9 +306,9 @@ check-floorplan: signoff-files
 # four-state runs: each quadrant in turn isolated with unknown outputs, and control outputs after reset
 xprop: $(foreach run,$(XPROP_RUNS),$(CHECKS)/xprop/$(run).log)
 
-$(CHECKS)/xprop/%.log: $(ECO_SRC)/applied $(wildcard tests/xprop/*.sv) tb/models/$(SRAM).sv FORCE
+$(CHECKS)/xprop/%.log: $(RTL) $(wildcard tests/xprop/*.sv) tb/models/$(SRAM).sv FORCE
 	@mkdir -p $(@D)
-	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/$(ECO).json"))["files"]))'; \
+	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/$(TOP).json"))["files"]))'; \
 	  echo tb/models/$(SRAM).sv; echo tests/xprop/$(call xprop_bench,$*).sv; \
 	  echo "-v $(CELL_MODELS)/sg13g2_udp.v"; echo "-v $(CELL_MODELS)/sg13g2_stdcell.v"; } > $(@D)/$*.f
 	@start=$$(date +%s); $(call simulate,$(@D)/$*.f,$(call xprop_bench,$*),$@.run,$(call xprop_plusargs,$*)) \
@@ -474,8 +335,7 @@ clean:
 OWN := $(BUILD)/own_checks
 OWN_CORNERS := slow fast
 QUADRANT_NETLIST := $(VIEWS)/$(QUADRANT).v
-# the own checks read the top as it is handed off, the link test ECO's since release 1.2
-OWN_TOP := $(ECO_BUILD)
+OWN_TOP := $(BUILD)/$(TOP)
 OWN_TOP_VIEWS := $(OWN_TOP)/views
 TOP_NETLIST := $(OWN_TOP_VIEWS)/$(TOP).v
 LIBERTY_CELLS := $(OWN)/cells/sg13g2_cells.v
@@ -543,7 +403,7 @@ scan-shift: $(LIBERTY_CELLS) FORCE
 # $(call netlist_bist,top netlist,quadrant netlist,folder,plusargs)
 define netlist_bist
 	@mkdir -p $(3)
-	@$(call verilate,$(TOP)_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) $(ECO_SRC)/tb/$(TOP)_tb.sv,$(3)/build.log) \
+	@$(call verilate,$(TOP)_tb,$(3)/obj,$(NETLIST_MODELS) $(2) $(1) tb/$(TOP)_tb.sv,$(3)/build.log) \
 	  || { echo "BIST FAIL: the testbench does not build"; tail -5 $(3)/build.log; exit 1; }
 	@start=$$(date +%s); $(call run_verilated,$(3)/obj,$(4),$(3)/run.log); \
 	  grep -E 'BIST done|STATUS|BIST_PASS|stuck at' $(3)/run.log | head -12; \
@@ -554,7 +414,7 @@ define netlist_bist
 	  else echo "NETLIST BIST FAIL: $$bench, $$reads of 4 BIST_PASS reads, $$(grep -c '^ERROR' $(3)/run.log) error lines"; exit 1; fi
 endef
 
-netlist-bist: $(LIBERTY_CELLS) $(ECO_SRC)/applied FORCE
+netlist-bist: $(LIBERTY_CELLS) FORCE
 	$(call netlist_bist,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(OWN)/bist,$(BIST_PLUSARGS))
 
 # four-state runs on the netlists, with the kit's cell models
@@ -591,17 +451,13 @@ define equivalence
 	  else echo "EQUIVALENCE $(1) FAIL: exit $$status after $$(( $$(date +%s) - start )) s"; exit 1; fi
 endef
 
-equivalence: equivalence-quadrant equivalence-base equivalence-top
+equivalence: equivalence-quadrant equivalence-top
 
 equivalence-quadrant: FORCE
 	$(call equivalence,$(QUADRANT),$(QUADRANT_NETLIST),,$(QUADRANT_RTL),clk,$(OWN)/equivalence/$(QUADRANT),$(BUILD)/$(QUADRANT))
 
 equivalence-top: FORCE
-	$(call equivalence,$(TOP),$(TOP_NETLIST),$(QUADRANT),$(ECO_RTL),clk pclk,$(OWN)/equivalence/$(TOP),$(ECO_BUILD))
-
-# the top of release 1.1 against its own RTL
-equivalence-base: FORCE
-	$(call equivalence,$(TOP),$(BUILD)/$(TOP)/views/$(TOP).v,$(QUADRANT),$(RTL),clk pclk,$(OWN)/equivalence/$(TOP)_base,$(BUILD)/$(TOP))
+	$(call equivalence,$(TOP),$(TOP_NETLIST),$(QUADRANT),$(RTL),clk pclk,$(OWN)/equivalence/$(TOP),$(BUILD)/$(TOP))
 
 # Each check once on a planted fault, which it must report: a slow clock leaf in the top (clk skew,
 # and shift hold across the hierarchy at the fast corner), a scan chain
@@ -631,7 +487,7 @@ antenna-strict: $(ANTENNA_GDS) scripts/antenna_verdict.py
 # worst endpoints (setup at the slow corner in both modes, hold at the fast one), one session
 # each. It needs the reports of a sign-off run, which own-checks does not make, so it stands apart.
 CORRELATE_DB := $(OWN_TOP)/11_eco.odb
-CORRELATE_SIGNOFF := $(BUILD)/signoff/$(ECO)/timing
+CORRELATE_SIGNOFF := $(BUILD)/signoff/$(TOP)/timing
 CORRELATE_VIEWS := $(CURDIR)/$(VIEWS)
 CORRELATIONS := func_setup shift_setup func_hold
 

@@ -3,9 +3,10 @@ set ::clock_tree_built 1
 load_stage 11_eco
 
 # One corner a session, so that no other corner's delays leak into the view. The SPEF of each
-# corner is sign-off's extraction of it: the via resistances of the kit's technology LEF, where
-# the platform's wire values set a tenth of them, and the nominal rules' capacitance times 1.12
-# at the slow corner and 0.88 at the fast one, carried in the file's capacitance unit.
+# corner is the router's own extraction with the platform's rule file, not sign-off's
+# extraction, set to sign-off's wire settings: the via resistances of the kit's technology LEF,
+# where the platform's wire values set a tenth of them, and the nominal rules' capacitance times
+# 1.12 at the slow corner and 0.88 at the fast one, carried in the file's capacitance unit.
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 foreach {layer ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
