@@ -27,7 +27,8 @@ TOP_VIEWS := $(BUILD)/$(TOP)/views
 QUADRANT_VIEWS := $(VIEWS)/$(QUADRANT).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(QUADRANT)_$(corner).lib)
 
 # hand-off views of a level: $(call handoff,level)
-handoff = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v .sdc _func.sdc _shift.sdc .upf $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+handoff = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v .sdc _func.sdc _shift.sdc .upf _spare_cells.tsv \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 # what sign-off reads of a level: $(call signoff_files,level)
 signoff_files = $(addprefix $(BUILD)/$(1)/final/,synth.v final.def final.gds)
 
@@ -97,8 +98,11 @@ $(BUILD)/$(1)/4_global_place.inputs: $(BUILD)/$(1)/3_pdn.odb FORCE
 $(BUILD)/$(1)/5_scan_stitch.inputs: $(BUILD)/$(1)/4_global_place.odb FORCE
 	$$(call inputs,$(BUILD)/$(1)/4_global_place.def $(2) flow/common.tcl flow/stitch.tcl $$(wildcard flow/scan_stitch.tcl),$(THREADS))
 
-$(BUILD)/$(1)/6_detail_place.inputs: $(BUILD)/$(1)/5_scan_stitch.odb FORCE
-	$$(call inputs,$(BUILD)/$(1)/5_scan_stitch.def $(2) flow/common.tcl flow/detail_place.tcl,$(THREADS))
+$(BUILD)/$(1)/5_spare_cells.inputs: $(BUILD)/$(1)/5_scan_stitch.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/5_scan_stitch.def $(2) flow/common.tcl flow/spares.tcl,$(THREADS))
+
+$(BUILD)/$(1)/6_detail_place.inputs: $(BUILD)/$(1)/5_spare_cells.odb FORCE
+	$$(call inputs,$(BUILD)/$(1)/5_spare_cells.def $(2) flow/common.tcl flow/detail_place.tcl,$(THREADS))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.inputs
 	$$(call run_stage,$(1),flow/$(1)/floorplan.tcl,1_floorplan)
@@ -110,6 +114,8 @@ $(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/4_global_place.inputs
 	$$(call run_stage,$(1),flow/$(1)/place.tcl,4_global_place)
 $(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/5_scan_stitch.inputs
 	$$(call run_stage,$(1),flow/stitch.tcl,5_scan_stitch)
+$(BUILD)/$(1)/5_spare_cells.odb: $(BUILD)/$(1)/5_spare_cells.inputs
+	$$(call run_stage,$(1),flow/spares.tcl,5_spare_cells)
 $(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/6_detail_place.inputs
 	$$(call run_stage,$(1),flow/detail_place.tcl,6_detail_place)
 
@@ -158,6 +164,11 @@ $(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/views/$(1).v
 $(BUILD)/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# the spare cells, for metal-only changes at chip level
+$(BUILD)/$(1)/views/$(1)_spare_cells.tsv: $(BUILD)/$(1)/5_spare_cells.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/reports/spare_cells.tsv $$@
 
 $(BUILD)/$(1)/views/$(1).upf: upf/$(1).upf
 	@mkdir -p $$(@D)
