@@ -394,3 +394,123 @@ proc repair_electrical {} {
     set_case_analysis 0 $held
   }
 }
+
+# At the top, a cell that placement or a repair leaves over a quadrant goes to the strip on
+# the side of its connections, before legalization would take the nearer strip: a net from
+# one strip to the other has no free track across a quadrant. Cells joined to both sides stay
+# with the bottom strip, and cells joined only to others over the quadrant are settled in a
+# later pass.
+proc keep_off_quadrants {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "eoc_quadrant"} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set strip_bottom [[lindex $boxes 0] yMin]
+  set strip_top [[lindex $boxes 0] yMax]
+  set die_top [[$block getDieArea] yMax]
+  set moved 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$y < $strip_bottom || $y >= $strip_top} {
+        continue
+      }
+      set over 0
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          set over 1
+        }
+      }
+      if {!$over} {
+        continue
+      }
+      set low 0
+      set high 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst || [[$other_inst getMaster] isBlock]} {
+            continue
+          }
+          set other_y [lindex [$other_inst getLocation] 1]
+          if {$other_y < $strip_bottom} {
+            incr low
+          } elseif {$other_y >= $strip_top} {
+            incr high
+          }
+        }
+      }
+      if {$low == 0 && $high == 0 && $pass < 2} {
+        continue
+      }
+      $inst setLocation $x [expr {$high > 0 && $low == 0 ? ($strip_top + $die_top) / 2 : $strip_bottom / 2}]
+      incr moved
+    }
+  }
+  puts "cells moved off the quadrants to the strip of their connections: $moved"
+}
+
+# Hold repair puts the delay cells and buffers of the bottom-edge inputs beside their ports,
+# and they filled the center's bottom row. Such a cell in the bottom two rows moves halfway
+# toward the cell that it drives, at most 30 um up, before legalization.
+proc ease_bottom_edge {} {
+  if {$::level ne "recife_eoc"} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set edge [expr {[[$block getCoreArea] yMin] + 2 * 3.78 * $dbu}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![hold_cell $inst] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $edge} {
+      continue
+    }
+    # the first cell after a chain of such cells
+    set cell $inst
+    for {set step 0} {$step < 16 && $cell ne "" && ($cell eq $inst || [hold_cell $cell])} {incr step} {
+      set next ""
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+              set next [$load getInst]
+              break
+            }
+          }
+        }
+      }
+      set cell $next
+    }
+    if {$cell eq ""} {
+      continue
+    }
+    lassign [$cell getLocation] load_x load_y
+    set new_y [expr {min(($y + $load_y) / 2, $y + 30 * $dbu)}]
+    if {$new_y > $y} {
+      $inst setLocation [expr {($x + $load_x) / 2}] $new_y
+      incr moved
+    }
+  }
+  puts "delay cells moved up from the bottom edge: $moved"
+}
+
+proc hold_cell {inst} {
+  expr {[string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]}
+}

@@ -15,6 +15,8 @@ repair_electrical
 repair_setup
 repair_hold 0.03
 buffer_bare_ports
+keep_off_quadrants
+ease_bottom_edge
 detailed_placement
 check_placement -verbose
 

@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+keep_off_quadrants
+ease_bottom_edge
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

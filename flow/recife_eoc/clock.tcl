@@ -135,6 +135,8 @@ foreach side [lsort $tap_names] {
   puts "clk tap $side: [llength $tap_sinks($side)] sinks, at x [format %.0f [lindex $node 1]]"
 }
 global_connect
+keep_off_quadrants
+ease_bottom_edge
 detailed_placement
 foreach name $trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
@@ -384,6 +386,8 @@ dict for {side net} $tap_nets {
   }
 }
 puts "clk gate delay cells: $gate_delays"
+keep_off_quadrants
+ease_bottom_edge
 detailed_placement
 
 # repairs leave the trunk, the taps and their delays as they are

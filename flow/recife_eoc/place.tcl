@@ -48,4 +48,84 @@ foreach inst [$block getInsts] {
   }
 }
 puts "registers moved into the center: $moved_in, from over the quadrants to the bottom strip: $moved_down"
+
+# A clamp gate that global placement left over a quadrant goes to the strip beside the
+# quadrant pin that it clamps, under or over the pin. Legalization would otherwise put each
+# in the nearest strip, and Q3's gates and their outputs ended on both sides of Q2, joined
+# straight across it where the quadrant's wiring leaves no free horizontal track. An isolation
+# register over a quadrant follows the most of its gates.
+set die_top [expr {[[$block getDieArea] yMax]}]
+proc over_quadrant {inst} {
+  upvar center_left center_left center_right center_right strip_bottom strip_bottom strip_top strip_top
+  lassign [$inst getLocation] x y
+  expr {($x < $center_left || $x >= $center_right) && $y >= $strip_bottom && $y < $strip_top}
+}
+set moved_clamps 0
+array set gate_side {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clamp_([0-9])\.gate} [$inst getName] -> quadrant]} {
+    continue
+  }
+  set pin_x ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "eoc_quadrant"} {
+        lassign [$other getAvgXY] found pin_x pin_y
+      }
+    }
+  }
+  if {$pin_x eq ""} {
+    continue
+  }
+  set low [expr {$pin_y < ($strip_bottom + $strip_top) / 2}]
+  if {[over_quadrant $inst]} {
+    $inst setLocation $pin_x [expr {$low ? $strip_bottom / 2 : ($strip_top + $die_top) / 2}]
+    incr moved_clamps
+  }
+  lappend gate_side($quadrant) [list $low [$inst getLocation]]
+}
+foreach quadrant [array names gate_side] {
+  set low_count [llength [lsearch -all -index 0 $gate_side($quadrant) 1]]
+  set low [expr {2 * $low_count >= [llength $gate_side($quadrant)]}]
+  set xs [lsort -integer [lmap entry $gate_side($quadrant) {
+    expr {[lindex $entry 0] == $low ? [lindex $entry 1 0] : [continue]}}]]
+  set y [expr {$low ? $strip_bottom / 2 : ($strip_top + $die_top) / 2}]
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+
+  # the enable logic from the gates' B pins back to the isolation register
+  set front [lmap inst [$block getInsts] {
+    expr {[string match u_clamp_$quadrant.gate* [$inst getName]] ? [$inst findITerm B] : [continue]}}]
+  for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || [info exists seen([$inst getName])] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set seen([$inst getName]) 1
+        if {[over_quadrant $inst]} {
+          $inst setLocation $x $y
+          incr moved_clamps
+        }
+        if {![string match u_clamp_*.isolated* [$inst getName]]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+              lappend next $input
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+puts "clamp cells moved from over the quadrants to the strip beside their pins: $moved_clamps"
 save_stage 4_global_place

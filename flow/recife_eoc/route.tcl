@@ -40,6 +40,8 @@ puts "antenna diodes at the quadrants: $diodes"
 # a port whose net now holds a diode beside the quadrant pin gets its own buffer
 buffer_bare_ports
 global_connect
+keep_off_quadrants
+ease_bottom_edge
 detailed_placement
 check_placement -verbose
 
