@@ -12,9 +12,9 @@ if {[file exists $hook]} {
 
 # Capacity kept back for detailed routing: Metal2 and Metal3 carry the pin access beside the
 # rows, and crowding them slows the detailed router far more than it gains
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # the last few overflowing edges need more rounds than the router's early end allows
 set route_options [list -congestion_iterations 100 -congestion_report_file $reports/8_global_route_congestion.rpt]
@@ -37,6 +37,8 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_setup -setup_margin 0.1
   repair_hold 0.03
   buffer_bare_ports
+  keep_off_quadrants
+  ease_bottom_edge
   detailed_placement
   global_route {*}$route_options
   estimate_parasitics -global_routing
