@@ -4,9 +4,10 @@ load_stage 5_spare_cells
 # An SRAM's constant pins (A_DLY, bit mask and BIST inputs, about 110) would each get a tie
 # cell of their own, which filled half the row beside the pin edge. They share one tie cell
 # per eight neighbouring pins of one value instead, placed under them. Synthesis and placement
-# may have put buffers between a tie cell and the pins.
+# may have put buffer and inverter trees between a tie cell and the pins.
 proc constant_of {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -18,10 +19,14 @@ proc constant_of {net} {
     }
     set master [[$driver getInst] getMaster]
     switch -glob [$master getName] {
-      sg13g2_tiehi { return sg13g2_tiehi }
-      sg13g2_tielo { return sg13g2_tielo }
+      sg13g2_tiehi { return [expr {$inverted ? "sg13g2_tielo" : "sg13g2_tiehi"}] }
+      sg13g2_tielo { return [expr {$inverted ? "sg13g2_tiehi" : "sg13g2_tielo"}] }
       sg13g2_buf_* {
         set net [[[$driver getInst] findITerm A] getNet]
+      }
+      sg13g2_inv_* {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set inverted [expr {!$inverted}]
       }
       default { return "" }
     }
@@ -57,7 +62,7 @@ foreach inst [$block getInsts] {
       set share [lrange $pins $first [expr {$first + 7}]]
       set name sram${sram_count}_[string range $tie_name 7 end]_$count
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_name] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net

@@ -24,9 +24,11 @@ if {[sta::worst_slack -max] < 0} {
   repair_setup -few_cells
 }
 # hold is repaired to the margin of the routing stages, not only where it fails: a routed
-# quadrant with 0.003 ns left kept it, and sign-off reads a few ps either way
-if {[worst_hold] < 0.03} {
-  repair_hold 0.03
+# quadrant with 0.003 ns left kept it, and sign-off reads a few ps either way. The top keeps
+# 0.08 ns, the hold slack of the release before (0.071 ns at sign-off) with the flow's offset.
+set hold_target [expr {$::level eq "recife_eoc" ? 0.08 : 0.03}]
+if {[worst_hold] < $hold_target} {
+  repair_hold $hold_target
 }
 buffer_bare_ports
 set locked {}

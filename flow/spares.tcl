@@ -19,8 +19,10 @@ set mix {
   inv sg13g2_inv_1 2
   a21oi sg13g2_a21oi_1 1
   buf sg13g2_buf_2 1
+  delay sg13g2_dlygate4sd3_1 1
   sdfrbpq sg13g2_sdfrbpq_1 1
   slgcp sg13g2_slgcp_1 1
+  tiehi sg13g2_tiehi 1
 }
 set tie_master [$db findMaster sg13g2_tielo]
 set tie_fanout 8
@@ -58,19 +60,31 @@ if {[llength $quadrants] == 0} {
     lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
   }
   lassign [lrange [lsort -real $edges] 3 4] center_left center_right
+  # The center's rows are 200 um apart, not 150 as in the quadrant, to keep its utilization
+  # within a point of the target: the strip's groups below it cover the bottom rows.
   set pitch_x 200.0
-  set pitch_y 150.0
+  set pitch_y 200.0
   set columns [expr {int(ceil(($center_right - $center_left) / $pitch_x))}]
   set first_x [expr {($center_left + $center_right - ($columns - 1) * $pitch_x) / 2}]
-  for {set y [expr {$strip_bottom + $pitch_y / 2}]} {$y < $strip_top} {set y [expr {$y + $pitch_y}]} {
+  set lines [expr {int(ceil(($strip_top - $strip_bottom) / $pitch_y))}]
+  set first_y [expr {($strip_bottom + $strip_top - ($lines - 1) * $pitch_y) / 2}]
+  for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
-      lappend points [list [expr {$first_x + $column * $pitch_x}] $y]
+      lappend points [list [expr {$first_x + $column * $pitch_x}] [expr {$first_y + $line * $pitch_y}]]
     }
   }
-  set strip_pitch 400.0
+  set strip_points [expr {int(ceil($die_width / 400.0))}]
+  set strip_pitch [expr {$die_width / $strip_points}]
   foreach y [list [expr {$strip_bottom / 2}] [expr {($strip_top + $die_height) / 2}]] {
-    for {set x [expr {$strip_pitch / 2}]} {$x < $die_width} {set x [expr {$x + $strip_pitch}]} {
-      lappend points [list $x $y]
+    for {set point 0} {$point < $strip_points} {incr point} {
+      lappend points [list [expr {($point + 0.5) * $strip_pitch}] $y]
+    }
+  }
+  # twice as many under the center, beside the link and register ports where changes come
+  for {set point 0} {$point < $strip_points} {incr point} {
+    set x [expr {($point + 1.0) * $strip_pitch}]
+    if {$x > $center_left && $x < $center_right} {
+      lappend points [list $x [expr {$strip_bottom / 2}]]
     }
   }
 }
