@@ -20,13 +20,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_electrical
-if {[sta::worst_slack -max] < 0} {
-  repair_setup -few_cells
+# A setup repair that ends short strips long rebuffer chains, which leaves their loads on
+# one driver: slew and load are repaired again after it. The top keeps 0.1 ns of setup and
+# 0.05 ns of hold in hand on the extracted wires, so that sign-off reads at least the slack
+# of the release before (+0.231 ns and +0.071 ns), where the first layouts of this release
+# read +0.181 ns and +0.056 ns.
+set setup_target [expr {$::level eq "recife_eoc" ? 0.1 : 0.0}]
+if {[sta::worst_slack -max] < $setup_target} {
+  repair_setup -few_cells -setup_margin $setup_target
+  repair_electrical
 }
 # hold is repaired to the margin of the routing stages, not only where it fails: a routed
-# quadrant with 0.003 ns left kept it, and sign-off reads a few ps either way. The top keeps
-# 0.08 ns, the hold slack of the release before (0.071 ns at sign-off) with the flow's offset.
-set hold_target [expr {$::level eq "recife_eoc" ? 0.08 : 0.03}]
+# quadrant with 0.003 ns left kept it, and sign-off reads a few ps either way
+set hold_target [expr {$::level eq "recife_eoc" ? 0.05 : 0.03}]
 if {[worst_hold] < $hold_target} {
   repair_hold $hold_target
 }
