@@ -49,7 +49,7 @@ route-top: $(BUILD)/$(TOP)/views/$(TOP).v
 views-top: $(call handoff,$(TOP))
 signoff-files: $(call signoff_files,$(QUADRANT)) $(call signoff_files,$(TOP))
 pictures: $(foreach level,$(QUADRANT) $(TOP),runs/$(level)_placed.png runs/$(level)_routed.png) \
-  runs/$(TOP)_bottom_strip.png runs/$(TOP)_top_strip.png
+  runs/$(TOP)_bottom_strip.png runs/$(TOP)_top_strip.png runs/$(TOP)_row_density.png
 cell-counts: runs/cell_counts.rst
 
 # A stage reruns when the content of its inputs changes, not their dates: its .inputs file
@@ -240,13 +240,16 @@ runs/$(TOP)_placed.png: $(BUILD)/$(TOP)/6_detail_place.odb flow/picture.py
 	@mkdir -p runs
 	$(call picture,$(BUILD)/$(TOP)/6_detail_place.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(BUILD)/$(TOP)/logs/picture.log)
 
+# routed levels with their spare groups in red
 runs/$(QUADRANT)_routed.png: $(BUILD)/$(QUADRANT)/11_eco.odb flow/picture.py
 	@mkdir -p runs
-	$(call picture,$(BUILD)/$(QUADRANT)/11_eco.def,,1500,$@,$(BUILD)/$(QUADRANT)/logs/picture_routed.log,-rd wires=1)
+	$(call picture,$(BUILD)/$(QUADRANT)/11_eco.def,,1500,$@,$(BUILD)/$(QUADRANT)/logs/picture_routed.log,-rd wires=1 \
+	  -rd spares=$(BUILD)/$(QUADRANT)/reports/spare_cells.tsv)
 
 runs/$(TOP)_routed.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 	@mkdir -p runs
-	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(BUILD)/$(TOP)/logs/picture_routed.log,-rd wires=1)
+	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,2400,$@,$(BUILD)/$(TOP)/logs/picture_routed.log,-rd wires=1 \
+	  -rd spares=$(BUILD)/$(TOP)/reports/spare_cells.tsv -rd spare_grow=20)
 
 # crops at the center: the bottom strip with the clock trunk and the top strip with the matrix buses
 runs/$(TOP)_bottom_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
@@ -256,6 +259,13 @@ runs/$(TOP)_bottom_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 runs/$(TOP)_top_strip.png: $(BUILD)/$(TOP)/11_eco.odb flow/picture.py
 	@mkdir -p runs
 	$(call picture,$(BUILD)/$(TOP)/11_eco.def,$(CURDIR)/$(VIEWS)/$(QUADRANT).lef,1200,$@,$(BUILD)/$(TOP)/logs/picture_top.log,-rd wires=1 -rd window=6955:590:7555:655)
+
+# fill of the top center's rows in 50 um windows, against the bound on the fullest stretch
+runs/$(TOP)_row_density.png: $(BUILD)/$(TOP)/11_eco.odb flow/density_picture.py scripts/check_floorplan.py
+	@mkdir -p runs
+	klayout -zz -r flow/density_picture.py -rd def_file=$(BUILD)/$(TOP)/11_eco.def -rd block_lefs=$(CURDIR)/$(VIEWS)/$(QUADRANT).lef \
+	  -rd window=6400:0:8110:656 -rd width=1400 -rd picture=$@ > $(BUILD)/$(TOP)/logs/picture_density.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(TOP)/logs/picture_density.log; exit 1; }
 
 runs/cell_counts.rst: $(BUILD)/$(QUADRANT)/synth.v $(BUILD)/$(TOP)/synth.v tools/cell_counts.py
 	@mkdir -p runs

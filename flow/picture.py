@@ -57,6 +57,29 @@ for index in layout.layer_indexes():
             view.insert_layer(view.end_layers(), props)
             break
 
+# spare groups from the spare report, each as a red box around its cells
+spare_report = globals().get("spares", "")
+if spare_report:
+    groups = {}
+    with open(spare_report) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if line.startswith("#") or fields[0] == "instance" or len(fields) != 5:
+                continue
+            x, y = float(fields[2]), float(fields[3])
+            x0, y0, x1, y1 = groups.get(fields[4], (x, y, x, y))
+            groups[fields[4]] = (min(x0, x), min(y0, y), max(x1, x + 17), max(y1, y + 3.78))
+    marker = layout.layer(pya.LayerInfo(10000, 0, "SPARES"))
+    grow = float(globals().get("spare_grow", "12"))
+    for x0, y0, x1, y1 in groups.values():
+        layout.top_cell().shapes(marker).insert(pya.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+    props = pya.LayerPropertiesNode()
+    props.source = "10000/0@1"
+    props.fill_color = 0xe00000
+    props.frame_color = 0xe00000
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+
 if crop:
     x0, y0, x1, y1 = (float(value) for value in crop.split(":"))
     box = pya.DBox(x0, y0, x1, y1)
