@@ -54,7 +54,7 @@ foreach inst $locked {
 }
 global_route -end_incremental
 route_in_detail $reports/11_eco_drc.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 puts "route violations [detailed_route_num_drvs]"
