@@ -84,7 +84,7 @@ flow_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_RESULTS=$(CURDIR)/$(BUILD)/$
 
 define layout_level
 $(BUILD)/$(1)/1_floorplan.inputs: $(BUILD)/$(1)/synth.v $(3) FORCE
-	$$(call inputs,$$< $(2) flow/common.tcl flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(3),$(THREADS))
+	$$(call inputs,$$< $(2) flow/common.tcl flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $$(wildcard flow/$(1)/bottom_pins.tsv) $(3),$(THREADS))
 
 $(BUILD)/$(1)/2_scan_replace.inputs: $(BUILD)/$(1)/1_floorplan.odb FORCE
 	$$(call inputs,$(BUILD)/$(1)/1_floorplan.def $(2) flow/common.tcl flow/replace.tcl $$(wildcard flow/scan_replace.tcl),$(THREADS))

@@ -14,15 +14,21 @@ for {set region 0} {$region < 16} {incr region} {
   }
 }
 
-# clock at the middle of the center's bottom edge, the other ports beside it
-set center_middle [expr {($center_left + $center_right) / 2.0}]
-place_pin -pin_name clk -layer Metal4 -location [list $center_middle 0] -force_to_die_boundary
-
-set bottom {}
+# The bottom edge keeps the pins of release 1.2, on which chip assembly's frame is drawn; the
+# clock lies at the middle of the center and the other ports beside it. The table was written
+# by scripts/pin_table.py from that release's hand-off LEF.
+set table [open $::env(FLOW_ROOT)/flow/recife_eoc/bottom_pins.tsv]
+while {[gets $table line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+    continue
+  }
+  lassign [split $line \t] name layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+close $table
 foreach term [$block getBTerms] {
-  if {[$term getFirstPinPlacementStatus] eq "NONE"} {
-    lappend bottom [$term getName]
+  if {[$term getSigType] in {SIGNAL CLOCK} && [$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$term getName] has no place on the edges"
   }
 }
-set_io_pin_constraint -pin_names $bottom -region bottom:[expr {$center_left + 50}]-[expr {$center_right - 50}]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4
