@@ -398,8 +398,8 @@ proc repair_electrical {} {
 # At the top, a cell that placement or a repair leaves over a quadrant goes to the strip on
 # the side of its connections, before legalization would take the nearer strip: a net from
 # one strip to the other has no free track across a quadrant. Cells joined to both sides stay
-# with the bottom strip, and cells joined only to others over the quadrant are settled in a
-# later pass.
+# with the bottom strip, cells joined only to others over the quadrant are settled in a later
+# pass, and a cell nearer the center than the strip is left to go into the center.
 proc keep_off_quadrants {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -414,6 +414,8 @@ proc keep_off_quadrants {} {
   set strip_bottom [[lindex $boxes 0] yMin]
   set strip_top [[lindex $boxes 0] yMax]
   set die_top [[$block getDieArea] yMax]
+  set edges [lsort -integer [concat {*}[lmap box $boxes {list [$box xMin] [$box xMax]}]]]
+  lassign [lrange $edges 3 4] center_left center_right
   set moved 0
   for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst [$block getInsts] {
@@ -456,7 +458,13 @@ proc keep_off_quadrants {} {
       if {$low == 0 && $high == 0 && $pass < 2} {
         continue
       }
-      $inst setLocation $x [expr {$high > 0 && $low == 0 ? ($strip_top + $die_top) / 2 : $strip_bottom / 2}]
+      set y_new [expr {$high > 0 && $low == 0 ? ($strip_top + $die_top) / 2 : $strip_bottom / 2}]
+      # a cell nearer the center than that strip is left for legalization to take into the center
+      set to_center [expr {min(abs($x - $center_left), abs($x - $center_right))}]
+      if {$to_center < abs($y_new - $y)} {
+        continue
+      }
+      $inst setLocation $x $y_new
       incr moved
     }
   }

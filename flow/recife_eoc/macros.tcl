@@ -70,11 +70,7 @@ set center_middle [expr {($center_left + $center_right) / 2.0}]
 set column_pitch [expr {30 * ceil(($sram_width + $column_gap) / 30.0)}]
 set column_x [list [expr {$center_middle - ($column_pitch + $sram_width) / 2.0}]]
 lappend column_x [expr {30 * round([lindex $column_x 0] / 30.0) + $column_pitch}]
-# The lower SRAMs stand four rows above the quadrants' bottom edge, beyond their halo. Their
-# read registers, tie cells and the bottom-edge ports' logic otherwise filled the nine rows of
-# the bottom strip below them to 96-100%.
-set pin_rows 4
-set row_y [expr {$core_y + (ceil(($quadrant_bottom + $halo - $core_y) / 3.78) + $pin_rows) * 3.78}]
+set row_y [expr {$core_y + ceil(($quadrant_bottom + $halo - $core_y) / 3.78) * 3.78}]
 lappend row_y [expr {$core_y + ceil(($row_y + $sram_height - $core_y) / 3.78) * 3.78}]
 set upper_band [expr {$quadrant_bottom + $quadrant_height / 2}]
 if {[lindex $row_y 1] + $sram_height + $halo > $upper_band} {

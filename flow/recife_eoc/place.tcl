@@ -49,16 +49,19 @@ foreach inst [$block getInsts] {
 }
 puts "registers moved into the center: $moved_in, from over the quadrants to the bottom strip: $moved_down"
 
-# A clamp gate that global placement left over a quadrant goes to the strip beside the
-# quadrant pin that it clamps, under or over the pin. Legalization would otherwise put each
-# in the nearest strip, and Q3's gates and their outputs ended on both sides of Q2, joined
-# straight across it where the quadrant's wiring leaves no free horizontal track. An isolation
-# register over a quadrant follows the most of its gates.
+# A clamp gate that global placement left over a quadrant goes to the strip on the side of the
+# quadrant pin that it clamps, where placement left it along the strip. Legalization would
+# otherwise put each in the nearest strip, and Q3's gates and their outputs ended on both
+# sides of Q2, joined straight across it where the quadrant's wiring leaves no free
+# horizontal track. The logic behind the gates' enable goes to the strip of most of them.
 set die_top [expr {[[$block getDieArea] yMax]}]
+# over a quadrant, and farther from the center than from the nearer strip
 proc over_quadrant {inst} {
   upvar center_left center_left center_right center_right strip_bottom strip_bottom strip_top strip_top
   lassign [$inst getLocation] x y
-  expr {($x < $center_left || $x >= $center_right) && $y >= $strip_bottom && $y < $strip_top}
+  set to_center [expr {min(abs($x - $center_left), abs($x - $center_right))}]
+  set to_strip [expr {min($y - $strip_bottom, $strip_top - $y)}]
+  expr {($x < $center_left || $x >= $center_right) && $y >= $strip_bottom && $y < $strip_top && $to_center > $to_strip}
 }
 set moved_clamps 0
 array set gate_side {}
@@ -82,7 +85,7 @@ foreach inst [$block getInsts] {
   }
   set low [expr {$pin_y < ($strip_bottom + $strip_top) / 2}]
   if {[over_quadrant $inst]} {
-    $inst setLocation $pin_x [expr {$low ? $strip_bottom / 2 : ($strip_top + $die_top) / 2}]
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {$low ? $strip_bottom / 2 : ($strip_top + $die_top) / 2}]
     incr moved_clamps
   }
   lappend gate_side($quadrant) [list $low [$inst getLocation]]
@@ -90,10 +93,7 @@ foreach inst [$block getInsts] {
 foreach quadrant [array names gate_side] {
   set low_count [llength [lsearch -all -index 0 $gate_side($quadrant) 1]]
   set low [expr {2 * $low_count >= [llength $gate_side($quadrant)]}]
-  set xs [lsort -integer [lmap entry $gate_side($quadrant) {
-    expr {[lindex $entry 0] == $low ? [lindex $entry 1 0] : [continue]}}]]
   set y [expr {$low ? $strip_bottom / 2 : ($strip_top + $die_top) / 2}]
-  set x [lindex $xs [expr {[llength $xs] / 2}]]
 
   # the enable logic from the gates' B pins back to the isolation register
   set front [lmap inst [$block getInsts] {
@@ -112,7 +112,7 @@ foreach quadrant [array names gate_side] {
         }
         set seen([$inst getName]) 1
         if {[over_quadrant $inst]} {
-          $inst setLocation $x $y
+          $inst setLocation [lindex [$inst getLocation] 0] $y
           incr moved_clamps
         }
         if {![string match u_clamp_*.isolated* [$inst getName]]} {
