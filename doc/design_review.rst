@@ -16,8 +16,10 @@ made before the layouts were rebuilt. Cases 21 to 25 come from a review of the l
 ECO of release 1.2 (the specification's Link test and Link test ECO sections, the
 interface, the RTL patch, the ECO script and its first layout) by a reviewer who had no
 part in it, with simulations of the patched RTL and timing runs of that layout, made
-before its sign-off. The last column names the test or run that shows each fix on the
-design.
+before its sign-off. Cases 26 to 32 come from a review of the specification's Spare cells
+section and its section on the room along the bottom edge, with the scripts behind them, by
+a reviewer who had no part in the plan, on copies of the first layouts with spares. The last
+column names the test or run that shows each fix on the design.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +282,66 @@ design.
      - low
      - The rule names the link test beside BIST.
      - Recife-EOC Interface, Matrix ports
+   * - 26
+     - The shared tie cell under an SRAM and its net had one name (``sram1_tielo_0``), which a
+       Verilog module cannot hold: the hand-off netlists of both levels failed to read, and
+       sign-off's equiv, rtl and structure checks stopped on them.
+     - high
+     - The net takes the cell's name with ``_out``.
+     - sign-off equiv, rtl and structure on the release layouts; the equivalence checks of
+       ``make ci``, which read the hand-off netlists
+   * - 27
+     - The SRAM tie sharing followed only buffers back to a tie cell, while synthesis drove
+       the constant pins through inverter trees up to ten cells deep: the top's SRAMs still
+       had 43 to 110 tie cells each, and three quadrant SRAMs shared none.
+     - high
+     - Inverters are followed too, each turning the value, up to 16 cells deep.
+     - the detailed placement log of each level: every SRAM's 77 tie-low pins on 10
+       cells, and 14 to 33 tie-high pins on 2 to 5
+   * - 28
+     - The bound on the fullest 50 um stretch failed on the whole top (1,833 stretches above
+       it, most in the center above the strip), the fixes served only the bottom strip, and
+       2.4 um plus 3.84 um is 12.48% of 50 um, not 12%.
+     - high
+     - The bound is 87.5%. Cell padding that would hold it everywhere raised the top's
+       global route overflow from 14 to over 250 edges in two trials, so it is not used, and
+       the bound is a listed miss of the floorplan check.
+     - floorplan check ``rows`` (MISS with the figure; fails with ``--no-listed`` and on the
+       packed bottom strip of release 1.2)
+   * - 29
+     - A metal-only change could not mend a hold miss (no delay cell in a group) nor release
+       a spare flip-flop's reset without spending an inverter, and some spare flip-flops lie
+       beside clock leaves that already drive eight sinks.
+     - medium
+     - Each group has a delay cell (``sg13g2_dlygate4sd3_1``) and a tie-high cell. The
+       group's ``buf_2`` can serve as a new leaf for a spare flip-flop, which the integration
+       notes describe.
+     - spare report of each level; floorplan check ``grid`` (every logic cell within 240 um
+       of each type, the delay cell included)
+   * - 30
+     - The floorplan check fails on any spare in a scan chain, while a later change that
+       uses a spare flip-flop would stitch it into a chain as release 1.2 did.
+     - medium
+     - A spare that a change uses leaves the spare report, and the check holds only the
+       spares in the report.
+     - Recife-EOC Specification, Spare cells; floorplan check ``spares`` (bad case of a
+       reported spare in chain 2)
+   * - 31
+     - Only five groups lay within 240 um of the link assigner, where the change of release
+       1.2 used 12 flip-flops and 15 XORs.
+     - medium
+     - The bottom strip has twice the points under the center, beside the link and
+       register ports. A bus-wide change still needs the groups of a wider area, as the
+       specification states.
+     - spare report of the top
+   * - 32
+     - The utilization tolerances do not add: with 0.7 points of spares in the center, a
+       figure without them above 62.3% passes its own half-point bound and fails the
+       one-point bound with them.
+     - low
+     - The center's grid is sized from its figure without spares, and the run record gives
+       both figures.
+     - floorplan check ``utilization``
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the

@@ -14,10 +14,8 @@ Recife-EOC Interface, and the design itself in the Recife-EOC Specification.
 Hand-off views
 ==============
 
-``make flow`` and ``make eco`` build every view from the repository; nothing in ``build/``
-is kept in the repository. From release 1.2 the top is handed off as its link test ECO, in
-``build/recife_eoc_eco/views/`` under the same file names; ``build/recife_eoc/views/`` holds
-the release 1.1 top, which is the ECO's start. For each level, the views folder holds:
+``make flow`` builds every view from the repository into ``build/LEVEL/views/``; nothing in
+``build/`` is kept in the repository. For each level, the views folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +45,8 @@ the release 1.1 top, which is the ECO's start. For each level, the views folder 
      - the constraints of each mode, as the level was built and signed off
    * - ``LEVEL.upf``
      - the power intent: five domains at the top, one domain for the quadrant alone
+   * - ``LEVEL_spare_cells.tsv``
+     - every spare cell: instance, cell, lower-left x and y in um, group
 
 For the chip, only the ``recife_eoc`` views are needed; the quadrant's are inputs to the
 top, which is built from them. The views carry no dates or time stamps, and a build from a
@@ -210,6 +210,33 @@ flag for each SRAM in ``BIST_PASS`` (Recife-EOC Interface, Registers). The link 
 links' bring-up and bit error rate with a standard tester on each link (Recife-EOC
 Specification, Link test).
 
+Spare cells
+===========
+
+Both levels carry spare cells for changes in metal only, with every cell layer of the
+release kept (Recife-EOC Specification, Spare cells). A group holds two OR2, two AND2, a
+NAND2, a NOR2, an XOR2, a MUX2, two inverters, an A21OI, a BUF2, a delay cell
+(``dlygate4sd3_1``), a scan flip-flop (``sdfrbpq_1``), a clock gate (``slgcp_1``), a tie-high
+cell with its output open and four tie-low cells that hold every input low. Groups stand
+at most 240 um from every logic cell of their level. ``LEVEL_spare_cells.tsv`` lists them,
+and a change picks a group from it by place.
+
+- A spare input is freed by cutting it from its group's tie net, and an output is open.
+- The flip-flop is held in reset with its clock tied low. It needs a clock leaf with
+  room (the Liberty's fanout limit is eight) or the group's BUF2 as a new leaf on a tree
+  net, and its reset from the reset net of its domain or the group's tie-high cell.
+- A spare clock gate at the top also needs a leaf buffer behind it, as the gates of the
+  tree have, and its clock from the gates' tap of its side.
+- Hold misses that the change makes are mended with the group's delay cell.
+- A spare that a change uses leaves the spare report, and a used flip-flop may be
+  stitched into a scan chain with a new chain report.
+- A change inside the quadrant applies to all four quadrants, since they are one layout.
+- New wires can break the antenna rule and no diode can be added: route long ones with a
+  jump to a higher layer near the gate.
+
+Sign-off's ``[frozen]`` keep of ``base_layers`` holds such a change to the same cells in
+the same places, fill included.
+
 Left to chip assembly
 =====================
 
@@ -220,4 +247,8 @@ Left to chip assembly
 - Antennas on the chip's nets to the block's pins: the LEF carries each pin's antenna
   data for the chip's router. Inside the block, nets across the quadrants' edges were
   checked with a strict copy of the kit's antenna deck (no marker).
-- Decoupling: the block holds filler cells without decap.
+- Decoupling: from release 1.3 the fill of both levels takes the kit's decap cells
+  (``sg13g2_decap_8`` and ``sg13g2_decap_4``) wherever the routed Metal1 leaves room, with
+  one- and two-site fillers in the rest (run record "Decap cells and the kit's DRC"); their
+  leakage is in the power figures. Decoupling for the pads and the rest of the die is chip
+  assembly's.

@@ -667,8 +667,10 @@ def check_rows(report, top, lef, sizes, halo, listed):
     band = top.die[1] + BOTTOM_BAND_UM
     bottom = [stretch for stretch in found if stretch[5] <= band + 1e-6]
     if bottom:
+        bottom_over = sum(1 for stretch in separate(stretch for stretch in bottom if stretch[0] > ROW_STRETCH_MAX))
         report.result("rows", bottom[0][0] <= ROW_STRETCH_MAX, f"recife_eoc bottom {BOTTOM_BAND_UM:g} um fullest stretch: "
-                      f"{stretch_text(bottom[0], cells)} (at most {ROW_STRETCH_MAX:.1%})")
+                      f"{stretch_text(bottom[0], cells)} (at most {ROW_STRETCH_MAX:.1%}, {bottom_over} separate stretches "
+                      f"above)")
     else:
         report.note("rows", f"recife_eoc: no row within the bottom {BOTTOM_BAND_UM:g} um")
     for rank, stretch in zip(range(1, listed + 1), separate(found)):
