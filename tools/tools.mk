@@ -20,7 +20,7 @@ count_cells = python3 tools/cell_counts.py $(1) > $(2)
 
 # the lines of a log that tell its outcome, for the summary after each stage
 SYNTH_SUMMARY := '^cells|^registers|^area|FLOW-04[0-2]'
-PNR_SUMMARY := 'wns max|tns max|worst slack|SCAN-SKIPPED|Design area|GRT-9010|route violations|ANT-0002|clk tap|eco:'
+PNR_SUMMARY := 'wns max|tns max|worst slack|SCAN-SKIPPED|Design area|GRT-9010|global route: |route violations|ANT-0002|clk tap|eco:'
 
 # $(call simulate,file list,bench top,log,plusargs): four-state simulation of a bench
 simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1
