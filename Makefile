@@ -138,7 +138,7 @@ $(BUILD)/$(1)/10_fill.inputs: $(BUILD)/$(1)/9_detail_route.odb FORCE
 	$$(call inputs,$(BUILD)/$(1)/9_detail_route.def $(2) flow/common.tcl flow/fill.tcl,$(THREADS))
 
 $(BUILD)/$(1)/11_eco.inputs: $(BUILD)/$(1)/10_fill.odb FORCE
-	$$(call inputs,$(BUILD)/$(1)/10_fill.def $(2) flow/common.tcl flow/eco.tcl $$(wildcard flow/$(1)/wires.tcl),$(THREADS))
+	$$(call inputs,$(BUILD)/$(1)/10_fill.def $(2) flow/common.tcl flow/eco.tcl scripts/reset_choice.py $$(wildcard flow/$(1)/wires.tcl),$(THREADS))
 
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.inputs
 	$$(call run_stage,$(1),flow/cts.tcl,7_cts)
@@ -294,7 +294,7 @@ signoff: flow
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: fill-trial signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
+.PHONY: fill-trial compare-pins signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
 ci: check-model check-function check-mutants flow check-early check-layout check-floorplan flat-timing xprop equivalence
 
@@ -345,6 +345,16 @@ fill-trial: $(BUILD)/$(QUADRANT)/final/final.gds
 	klayout -zz -r scripts/fill_trial.py -rd input=$< -rd output=$(BUILD)/fill_trial/$(QUADRANT).gds \
 	  -rd macros=RM_IHPSG13 > $(BUILD)/fill_trial/$(QUADRANT).log 2>&1 || { tail -20 $(BUILD)/fill_trial/$(QUADRANT).log; exit 1; }
 	@$(call verdict,$(BUILD)/fill_trial/$(QUADRANT).log,^FILL TRIAL|^[A-Za-z0-9]+ +[0-9]|^layer|^room,fill trial)
+
+# pin sections of both levels' hand-off LEFs against an earlier release's views (outside the flow
+# and CI): PINS_REFERENCE names a build folder of that release, whose top views are those of
+# recife_eoc_eco for release 1.2 and of recife_eoc otherwise
+PINS_REFERENCE ?=
+compare-pins: views-quadrant views-top
+	@test -n "$(PINS_REFERENCE)" || { echo "COMPARE PINS FAIL: set PINS_REFERENCE to a build folder"; exit 1; }
+	python3 scripts/pin_sections.py $(PINS_REFERENCE)/$(QUADRANT)/views/$(QUADRANT).lef $(VIEWS)/$(QUADRANT).lef
+	python3 scripts/pin_sections.py $(firstword $(wildcard $(PINS_REFERENCE)/$(TOP)_eco/views/$(TOP).lef) \
+	  $(PINS_REFERENCE)/$(TOP)/views/$(TOP).lef) $(TOP_VIEWS)/$(TOP).lef
 
 FORCE:
 

@@ -112,13 +112,14 @@ proc worst_hold {} {
   return $worst
 }
 
-proc repair_hold {margin} {
-  repair_timing -hold -hold_margin $margin
+# A setup margin keeps hold cells off paths whose setup slack would fall below it.
+proc repair_hold {margin {setup_margin 0.0}} {
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   set held [scan_held_ports]
   if {[llength $held] > 0} {
     set_case_analysis 1 $held
     puts "shift mode: worst hold [format %.3f [sta::worst_slack -min]] ns before repair"
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     set_case_analysis 0 $held
   }
 }

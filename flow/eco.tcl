@@ -19,12 +19,113 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Synthesis may build the scan bypass of a reset synchronizer (scan_mode ? raw reset : second
+# stage) of gates with a consensus term, through which the raw reset reaches the clear pin of
+# every register of its domain in functional mode; sign-off's reset crossing check takes only a
+# raw reset that reaches the synchronizer alone. scripts/reset_choice.py finds those gates in the
+# routed netlist and writes the edit: one multiplexer cell in their place, with an inverter where
+# their loads read the complement. The cells around keep their places.
+proc rebuild_reset_choices {} {
+  global results reports kit cell_corner
+  set block [ord::get_db_block]
+  set netlist $results/11_eco_reset_choice.v
+  set plan $reports/reset_choice.tsv
+  write_verilog $netlist
+  puts [exec python3 $::env(FLOW_ROOT)/scripts/reset_choice.py $netlist $plan --plan \
+    --liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner(slow).lib]
+  file delete $netlist
+  set input [open $plan]
+  set rows [split [string trim [read $input]] "\n"]
+  close $input
+  set removals {}
+  foreach row $rows {
+    lassign [split $row "\t"] kind prefix name
+    if {$kind eq "remove"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "reset choice: no instance $name"
+      }
+      lappend removals $inst
+    }
+  }
+  foreach row $rows {
+    set fields [split $row "\t"]
+    lassign $fields kind prefix
+    switch $kind {
+      keep - remove {}
+      mux {
+        set pins {}
+        foreach pin {A0 A1 S} name [lrange $fields 2 4] {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "reset choice: no net $name"
+          }
+          dict set pins $pin $net
+        }
+        lassign [[lindex $removals 0] getLocation] x y
+        set mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] $prefix.bypass_mux]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] $prefix.bypass_inv]
+        set target(choice) [odb::dbNet_create $block $prefix.bypass_choice]
+        set target(inverse) [odb::dbNet_create $block $prefix.bypass_choice_n]
+        dict for {pin net} $pins {
+          [$mux findITerm $pin] connect $net
+        }
+        [$mux findITerm X] connect $target(choice)
+        [$inverter findITerm A] connect $target(choice)
+        [$inverter findITerm Y] connect $target(inverse)
+        foreach inst [list $mux $inverter] {
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+        }
+      }
+      choice - inverse {
+        set net [$block findNet [lindex $fields 2]]
+        if {$net eq "NULL"} {
+          error "reset choice: no net [lindex $fields 2]"
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getInst] ni $removals} {
+            $iterm disconnect
+            $iterm connect $target($kind)
+          }
+        }
+      }
+      default {
+        error "reset choice: unread line '$row' in $plan"
+      }
+    }
+  }
+  set nets {}
+  foreach inst $removals {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  set emptied 0
+  foreach net [lsort -unique $nets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr emptied
+    }
+  }
+  puts "reset choice: [llength $removals] gates removed, $emptied nets emptied"
+}
+if {$::level eq "recife_eoc"} {
+  rebuild_reset_choices
+}
 repair_electrical
 # A setup repair that ends short strips long rebuffer chains, which leaves their loads on
 # one driver: slew and load are repaired again after it. The top keeps 0.1 ns of setup and
 # 0.05 ns of hold in hand on the extracted wires, so that sign-off reads at least the slack
 # of the release before (+0.231 ns and +0.071 ns), where the first layouts of this release
-# read +0.181 ns and +0.056 ns.
+# read +0.181 ns and +0.056 ns. Hold targets of 0.07 and 0.08 ns raised sign-off's hold to
+# +0.075 and +0.110 ns but took its setup to +0.186 and +0.165 ns, so hold cells that repair
+# keeps off setup-critical paths still cost the input port paths to the west tap.
 set setup_target [expr {$::level eq "recife_eoc" ? 0.1 : 0.0}]
 if {[sta::worst_slack -max] < $setup_target} {
   repair_setup -few_cells -setup_margin $setup_target
@@ -34,7 +135,62 @@ if {[sta::worst_slack -max] < $setup_target} {
 # quadrant with 0.003 ns left kept it, and sign-off reads a few ps either way
 set hold_target [expr {$::level eq "recife_eoc" ? 0.05 : 0.03}]
 if {[worst_hold] < $hold_target} {
-  repair_hold $hold_target
+  repair_hold $hold_target $setup_target
+}
+
+# At the top, endpoints that keep less hold than release 1.2's +0.071 ns at sign-off, read here
+# with 4 ps added for the flow's lower reading, and that have setup slack to spare get one delay
+# cell at their data pin, in each mode. A repair to a higher margin pads hundreds of endpoints
+# and took sign-off's setup below release 1.2's (see above). The stages of a reset synchronizer
+# (eoc_reset_sync) are left joined directly: with a delay cell between them, sign-off's reset
+# crossing check no longer finds the synchronizer and traces rst_n on to every register.
+proc pad_hold_endpoints {target setup_spare} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set padded 0
+  set held [scan_held_ports]
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      if {[llength $held] == 0} {
+        continue
+      }
+      set_case_analysis 1 $held
+    }
+    foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $target] {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      set hold [get_property $end slack]
+      set setup [get_property $pin slack_max]
+      if {[get_ports -quiet $name] ne "" || $hold >= $target} {
+        continue
+      }
+      if {[string match *reset_sync.* $name]} {
+        puts [format "hold pad: %s left at %.3f ns, inside a reset synchronizer" $name $hold]
+        continue
+      }
+      if {$setup < $setup_spare} {
+        puts [format "hold pad: %s left at %.3f ns, setup %.3f ns" $name $hold $setup]
+        continue
+      }
+      set iterm [$block findITerm $name]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set location [[$iterm getInst] getLocation]
+        lassign $location x y
+      }
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name hold_pad_$padded \
+        -net_name hold_pad_$padded -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      puts [format "hold pad: %s at %.3f ns, setup %.3f ns, %s mode" $name $hold $setup $mode]
+      incr padded
+    }
+    if {$mode eq "shift"} {
+      set_case_analysis 0 $held
+    }
+  }
+  puts "hold pads: $padded"
+}
+if {$::level eq "recife_eoc"} {
+  pad_hold_endpoints 0.075 1.0
 }
 buffer_bare_ports
 set locked {}

@@ -17,8 +17,15 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # the last few overflowing edges need more rounds than the router's early end allows
-set route_options [list -congestion_iterations 100 -congestion_report_file $reports/8_global_route_congestion.rpt]
-global_route {*}$route_options
+set congestion_report $reports/8_global_route_congestion.rpt
+set route_options [list -congestion_iterations 100 -congestion_report_file $congestion_report]
+# The router writes the congestion report only when edges end over the adjusted capacity, so
+# an earlier run's report is deleted ahead of each route.
+proc route_globally {} {
+  file delete -force $::congestion_report
+  global_route {*}$::route_options
+}
+route_globally
 
 # Repair on the routes' parasitics and route the changed design again in full, which takes
 # seconds, until timing holds; a second route can lead a repaired net round an SRAM. Setup
@@ -40,8 +47,20 @@ for {set round 1} {$round <= 3} {incr round} {
   keep_off_quadrants
   ease_bottom_edge
   detailed_placement
-  global_route {*}$route_options
+  route_globally
   estimate_parasitics -global_routing
+}
+# the router's own count of edges is in the log above; the report lists the gcells
+if {[file exists $congestion_report]} {
+  set input [open $congestion_report]
+  set entries [regexp -all -line {^violation type: } [read $input]]
+  close $input
+  if {$entries == 0} {
+    error "unreadable congestion report $congestion_report"
+  }
+  puts "global route: gcell edges over the adjusted capacity remain, $entries gcells in $congestion_report"
+} else {
+  puts "global route: no congestion report, so no gcell edge over the adjusted capacity"
 }
 report_congestion_cuts $reports/8_global_route_cuts.rpt $congestion_cuts
 
