@@ -54,11 +54,11 @@
       "+test=random +seed=2",
       "+test=burst",
       "+test=ctx_overflow",
-      "+test=reset_clk",
+      "+test=reset_clk +pattern_cases=tests/cases/",
       "+test=reset_pclk",
       "+test=reset_both +seed=3",
       "+test=apb_clk_held",
-      "+test=enable_midtraffic",
+      "+test=enable_midtraffic +pattern_cases=tests/cases/",
       "+test=isolate_queued",
       "+test=bist +sram_fault=3,37,13,1 +sram_fault_from_ns=150000"
     ]

@@ -73,13 +73,36 @@ foreach quadrant $quadrants {
   read_spef -path [get_full_name $quadrant] $::env(CHECK_QUADRANT_SPEF)
 }
 
-# a quadrant read without its SPEF would leave some 40,000 drivers bare
-with_output_to_variable annotation report_parasitic_annotation
+# A quadrant read without its SPEF would leave some 40,000 drivers bare. The spare cells'
+# outputs are open and have no wires (16 a group, 5,152 in the block), so they are counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no parasitic annotation summary: $annotation"
 }
-if {$unannotated > 100} {
-  error "$unannotated drivers have no parasitics"
+set spare_outputs 0
+set listed 0
+set section 0
+foreach line [split $annotation "\n"] {
+  set pin [string trim $line]
+  if {[string match "Found *" $pin]} {
+    incr section
+    continue
+  }
+  if {$pin eq "" || $section != 1} {
+    continue
+  }
+  incr listed
+  if {[regexp {(^|/)spare_g\d+_} $pin]} {
+    incr spare_outputs
+  }
+}
+if {$listed != $unannotated} {
+  error "the annotation report lists $listed unannotated drivers and counts $unannotated"
+}
+set bare [expr {$unannotated - $spare_outputs}]
+puts "parasitics: $bare drivers without parasitics, and $spare_outputs open spare cell outputs"
+if {$bare > 100} {
+  error "$bare drivers have no parasitics"
 }
 
 # The report is also appended to by report_checks, so it is opened for appending and each
