@@ -120,13 +120,15 @@ if {$::level eq "recife_eoc"} {
 }
 repair_electrical
 # A setup repair that ends short strips long rebuffer chains, which leaves their loads on
-# one driver: slew and load are repaired again after it. The top keeps 0.1 ns of setup and
-# 0.05 ns of hold in hand on the extracted wires, so that sign-off reads at least the slack
-# of the release before (+0.231 ns and +0.071 ns), where the first layouts of this release
-# read +0.181 ns and +0.056 ns. Hold targets of 0.07 and 0.08 ns raised sign-off's hold to
-# +0.075 and +0.110 ns but took its setup to +0.186 and +0.165 ns, so hold cells that repair
-# keeps off setup-critical paths still cost the input port paths to the west tap.
-set setup_target [expr {$::level eq "recife_eoc" ? 0.1 : 0.0}]
+# one driver: slew and load are repaired again after it. The top aims at 0.25 ns of setup and
+# keeps 0.05 ns of hold in hand on the extracted wires, so that sign-off reads at least the
+# slack of the release before (+0.231 ns and +0.071 ns), where the first layouts of this
+# release read +0.181 ns and +0.056 ns. The flat check, on the kit's Liberty with its pin
+# capacitance ranges, reads the clamped mx_ready outputs 0.18 ns below this stage: with 0.1 ns
+# here it read -0.079 ns on mx_ready[10]. Hold targets of 0.07 and 0.08 ns raised sign-off's
+# hold to +0.075 and +0.110 ns but took its setup to +0.186 and +0.165 ns, so hold cells that
+# repair keeps off setup-critical paths still cost the input port paths to the west tap.
+set setup_target [expr {$::level eq "recife_eoc" ? 0.25 : 0.0}]
 if {[sta::worst_slack -max] < $setup_target} {
   repair_setup -few_cells -setup_margin $setup_target
   repair_electrical
