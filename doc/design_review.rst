@@ -18,8 +18,10 @@ interface, the RTL patch, the ECO script and its first layout) by a reviewer who
 part in it, with simulations of the patched RTL and timing runs of that layout, made
 before its sign-off. Cases 26 to 32 come from a review of the specification's Spare cells
 section and its section on the room along the bottom edge, with the scripts behind them, by
-a reviewer who had no part in the plan, on copies of the first layouts with spares. The last
-column names the test or run that shows each fix on the design.
+a reviewer who had no part in the plan, on copies of the first layouts with spares. Case 33
+is no review finding: sign-off's crossing check found it on the top of release 1.3 before its
+record run, and it stands here with its fix. The last column names the test or run that shows
+each fix on the design.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +344,20 @@ column names the test or run that shows each fix on the design.
      - The center's grid is sized from its figure without spares, and the run record gives
        both figures.
      - floorplan check ``utilization``
+   * - 33
+     - The top's synthesis built the scan bypass of the clk reset synchronizer
+       (``scan_mode ? rst_n : second_stage``) of gates with a consensus term
+       (``rst_n`` AND ``second_stage``), so that the choice cannot glitch. Through that term
+       ``rst_n`` reached the clear pin of 1,610 registers in ``func`` mode without passing the
+       synchronizer, and sign-off's reset crossing check failed. Release 1.2's netlist had a
+       multiplexer cell there.
+     - medium
+     - The final stage of the top replaces those gates by one ``sg13g2_mux2_1`` and an
+       inverter (``scripts/reset_choice.py`` finds the gates from the cells' Liberty
+       functions). The multiplexer can glitch only while ``scan_mode`` changes. The RTL is
+       unchanged; a multiplexer cell inside ``eoc_reset_sync`` would hold the structure from
+       synthesis on.
+     - sign-off ``crossings`` (``reset/rst_n``), ``equiv`` and ``rtl`` on the top
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the

@@ -651,7 +651,7 @@ def stretch_text(stretch, cells):
     occupancy, row, start, y, room, _ = stretch
     inside = [name for low, high, weight, name in cells.get(y, []) if low < start + ROW_WINDOW_UM and start < high]
     common = collections.Counter(prefix(name) for name in inside).most_common(3)
-    return (f"{row} x {start:.2f} to {start + ROW_WINDOW_UM:.2f} y {y:.2f}: {occupancy:.1%} of {room:.1f} um free, "
+    return (f"{row} x {start:.2f} to {start + ROW_WINDOW_UM:.2f} y {y:.2f}: {occupancy:.1%} used of {room:.1f} um of open sites, "
             f"{len(inside)} cells, mostly " + ", ".join(f"{name} ({count})" for name, count in common))
 
 
