@@ -65,6 +65,6 @@ output=$(python3 scripts/check_floorplan.py --levels recife_eoc --only rows --no
   --quadrant tests/cases/floorplan_bad/eoc_quadrant.def)
 status=$?
 echo "$output"
-[ $status -ne 0 ] && echo "$output" | grep -q "^FAIL rows: recife_eoc bottom 40 um fullest stretch: ROW_[0-8] x [0-9.]* to [0-9.]* y [0-9.]*: [0-9.]*% of" \
+[ $status -ne 0 ] && echo "$output" | grep -q "^FAIL rows: recife_eoc bottom 40 um fullest stretch: ROW_[0-8] x [0-9.]* to [0-9.]* y [0-9.]*: [0-9.]*% used of" \
   || { echo "floorplan_bad: full bottom rows not reported"; exit 1; }
 echo "floorplan_bad: failed as expected"
