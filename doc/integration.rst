@@ -129,15 +129,15 @@ each quadrant at the workload's power, which is 1.875% of the 2% allowed at 1.25
 that power (Recife-EOC Specification, Power grid and IR drop). The drop from the chip's
 supplies to the taps must therefore stay within 0.1% at the workload's power, which is
 0.125% at 1.25 times. At the workload's power (typical corner) each quadrant draws
-18.7 mW and the whole block 95.4 mW. The measured drops at that power, and their sums at 1.25
-times, are given below.
+19.0 mW and the whole block 95.9 mW (release 1.3). The measured drops at that power, and
+their sums at 1.25 times, are given below.
 
 =========  =========================  ==================  ====================
 rail       top, up to the quadrants   inside a quadrant   sum at 1.25 times
 =========  =========================  ==================  ====================
-VDD        0.222%                     none                0.28%
-VDD_Qn     0.065%                     0.026%              0.11%
-VSS        0.294%                     0.041%              0.42%
+VDD        0.190%                     none                0.24%
+VDD_Qn     0.066%                     0.042%              0.13%
+VSS        0.282%                     0.037%              0.40%
 =========  =========================  ==================  ====================
 
 The UPF has the five domains, a supply port for each tap net, and power states ON for

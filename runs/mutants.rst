@@ -1,6 +1,16 @@
 Surviving mutants of both levels
 ================================
 
+Release 1.3
+-----------
+
+The RTL and the testbench are those of release 1.2's patches, which the top's mutants of
+release 1.2 already ran on, and the testbench is locked for this release. The ``--record``
+runs of release 1.3 (run record "New base layouts of release 1.3") drew the same survivors:
+quadrant 18, 20, 109 and 111, top 9, 20, 94, 101 and 103, each with the reason given below.
+Caught: quadrant 28 of 30 (93.3%) and 18 of 20 in control logic (90.0%); top 28 of 30 (93.3%)
+and 17 of 20 (85.0%). No new test was written, since the testbench is locked.
+
 Release 1.2
 -----------
 

@@ -290,6 +290,70 @@ the router's checker after detailed routing. Area is the design area over the co
      - 0
      - center, 197 cells added
 
+   * - 1.3 vias, both levels
+     - recife_eoc
+     - GDS
+     - -0.447
+     - n/a
+     - +0.047
+     - 64 edges
+     - 0
+     - center
+   * - 1.3 vias, quadrant alone
+     - recife_eoc
+     - GDS
+     - -1.265
+     - n/a
+     - +0.052
+     - 88 edges
+     - 0
+     - center
+   * - 1.3 hold 0.08
+     - recife_eoc
+     - GDS, sign-off timing
+     - +0.066
+     - 0
+     - +0.093
+     - 77 edges
+     - 0
+     - center, 1,403 cells more
+   * - 1.3 hold 0.07
+     - recife_eoc
+     - GDS, sign-off timing
+     - +0.075
+     - 0
+     - +0.070
+     - 77 edges
+     - 0
+     - center
+   * - 1.3 bypass in synthesis
+     - recife_eoc
+     - global route failed
+     - n/a
+     - n/a
+     - n/a
+     - 146 and 440 gcells
+     - n/a
+     - center
+   * - base 1.3
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +1.173
+     - 0
+     - +0.065
+     - 4 edges
+     - 0
+     - 67%
+   * - base 1.3
+     - recife_eoc
+     - GDS, sign-off PASS
+     - +0.193
+     - 0
+     - +0.073
+     - 77 edges
+     - 0
+     - center 67.1%
+
 The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
 replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
 sign-off passed again at both levels with the same figures (``runs/signoff.csv`` unchanged then), the
@@ -322,6 +386,17 @@ The rows "power 1.1" are the clock-gated layouts of release 1.1 (commit 818515e,
 a8c28f5). Both levels passed whole sign-off with ``--record`` (quadrant setup +1.050 ns, top
 +0.224 ns; run record "Power recovery").
 
+The rows "1.3 ..." and "base 1.3" are the layouts of release 1.3 (run record "New base layouts of
+release 1.3"). "vias" narrowed the power grid's via stacks under the TopMetal1 straps: at both
+levels, and in the quadrant alone; the quadrant then left no edge over the adjusted capacity,
+but its clock insertion moved by 0.27 ns and the top's setup failed. "hold 0.08" and "hold 0.07"
+repaired the top's final stage to those hold margins: sign-off read setup +0.165 and +0.186 ns.
+"bypass in synthesis" rebuilt the reset bypass as one multiplexer in the synthesized netlist, and
+the new placement failed global route twice. "base 1.3" is the layout taken, with the reset
+bypass edited in the final stage, six hold pads and a setup aim of 0.25 ns at the top; both
+levels passed whole sign-off with ``--record``: quadrant setup +1.192 ns, hold +0.071 ns,
+18.95 mW; top setup +0.271 ns ``func`` and +1.950 ns ``shift``, hold +0.076 ns, 95.85 mW for the block (record commit 8993f47).
+
 Records
 -------
 
@@ -348,6 +423,9 @@ figures before and after, in the order of the runs:
 - "Release 1.1 from a clean checkout"
 - "Link test ECO"
 - "Release 1.2 from a clean checkout"
+- "Decap cells and the kit's DRC"
+- "New base layouts of release 1.3"
+- "Release 1.3 from a clean checkout"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants
