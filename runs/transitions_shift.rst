@@ -1,5 +1,5 @@
 Transitions, the flow's extraction and shift timing across the hierarchy
-=======================================================================
+========================================================================
 
 Both levels had passed whole sign-off on the layouts of commit 2763718, but with margins that
 the flow had not predicted, and with shift mode across the hierarchy untimed. This record gives

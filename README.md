@@ -11,6 +11,11 @@ Both levels carry spare cells for later changes in metal only.
 
 ![recife_eoc routed, spare groups marked](runs/recife_eoc_routed.png)
 
+![eoc_quadrant routed, spare groups marked](runs/eoc_quadrant_routed.png)
+
+`make flow` draws these pictures from the routed layouts, with each spare group in red, and
+the row density of the top's center (`runs/recife_eoc_row_density.png`).
+
 The documents are in `doc/`: the Recife-EOC Specification, the Recife-EOC Interface (every
 port and register), the Recife-EOC Integration Notes (hand-off views, outline and pins,
 supplies, clocks, spare cells, and what chip assembly does) and the Recife-EOC Design Review
