@@ -60,7 +60,6 @@ Own checks
   EQUIVALENCE eoc_quadrant PASS: exit 0 after 14 s
   EQUIVALENCE recife_eoc PASS: exit 0 after 7 s
   ANTENNA STRICT PASS: 0 markers in 31 rule categories
-  ANTENNA STRICT PASS: 0 markers in 31 rule categories
 
 Under ``--release`` the command leaves the kit's extra DRC rules out above 10,000 cells; they
 ran in the ``--record`` runs of both levels on the same GDS files (run record "New base
