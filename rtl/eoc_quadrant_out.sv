@@ -242,7 +242,8 @@ module eoc_quadrant_out #(
         index <= 3'd0;
       end
       DRAIN_START: begin
-        if (current_count[0] == 4'd0) begin
+        // the first non-empty region is taken together with the start word
+        if (credit && (current_count[0] == 4'd0)) begin
           region <= next_region;
         end
       end
