@@ -26,6 +26,8 @@ module eoc_bist_collar (
   logic        read_issued;
   logic        read_stage_1;
   logic        read_stage_2;
+  logic        func_read_stage_1;
+  logic        func_read_stage_2;
   logic        bist_read_stage_1;
   logic        bist_read_stage_2;
   logic        bist_read_stage_3;
@@ -61,11 +63,15 @@ module eoc_bist_collar (
     .rdata (sram_rdata)
   );
 
-  // read tracking, every edge: one-bit stages and the pattern beside them
+  // read tracking, every edge: one-bit stages and the pattern beside them.
+  // rdata_valid follows functional reads only, so that march reads still in
+  // the pipe when BIST leaves force never reach the functional side.
   always_ff @(posedge clk) begin
     read_stage_1 <= read_issued;
     read_stage_2 <= read_stage_1;
-    rdata_valid <= read_stage_2;
+    func_read_stage_1 <= ~bist_active & func_enable & ~func_write;
+    func_read_stage_2 <= func_read_stage_1;
+    rdata_valid <= func_read_stage_2;
     bist_read_stage_1 <= bist_active & bist_read & ~bist_write;
     bist_read_stage_2 <= bist_read_stage_1;
     bist_read_stage_3 <= bist_read_stage_2;
@@ -108,5 +114,11 @@ module eoc_bist_collar (
 
   capture_after_read: assert property (@(posedge clk) !read_stage_1 |=> !read_stage_2)
     else $error("eoc_bist_collar: capture register loaded without a read two cycles earlier");
+
+  func_read_tracked: assert property (@(posedge clk) !(~bist_active & func_enable & ~func_write) |=> !func_read_stage_1)
+    else $error("eoc_bist_collar: functional read tracking set without a functional read");
+
+  valid_after_func_read: assert property (@(posedge clk) !func_read_stage_2 |=> !rdata_valid)
+    else $error("eoc_bist_collar: read data valid without a functional read three cycles earlier");
 
 endmodule
