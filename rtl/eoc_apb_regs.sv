@@ -208,31 +208,36 @@ module eoc_apb_regs #(
     end
   end
 
-  // The held word has no reset, so it stays stable while a reset takes
-  // the request down and the clk side may still be sampling it.
+  // The held word has no reset and loads only while neither the request nor the
+  // synchronized acknowledge is up.
   always_ff @(posedge pclk) begin
     if (!settings_request && !settings_ack_pclk) begin
       settings_hold <= settings;
     end
   end
 
+  // The three synchronizers into pclk have no reset: they follow the clk side through a
+  // reset of the pclk domain alone, so that the pclk side neither reloads a held word that
+  // the clk side may still be taking nor takes a running clk domain as stopped. The clk
+  // side clears all three levels in its own reset, and the pclk domain's reset lasts two
+  // pclk edges at least, so they hold the clk side's state when the pclk domain leaves reset.
   eoc_sync u_settings_ack_sync (
     .clk  (pclk),
-    .rst_n(pclk_rst_n),
+    .rst_n(1'b1),
     .d    (settings_ack),
     .q    (settings_ack_pclk)
   );
 
   eoc_sync u_status_ack_sync (
     .clk  (pclk),
-    .rst_n(pclk_rst_n),
+    .rst_n(1'b1),
     .d    (status_ack),
     .q    (status_ack_pclk)
   );
 
   eoc_sync u_clk_running_sync (
     .clk  (pclk),
-    .rst_n(pclk_rst_n),
+    .rst_n(1'b1),
     .d    (clk_running),
     .q    (clk_running_pclk)
   );
@@ -313,9 +318,11 @@ module eoc_apb_regs #(
     end
   end
 
+  // status_hold has no reset and takes no clock in reset, so it keeps the acknowledged
+  // word while a reset of the clk domain takes the acknowledge down.
   eoc_clock_gate u_status_gate (
     .clk        (clk),
-    .enable     (~clk_rst_n | (status_request_clk & ~status_ack)),
+    .enable     (status_request_clk & ~status_ack),
     .test_enable(scan_en),
     .gated_clk  (status_clock)
   );
