@@ -32,10 +32,11 @@ foreach quadrant {0 1 2 3} {
     -state OFF {-supply_expr {power == `{OFF} && ground == `{FULL_ON, 0.0}}}
 }
 
-# Isolation is built into the RTL: eoc_clamp (u_clamp_0 to u_clamp_3) in the always-on top ANDs
-# every quadrant output with the inverse of its isolation enable, which the reset controller
-# registers from the register block and which resets to isolated. In scan mode the clamps pass,
-# so scan needs every rail on.
+# Isolation is built into the RTL. Each clamp (u_clamp_0 to u_clamp_3) in the always-on top
+# ANDs every quadrant output with its own enable, which is low while the quadrant is isolated:
+# enable = ~isolated | scan_mode, where isolated is the clamp's own register, loaded one clk
+# cycle after the reset controller's isolation[q] and reset to isolated. scan_mode forces the
+# enable high and the clamps open, so scan needs every rail on.
 foreach quadrant {0 1 2 3} {
   set clamps {}
   for {set bit 0} {$bit < 46} {incr bit} {
@@ -43,7 +44,7 @@ foreach quadrant {0 1 2 3} {
   }
   set_isolation ISO_Q$quadrant -domain PD_Q$quadrant -applies_to outputs \
     -isolation_supply SS_TOP -clamp_value 0 \
-    -isolation_signal "isolation\[$quadrant\]" -isolation_sense high \
+    -isolation_signal "u_clamp_$quadrant/enable" -isolation_sense low \
     -location parent -instance $clamps
 }
 
