@@ -296,7 +296,7 @@ model:
 
 .PHONY: fill-trial compare-pins signoff model ci check-model check-function check-mutants check-early check-layout check-floorplan xprop
 
-ci: check-model check-function check-mutants flow check-early check-layout check-floorplan flat-timing xprop equivalence
+ci: check-model check-function check-mutants flow check-early check-layout check-floorplan flat-timing xprop equivalence upf-isolation
 
 check-model:
 	python3 model/gen_cases.py --check
@@ -373,10 +373,10 @@ LIBERTY_CELLS := $(OWN)/cells/sg13g2_cells.v
 NETLIST_MODELS := $(LIBERTY_CELLS) tests/netlist/sg13g2_slgcp_1.v tb/models/$(SRAM).sv
 BIST_PLUSARGS = $(shell python3 -c 'import json; print(next(p for p in json.load(open("designs/$(TOP).json"))["bench"]["plusargs"] if p.startswith("+test=bist")))')
 
-.PHONY: own-checks flat-timing scan-shift netlist-bist netlist-xprop equivalence equivalence-quadrant equivalence-top \
+.PHONY: upf-isolation own-checks flat-timing scan-shift netlist-bist netlist-xprop equivalence equivalence-quadrant equivalence-top \
   antenna-strict own-checks-bad
 
-own-checks: flat-timing scan-shift netlist-bist netlist-xprop equivalence antenna-strict
+own-checks: flat-timing scan-shift netlist-bist netlist-xprop equivalence antenna-strict upf-isolation
 
 # $(call verdict,log,result lines,name): prints the result lines; a log without them fails
 verdict = grep -E '$(2)' $(1) || { echo "$(3) FAIL: no result in $(1)"; tail -5 $(1); exit 1; }
@@ -514,6 +514,15 @@ antenna-strict: $(ANTENNA_GDS) scripts/antenna_verdict.py
 	  || { echo "ANTENNA STRICT FAIL: the deck stopped"; tail -5 $(OWN)/antenna/$(ANTENNA_TOP).log; exit 1; }
 	@python3 scripts/antenna_verdict.py $(OWN)/antenna/$(ANTENNA_TOP).lyrdb $(OWN)/antenna/$(ANTENNA_TOP).log
 
+# the UPF's isolation signal and sense against the clamps' enable in the RTL and in the routed
+# netlist, evaluated through the kit's cell functions
+UPF_FILE := upf/$(TOP).upf
+upf-isolation: $(TOP_NETLIST) FORCE
+	@mkdir -p $(OWN)/upf
+	@python3 scripts/upf_isolation.py --upf $(UPF_FILE) --rtl rtl --netlist $(TOP_NETLIST) \
+	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib > $(OWN)/upf/isolation.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(OWN)/upf/isolation.log; tail -1 $(OWN)/upf/isolation.log; exit $$status
+
 # Flow slack of the routed top against sign-off's reports on the same layout, on sign-off's 20
 # worst endpoints (setup at the slow corner in both modes, hold at the fast one), one session
 # each. It needs the reports of a sign-off run, which own-checks does not make, so it stands apart.
@@ -563,4 +572,6 @@ own-checks-bad: $(LIBERTY_CELLS) FORCE
 	$(call expect_failure,swap,equivalence-quadrant OWN=$(BAD)/swap QUADRANT_NETLIST=$(BAD)/swap.v,EQUIVALENCE $(QUADRANT) FAIL: exit 1)
 	@klayout -zz -r scripts/antenna_bad.py -rd output=$(BAD)/antenna.gds > $(BAD)/antenna_gds.log 2>&1 || { tail -5 $(BAD)/antenna_gds.log; exit 1; }
 	$(call expect_failure,antenna,antenna-strict OWN=$(BAD)/antenna ANTENNA_GDS=$(BAD)/antenna.gds ANTENNA_TOP=antenna_bad,^ANTENNA STRICT FAIL: [0-9]+ markers)
+	@sed -e 's|u_clamp_$$quadrant/enable|isolation\\[$$quadrant\\]|' -e 's/-isolation_sense low/-isolation_sense high/' $(UPF_FILE) > $(BAD)/isolation.upf
+	$(call expect_failure,upf,upf-isolation OWN=$(BAD)/upf UPF_FILE=$(BAD)/isolation.upf,^UPF ISOLATION FAIL)
 	$(call expect_failure,correlation,$(BAD)/correlation/func_setup.check OWN=$(BAD) CORRELATE_SIGNOFF=$(BAD)/no_signoff,^CORRELATION func setup FAIL: no sign-off report)
