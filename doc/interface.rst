@@ -165,7 +165,9 @@ on ``mx_valid``. A matrix that offers a hit keeps ``mx_valid[g]`` and the data s
 until the hit is taken. ``mx_ready[g]`` is high in cycle t when the region is running
 and no hit was taken on g in cycle t-1. A region therefore takes at most one hit every
 two cycles. A region is running when its quadrant is out of reset, the design is aligned
-and neither BIST nor the link test is in force.
+and neither BIST nor the link test is in force. When BIST or the link test comes into
+force, ``mx_ready`` is low from the fourth cycle after, and a hit taken before then is
+lost with the quadrant's buffer.
 
 Local region r of quadrant q is global region 4q+r for Q0 and Q1 and 4q+3-r for the
 mirrored Q2 and Q3. The hit is stamped with the crossing of the cycle in which it is
@@ -216,14 +218,14 @@ APB port
 The APB port follows the APB protocol with ``apb_pready`` and ``apb_pslverr``. Each
 access is a full 32-bit word. A write, or a read of a register below 0x40, ends in its
 first access cycle (no wait state). A status read (0x40 to 0x50) waits for the clk
-side and ends within 64 access cycles. ``apb_prdata`` is valid only in the last cycle
-of a read that ends without error.
+side and ends within 65 access cycles (64 wait states). ``apb_prdata`` is valid only in
+the last cycle of a read that ends without error.
 
 An access ends with ``apb_pslverr`` and changes nothing when its address is unmapped,
 when ``apb_paddr[1:0]`` is not 0, when it writes a read-only register, or when the
-written value is illegal. Such an access takes no wait state. A status read also ends
-with ``apb_pslverr`` on timeout and while the clk domain is in reset. While the pclk
-domain is in reset ``apb_pready`` is low.
+written value is illegal. Such an access takes no wait state. Besides these cases, a
+status read ends with ``apb_pslverr`` only on timeout and while the clk domain is in
+reset. While the pclk domain is in reset ``apb_pready`` is low.
 
 Quadrant ports
 ==============
@@ -374,9 +376,14 @@ at that ``bx_count`` - 1 - ``cfg_latency``, mod 4096. ``cfg_latency`` and ``cfg_
 change only at a crossing boundary and never within 8 cycles after a trigger. A hit at
 the ``mx_*`` pins in cycle t is stamped with C(t). BIST operations at the pins in cycle
 y act at the region stage in cycle y+2.
-While ``rst_n`` is low the quadrant drives ``out_valid``
-and ``mx_ready`` low and clears its pointers, index tables, contexts and queues. The
-sticky pass flags are not cleared while ``bist_active`` is high.
+
+From the second cycle after ``rst_n`` falls at its pins, the quadrant drives
+``out_valid`` and ``mx_ready`` low, and both can be high before then. While ``rst_n`` is
+low the quadrant clears its pointers, index tables, contexts and queues. The sticky
+pass flags are not cleared while ``bist_active`` is high. After a release the top sends
+the quadrant only triggers whose window starts late enough for the presence rule of
+the Recife-EOC Specification, Matching, and the quadrant's answer to a trigger with an
+earlier window is not specified.
 
 Quadrant stream
 ---------------
@@ -395,8 +402,9 @@ trigger order.
 Registers
 =========
 
-The registers are 32-bit words at byte addresses on the APB port. Fields not listed
-read as 0 and are ignored on write. Reads have no side effects.
+The registers are 32-bit words at byte addresses on the APB port. Bits outside the
+listed fields read as 0 and are ignored on write, except where the legal values below
+are given for the whole written word. Reads have no side effects.
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +424,14 @@ read as 0 and are ignored on write. Reads have no side effects.
      - ``LATENCY``
      - RW
      - 40
-     - [6:0] latency L in crossings, legal 8 to 128 - 8 - 8 ``N_CONTEXTS`` (72 at
-       six contexts)
+     - [6:0] latency L in crossings, legal when the whole written word is 8 to
+       128 - 8 - 8 ``N_CONTEXTS`` (72 at six contexts), so 0x128 is refused
    * - 0x08
      - ``WINDOW``
      - RW
      - 4
-     - [2:0] window W in crossings, legal 1 to 4
+     - [2:0] window W in crossings, legal when the whole written word is 1 to 4, so
+       0x8000_0004 is refused
    * - 0x0C
      - ``QUAD_ISOLATE``
      - RW
@@ -437,7 +446,8 @@ read as 0 and are ignored on write. Reads have no side effects.
      - ``LINK_ENABLE``
      - RW
      - 0xF
-     - [3:0] bit n = 1: link n enabled, 0 is refused
+     - [3:0] bit n = 1: link n enabled, 0 in [3:0] is refused (0x10 is refused and 0x13
+       is taken as 3)
    * - 0x18
      - ``BIST_CTRL``
      - RW
@@ -505,7 +515,8 @@ mask of the queued triggers that were sent to it. ``QUAD_ISOLATE`` is the settin
 the board's rail control relies on, and ``QUAD_RESET`` restarts a quadrant without
 changing it. When both bits of a quadrant are cleared, its reset is released, it
 raises ``mx_ready`` within 32 ``clk`` cycles, and it is counted present from the
-first trigger whose window starts after the crossing in which its release took effect.
+first trigger for which it is present-eligible (see the Recife-EOC Specification,
+Matching).
 
 BIST
 ----
@@ -517,11 +528,13 @@ run when the value arrives on the clk side. The pass flags are captured and ``ST
 shows done about 6,200 ``clk`` cycles later, and always within 16,384 cycles (see the
 Recife-EOC Specification, Memory BIST). The all-passed bit
 of ``STATUS`` is set when the run is done and all 20 flags of ``BIST_PASS`` are set.
-BIST stays in force until software writes ``BIST_CTRL.run`` = 0.
+BIST stays in force until software writes ``BIST_CTRL.run`` = 0. A run needs no
+alignment, and alignment during a run does not change its result.
 
 Done, all passed and ``BIST_PASS`` are cleared when a run starts and keep their values
 from the end of a run until the next run starts, also after ``BIST_CTRL.run`` is
-cleared. Clearing the bit before done stops the run without a result. A reset of the
+cleared. Clearing the bit before done stops the run without a result, and
+``link_valid`` stays low until the first frame of a later trigger. A reset of the
 clk domain clears them, and if the bit is still 1 a new run starts once the settings
 arrive again.
 
@@ -550,15 +563,17 @@ and the scans of the contexts in one region therefore end in trigger order.
 BIST against traffic
 --------------------
 
-While BIST is in force, every quadrant is held in reset, its ``mx_ready`` is low and
-the matrix holds its hits. Each trigger is lost and counted. When BIST comes into
-force, the trigger queue, the frame builder, the receive FIFOs and the link path are
-emptied at once and stay empty until BIST leaves force. Triggers that were queued get
+While BIST is in force, every quadrant is held in reset and the matrix holds its hits.
+``mx_ready`` is low from the fourth cycle after BIST comes into force on the clk side,
+and a hit taken before then is lost with the quadrant's buffer. Each trigger is lost
+and counted. When BIST comes into force, the trigger queue, the frame builder, the
+receive FIFOs and the link path are emptied at once and stay empty until BIST leaves
+force. Triggers that were queued get
 no frame and are not counted as lost, and a frame that was being sent stops in the
 middle, with ``link_valid`` low from then on. Software therefore starts BIST with
 triggers stopped and the frames sent. The clamps stay as the isolation settings have
-them. After BIST, each quadrant is counted present again from the first trigger whose
-window starts after its release.
+them. After BIST, each quadrant is counted present again from the first trigger for
+which it is present-eligible (see the Recife-EOC Specification, Matching).
 
 Link test against traffic
 -------------------------
@@ -566,12 +581,14 @@ Link test against traffic
 The link test stops the traffic exactly as BIST does (see BIST against traffic): the
 quadrants are held in reset, the trigger queue, the frame builder, the receive FIFOs and
 the link path are emptied at once, and every trigger while the test is in force is lost
-and counted. From the cycle after the test comes into force ``link_valid`` is low until
-the next frame word boundary (slot 0), where the pattern starts, so a frame being sent
-stops in the middle and the rest of it is discarded. When the test leaves force, the
-last pattern word ends at the next frame word boundary, and frames start again from the
-first trigger after it, with each quadrant counted present from the first trigger whose
-window starts after its release. No link word carries both frame and pattern bits.
+and counted. ``mx_ready`` is low from the fourth cycle after the test comes into force,
+and a hit taken before then is lost. From the cycle after the test comes into force
+``link_valid`` is low until the next frame word boundary (slot 0), where the pattern
+starts, so a frame being sent stops in the middle and the rest of it is discarded.
+When the test leaves force, the last pattern word ends at the next frame word boundary,
+and frames start again from the first trigger after it, with each quadrant counted
+present from the first trigger for which it is present-eligible (see the Recife-EOC
+Specification, Matching). No link word carries both frame and pattern bits.
 
 * ``LINK_ENABLE`` changed during the test: a newly enabled link starts sending, and a
   disabled link stops, at the next frame word boundary. A link that joins sends the
@@ -635,9 +652,9 @@ A status read while the clk domain is in reset ends with ``apb_pslverr`` in its 
 access cycle. The pclk side sees the clk domain's reset through a two-stage
 synchronizer, from two ``pclk`` edges after the clk domain enters reset until two
 ``pclk`` edges after its first ``clk`` edge out of reset. A status read
-while ``clk`` is stopped ends with ``apb_pslverr`` at the timeout, in its 64th access
-cycle at the latest. A late answer from the clk side is discarded, and the read has
-no side effect in either case. Writes complete normally in both cases.
+while ``clk`` is stopped ends with ``apb_pslverr`` at the timeout, in its 65th access
+cycle (after 64 wait states). A late answer from the clk side is discarded, and the
+read has no side effect in either case. Writes complete normally in both cases.
 
 Access at a reset
 -----------------
@@ -696,5 +713,5 @@ Link enable changed during a frame
 ----------------------------------
 
 A frame is sent on the links enabled when its header enters the link path. A new
-``LINK_ENABLE`` value takes effect at the next frame. A write of 0 is refused with
-``apb_pslverr``.
+``LINK_ENABLE`` value takes effect at the next frame. A write with 0 in [3:0] is
+refused with ``apb_pslverr``.
