@@ -1118,6 +1118,28 @@ module recife_eoc_tb;
     for (int g = 0; g < REGIONS; g++) first_accept[g] = -1;
   endtask
 
+  // Stimulus as at the start of a run, for a part that follows another in the same run.
+  // The random state is seeded again, so that the part draws the same numbers whatever
+  // ran before it.
+  task automatic restart_stimulus();
+    traffic_on = 1'b0;
+    traffic_start = 64;
+    traffic_seed = 32'h0000_0BE7;
+    traffic_rate16 = 65536;
+    traffic_regions = 16'hFFFF;
+    pending_valid = '0;
+    trigger_period = 0;
+    check_hits = 1'b0;
+    allow_buffer_overflow = 1'b0;
+    ready_quiet = 1'b0;
+    double_pulse = 1'b0;
+    count_reset_at = -1;
+    latency_other = -1;
+    window_other = -1;
+    pattern_watch = 1'b0;
+    random_state = mix(32'(run_seed) ^ 32'h9E37_79B1);
+  endtask
+
   // both resets, settings, then the count reset; the caller starts traffic at t = 64 or later
   task automatic bring_up(input int latency, input int window, input logic [3:0] isolate,
                           input logic [3:0] quad_reset, input logic [3:0] links);
@@ -2943,6 +2965,256 @@ module recife_eoc_tb;
     drain_and_account("after the quadrant restarts");
   endtask
 
+  // Frames queue behind two links, so the receive FIFOs hold out_ready low and start
+  // words wait in the quadrants. Local region 0 of Q0 and Q1 is quiet in the first
+  // phase, because the drain must then find a later region while its start word waits.
+  task automatic test_stream_stall();
+    longint phase_end;
+    int first_frame;
+    logic [15:0] all_regions;
+    logic [15:0] without_first;
+    restart_stimulus();
+    bring_up(16, 2, 4'hC, 4'h0, 4'h3);
+    check_hits = 1'b1;
+    all_regions = 16'h00FF;
+    without_first = 16'h00EE;
+    traffic_seed = 32'h0000_57A1;
+    traffic_rate16 = 16384;
+    traffic_start = 64;
+    traffic_on = 1'b1;
+    wait_cycles(64 + 4 * (latency_now + 4));
+    first_frame = frames_total();
+
+    // random triggers, 12 to 35 cycles apart
+    for (int phase = 0; phase < 2; phase++) begin
+      traffic_regions = (phase == 0) ? without_first : all_regions;
+      phase_end = port_cycle() + 600;
+      while (port_cycle() < phase_end) begin
+        trigger_at.push_back(port_cycle() + 12 + next_random() % 24);
+        wait_cycles(int'(trigger_at[trigger_at.size() - 1] - port_cycle()));
+      end
+    end
+    traffic_regions = all_regions;
+    drain_and_account("frames queued behind two links");
+    note($sformatf("stream stall: %0d frames checked, %0d triggers lost", frames_total() - first_frame, lost_total));
+    if (lost_total == 0) fail("no trigger was lost, so the frames never queued");
+  endtask
+
+  // BIST_CTRL cleared before done: no result, and no word on the links
+  task automatic bist_abort(input int cycles);
+    logic [31:0] data;
+    int polls;
+    apb_write(ADDR_BIST_CTRL, 1);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (!data[2] && polls < 20);
+    if (!data[2]) fail($sformatf("STATUS %h: BIST not in force after BIST_CTRL was written", data));
+    ready_quiet = 1'b1;
+    wait_cycles(cycles);
+    apb_read(ADDR_STATUS, data);
+    if (data[1]) fail($sformatf("STATUS %h: BIST done %0d cycles into the run, before the abort", data, cycles));
+    apb_write(ADDR_BIST_CTRL, 0);
+    ready_quiet = 1'b0;
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[2] && polls < 20);
+    if (data !== 32'h1) fail($sformatf("STATUS %h after BIST was stopped %0d cycles into the run, aligned only expected", data, cycles));
+    expect_bist_pass($sformatf("after a run stopped at %0d cycles", cycles), 20'h0);
+
+    // the quadrants run again
+    polls = 0;
+    while (mx_ready !== 16'hFFFF && polls < 200) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (mx_ready !== 16'hFFFF) fail($sformatf("mx_ready %h after BIST was stopped", mx_ready));
+    wait_cycles(400);
+    note($sformatf("BIST stopped %0d cycles into the run", cycles));
+  endtask
+
+  // No trigger is sent before the traffic, so links_quiet holds link_valid low over
+  // every abort.
+  task automatic test_bist_abort();
+    logic [31:0] data;
+    int polls;
+    int first_frame;
+    int enabled_crossing;
+    restart_stimulus();
+    bring_up(16, 4, 4'h0, 4'h0, 4'hF);
+    bist_abort(900 + next_random() % 8);
+
+    // a whole run, then an abort clears its result
+    apb_write(ADDR_BIST_CTRL, 1);
+    #(1500.0);
+    ready_quiet = 1'b1;
+    polls = 0;
+    do begin
+      #(2000.0);
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 40);
+    if (data[3:0] != 4'hF) fail($sformatf("STATUS %h after a whole run that followed an aborted run", data));
+    expect_bist_pass("after a whole run", 20'hF_FFFF);
+    apb_write(ADDR_BIST_CTRL, 0);
+    ready_quiet = 1'b0;
+    #(1500.0);
+    wait_cycles(200);
+    bist_abort(2000 + next_random() % 8);
+    if (!links_quiet) fail("a trigger was sent before the traffic");
+
+    // traffic after the aborts
+    enabled_crossing = crossing_of(port_cycle());
+    check_hits = 1'b1;
+    traffic_start = port_cycle() + 8;
+    traffic_rate16 = 45000;
+    traffic_on = 1'b1;
+    first_frame = frames_total();
+    start_triggers(100, 4 * 30);
+    wait_cycles(4 * 30 + 900);
+    drain_and_account("after stopped BIST runs");
+    if (frames_total() - first_frame < 8) fail("too few frames after the stopped BIST runs");
+    expect_presence(first_frame, 4'hF, enabled_crossing + 10, 5);
+  endtask
+
+  // presetn is released after pclk edge 0 and the pclk domain runs from edge 2. The
+  // read's setup phase begins at edge start, and a read that begins once the domain
+  // runs must give its error in the second access cycle.
+  task automatic status_read_at_pclk_reset(input int start, input logic [11:0] address, input logic [31:0] value,
+                                           input bit clk_reset, input bit release_both, input bit error_expected);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    string what;
+    what = $sformatf("status read of %h from pclk edge %0d of the presetn release%s", address, start,
+                     clk_reset ? (release_both ? ", rst_n released with it" : ", rst_n held") : "");
+    @(posedge pclk);
+    #(DRIVE_NS + 2.3);
+    presetn = 1'b0;
+    if (clk_reset) begin
+      rst_n = 1'b0;
+      clk_reset_begin();
+    end
+    fork
+      begin
+        repeat (4) @(posedge pclk);
+        #(DRIVE_NS + 2.3);
+        presetn = 1'b1;
+        if (release_both) begin
+          rst_n = 1'b1;
+          clk_reset_release_cycle = clk_cycle;
+        end
+      end
+      begin
+        repeat (4 + start) @(posedge pclk);
+        #(DRIVE_NS);
+        apb_transfer(1'b0, address, 32'h0, data, error, waits, 1'b1);
+      end
+    join
+    if (error !== error_expected) begin
+      fail($sformatf("%s: pslverr %0d after %0d wait states, %0d expected", what, error, waits, error_expected));
+    end else if (!error && data !== value) begin
+      fail($sformatf("%s: reads %h, expected %h", what, data, value));
+    end else if (error && start >= 2 && waits != 1) begin
+      fail($sformatf("%s: pslverr after %0d wait states, in the second access cycle expected", what, waits));
+    end
+    note($sformatf("%s: pslverr %0d after %0d wait states", what, error, waits));
+  endtask
+
+  // status reads around a pclk reset
+  task automatic test_status_pclk_reset();
+    logic [31:0] triggers;
+    restart_stimulus();
+    bring_up(16, 4, 4'hF, 4'h0, 4'hF);
+    for (int k = 0; k < 3; k++) trigger_at.push_back(port_cycle() + 16 + 8 * k);
+    wait_frames(3, 400, "before the pclk resets");
+    apb_read(ADDR_TRIGGERS, triggers);
+    if (triggers !== 32'h3) fail($sformatf("TRIGGERS %h after 3 triggers", triggers));
+
+    // clk runs and stays aligned
+    for (int start = -3; start <= 3; start++) begin
+      status_read_at_pclk_reset(start, ADDR_STATUS, 32'h1, 1'b0, 1'b0, 1'b0);
+      status_read_at_pclk_reset(start, ADDR_TRIGGERS, triggers, 1'b0, 1'b0, 1'b0);
+    end
+
+    // both resets asserted together, rst_n held through the read
+    for (int start = -3; start <= 3; start++) begin
+      status_read_at_pclk_reset(start, (start % 2 == 0) ? ADDR_STATUS : ADDR_TRIGGERS, 32'h0, 1'b1, 1'b0, 1'b1);
+      release_clk_reset();
+    end
+
+    // both resets asserted and released together: the clk domain runs by the read
+    for (int start = -3; start <= 3; start++) begin
+      status_read_at_pclk_reset(start, (start % 2 == 0) ? ADDR_STATUS : ADDR_TRIGGERS, 32'h0, 1'b1, 1'b1, 1'b0);
+    end
+
+    // traffic with fresh settings
+    program_settings(16, 4, 4'h0, 4'h0, 4'hF);
+    #(1500.0);
+    expect_applied(applied_word(16, 4, 4'h0, 4'h0, 4'hF, 1'b0), "after the pclk resets");
+    quiet_regions = '0;
+    align();
+    check_hits = 1'b1;
+    traffic_on = 1'b1;
+    start_triggers(100, 64);
+    wait_cycles(64 + 600);
+    drain_and_account("after the pclk resets");
+  endtask
+
+  // rst_n falls 0 to 297 ns into a TRIGGERS read, in steps of 27 ns, which also move
+  // the fall by 2 ns against clk. One link and triggers on consecutive crossings
+  // overrun the queue, so both fields are nonzero.
+  task automatic test_status_clk_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int answered;
+    int refused;
+    realtime delay;
+    restart_stimulus();
+    bring_up(16, 4, 4'hF, 4'h0, 4'h1);
+    answered = 0;
+    refused = 0;
+    for (int step = 0; step <= 11; step++) begin
+      for (int k = 0; k < 20 + step % 7; k++) trigger_at.push_back(port_cycle() + 16 + 4 * k);
+      wait_cycles(16 + 4 * 27 + 16);
+      apb_read(ADDR_TRIGGERS, value);
+      if (value[11:0] == 12'h0 || value[31:16] == 16'h0 || value[15:12] != 4'h0
+          || int'(value[11:0]) + int'(value[31:16]) != triggers_sent) begin
+        fail($sformatf("TRIGGERS %h after %0d triggers on consecutive crossings", value, triggers_sent));
+      end
+
+      delay = 27.0 * real'(step);
+      @(posedge pclk);
+      #(DRIVE_NS);
+      fork
+        apb_transfer(1'b0, ADDR_TRIGGERS, 32'h0, data, error, waits, 1'b1);
+        begin
+          #(delay);
+          rst_n = 1'b0;
+          clk_reset_begin();
+        end
+      join
+      if (!error && data !== value) begin
+        fail($sformatf("TRIGGERS read with rst_n falling %0.1f ns after its start: %h, %h before the reset", delay, data, value));
+      end
+      if (error) refused++;
+      else answered++;
+
+      // restore once the settings have arrived, since the reset's link enable is all four
+      wait_cycles(8);
+      release_clk_reset();
+      #(16.0 * 2.0 * PCLK_HALF_NS);
+      align();
+    end
+    note($sformatf("status reads over a clk reset: %0d answered, %0d refused", answered, refused));
+    if (answered == 0 || refused == 0) fail("the clk resets never fell both before and after a status read took its answer");
+  endtask
+
   // watchdog
   initial begin
     realtime limit;
@@ -2981,6 +3253,7 @@ module recife_eoc_tb;
       "ctx_overflow": begin
         run_case("ctx_overflow");
         buffer_overflow_check();
+        test_stream_stall();
       end
       "reset_clk": begin
         test_reset_clk();
@@ -2989,14 +3262,24 @@ module recife_eoc_tb;
         test_link_test_frames();
         test_link_test_bist_end();
       end
-      "reset_pclk": test_reset_pclk();
+      "reset_pclk": begin
+        test_reset_pclk();
+        test_status_pclk_reset();
+      end
       "reset_both": test_reset_both();
-      "apb_clk_held": test_apb_clk_held();
+      "apb_clk_held": begin
+        test_apb_clk_held();
+        test_status_clk_reset();
+      end
+      // The BIST abort part is not added to the bist run, because the stuck bit planted
+      // there stays in the SRAM's model to the end of the run and would fail the part's
+      // whole BIST run and its traffic.
       "enable_midtraffic": begin
         test_enable_midtraffic();
         link_test_start();
         test_link_test();
         test_link_test_traffic();
+        test_bist_abort();
       end
       "isolate_queued": begin
         test_isolate_queued();
