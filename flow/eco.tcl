@@ -140,6 +140,45 @@ if {[worst_hold] < $hold_target} {
   repair_hold $hold_target $setup_target
 }
 
+# At the top, hold delay cells on a path that misses setup are swapped one at a time for
+# the next smaller delay cell, or a buffer, as long as the endpoint keeps 0.075 ns of hold and
+# the design its hold target in both modes. Hold repair at the tree and at global routing puts
+# them on the data pin that a short and a long path share: two of them took 0.8 ns from the
+# receive FIFO's head register, which missed setup by 0.067 ns with 0.28 ns of hold to spare.
+# Swaps on paths that only missed the aim of 0.25 ns moved the resized cells in legalization and
+# cost another path 0.4 ns after routing, so only paths that miss are touched.
+proc trim_hold_cells {setup_target hold_target} {
+  set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_target] {
+    set end [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst ne "NULL" && $inst ne "" && [dict exists $smaller [get_property $inst ref_name]]} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    foreach name [lsort -unique $cells] {
+      set old [get_property [get_cells $name] ref_name]
+      set setup [get_property $end slack_max]
+      replace_cell $name [dict get $smaller $old]
+      if {[get_property $end slack_min] < 0.075 || [get_property $end slack_max] <= $setup || [worst_hold] < $hold_target} {
+        replace_cell $name $old
+        continue
+      }
+      puts [format "hold cell trimmed: %s %s to %s, %s setup %.3f to %.3f ns, hold %.3f ns" $name $old \
+        [dict get $smaller $old] [get_full_name $end] $setup [get_property $end slack_max] [get_property $end slack_min]]
+      incr trimmed
+    }
+  }
+  puts "hold cells trimmed: $trimmed"
+}
+if {$::level eq "recife_eoc"} {
+  trim_hold_cells 0.0 $hold_target
+}
+
 # At the top, endpoints that keep less hold than release 1.2's +0.071 ns at sign-off, read here
 # with 4 ps added for the flow's lower reading, and that have setup slack to spare get one delay
 # cell at their data pin, in each mode. A repair to a higher margin pads hundreds of endpoints
@@ -193,6 +232,44 @@ proc pad_hold_endpoints {target setup_spare} {
 }
 if {$::level eq "recife_eoc"} {
   pad_hold_endpoints 0.075 1.0
+}
+
+# The stages of a reset synchronizer take no hold cell between them, so the second stage is
+# clocked from the first stage's leaf: on leaves of their own the pclk stages kept 0.067 ns of
+# hold at sign-off, below release 1.2's 0.071 ns. Both nets are routed again.
+proc share_reset_sync_leaves {} {
+  set block [ord::get_db_block]
+  foreach sync {u_reset_ctrl.u_clk_reset_sync u_reset_ctrl.u_pclk_reset_sync} {
+    set first ""
+    set second ""
+    foreach inst [$block getInsts] {
+      if {[string match $sync.first_stage* [$inst getName]]} {
+        set first $inst
+      } elseif {[string match $sync.second_stage* [$inst getName]]} {
+        set second $inst
+      }
+    }
+    if {$first eq "" || $second eq ""} {
+      error "reset synchronizer $sync not found"
+    }
+    set leaf [[$first findITerm CLK] getNet]
+    set pin [$second findITerm CLK]
+    set old [$pin getNet]
+    if {$old eq $leaf} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $leaf
+    foreach net [list $old $leaf] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "reset synchronizer $sync: second stage moved from clock net [$old getName] to [$leaf getName]"
+  }
+}
+if {$::level eq "recife_eoc"} {
+  share_reset_sync_leaves
 }
 buffer_bare_ports
 set locked {}

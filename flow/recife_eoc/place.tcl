@@ -1,7 +1,11 @@
 source $::env(FLOW_ROOT)/flow/common.tcl
 load_stage 3_pdn
 
-global_placement -timing_driven -density 0.8 -random_seed 1
+# The top's placement has two outcomes. In one the first routing estimate is over the target,
+# cells are inflated, and six timing-driven rounds pull receive FIFO 3 some 3 mm toward Q3,
+# after which setup misses by 1.8 ns and global routing fails. Seed 1 gives that outcome on
+# this netlist, seed 2 the other, as seed 1 did in release 1.3.
+global_placement -timing_driven -density 0.8 -random_seed 2
 
 # Global placement leaves some registers of the center's units over a quadrant or in a strip
 # beside the center, and legalization would put each in the nearest strip. A register within
@@ -26,16 +30,29 @@ set reach [expr {300 * $dbu}]
 set inside [expr {5 * $dbu}]
 set moved_in 0
 set moved_down 0
+set moved_edge 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match sg13g2_*df* [$master getName]] || [string match u_clamp_* [$inst getName]]} {
+  set name [$inst getName]
+  if {![string match sg13g2_*df* [$master getName]] || [string match u_clamp_* $name]} {
     continue
   }
   lassign [$inst getLocation] x y
+  set height [expr {min(max($y, $strip_bottom + $inside), $strip_top - $inside - [$master getHeight])}]
+
+  # A channel register of Q0 or Q3 deep in the center goes to the bottom strip at the center's
+  # edge on its quadrant's side, with the rest of its channel: from the middle of the center its
+  # path to the quadrant's pins runs over 4 mm.
+  if {[regexp {^u_channel_([03])\.} $name -> quadrant] && $x >= $center_left + $reach && $x < $center_right - $reach} {
+    set x [expr {$quadrant == 0 ? $center_left + $inside : $center_right - $inside - [$master getWidth]}]
+    $inst setLocation $x [expr {$strip_bottom / 2}]
+    incr moved_edge
+    continue
+  }
   if {$x >= $center_left && $x < $center_right} {
     continue
   }
-  set height [expr {min(max($y, $strip_bottom + $inside), $strip_top - $inside - [$master getHeight])}]
+
   if {$x < $center_left && $center_left - $x < $reach} {
     $inst setLocation [expr {2 * $center_left - $x + $inside}] $height
     incr moved_in
@@ -47,7 +64,7 @@ foreach inst [$block getInsts] {
     incr moved_down
   }
 }
-puts "registers moved into the center: $moved_in, from over the quadrants to the bottom strip: $moved_down"
+puts "registers moved into the center: $moved_in, from over the quadrants to the bottom strip: $moved_down, to the center's edge: $moved_edge"
 
 # A clamp gate that global placement left over a quadrant goes to the strip on the side of the
 # quadrant pin that it clamps, where placement left it along the strip. Legalization would
