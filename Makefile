@@ -402,10 +402,12 @@ $(OWN)/flat/%.check: FORCE
 	@$(call time_flat,$(call flat_settings,$*,$(TOP_NETLIST),$(QUADRANT_NETLIST),$(@D)/$*.rpt),$(@D)/$*.log); status=$$?; \
 	  $(call verdict,$(@D)/$*.log,^(FLAT TIMING|CLK SKEW),FLAT TIMING $*); exit $$status
 
-# cell models made from the kit's Liberty; the clock gate, which that leaves out, is modelled by hand
-$(LIBERTY_CELLS): $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# cell models made from the kit's Liberty, with clears and sets applied as levels at start; the
+# clock gate, which that leaves out, is modelled by hand
+$(LIBERTY_CELLS): $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib scripts/level_clear.py
 	@mkdir -p $(@D)
-	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(@D)/yosys.log 2>&1
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $(@D)/edge_cells.v' > $(@D)/yosys.log 2>&1
+	python3 scripts/level_clear.py $(@D)/edge_cells.v $@
 
 # scan shift through all 19 chains; chains 0 to 15 run through quadrant chains 0 to 3
 chain_lengths = $(shell awk -F'\t' 'FNR > 2 { count[$$1 " " $$2]++ } \
