@@ -20,8 +20,9 @@ before its sign-off. Cases 26 to 32 come from a review of the specification's Sp
 section and its section on the room along the bottom edge, with the scripts behind them, by
 a reviewer who had no part in the plan, on copies of the first layouts with spares. Case 33
 is no review finding: sign-off's crossing check found it on the top of release 1.3 before its
-record run, and it stands here with its fix. The last column names the test or run that shows
-each fix on the design.
+record run, and it stands here with its fix. Cases 34 to 38 come from simulations of release
+1.3 at its ports and from a reading of its clock and reset crossings against the documents.
+The last column names the test or run that shows each fix on the design.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +359,43 @@ each fix on the design.
        unchanged; a multiplexer cell inside ``eoc_reset_sync`` would hold the structure from
        synthesis on.
      - sign-off ``crossings`` (``reset/rst_n``), ``equiv`` and ``rtl`` on the top
+   * - 34
+     - Q0 and Q1 enabled, L = 40, W = 4, frames queued behind each other, so that the receive
+       FIFO holds ``out_ready`` low. A start word that waited for room in the quadrant's
+       output FIFO announced four hits and was followed by two, then by the next trigger's
+       start word, which the frame builder copied into the section as hits.
+     - high
+     - The drain's region register steps to the first non-empty region only together with
+       the start word, as it does between regions.
+     - bench run ctx_overflow (frames queued behind two links, a quiet region 0)
+   * - 35
+     - ``BIST_CTRL`` cleared 900 to 5,300 cycles into a run with no trigger sent: every
+       enabled link sent two or three words of march data with ``link_valid`` high.
+     - high
+     - The collars' read data valid follows functional reads only, so march reads still in
+       the operation pipe never reach the link serializer or a buffer controller.
+     - bench run enable_midtraffic (two cleared runs around a whole run)
+   * - 36
+     - A ``STATUS`` or ``TRIGGERS`` read in the first pclk cycles after a reset of the pclk
+       domain alone ended with ``apb_pslverr`` although ``clk`` ran.
+     - medium
+     - The synchronizers into the pclk domain have no reset and follow the clk side. A read
+       while the clk domain is in reset still ends with ``apb_pslverr`` in its second access
+       cycle.
+     - bench run reset_pclk (reads from each pclk edge around the reset)
+   * - 37
+     - ``rst_n`` falling 60 to 131 ns after the clk side acknowledged a ``TRIGGERS`` read: the
+       held status word took the reset state's word while the pclk side loaded it, and the
+       read ended with 0x00000000 and no error.
+     - medium
+     - The held status word takes no clock in reset.
+     - bench run apb_clk_held (``rst_n`` swept over a read)
+   * - 38
+     - The UPF named ``isolation[q]``, sense high, as the clamps' isolation signal, one cycle
+       ahead of the clamps' own register and without the scan-mode override.
+     - low
+     - The UPF names ``u_clamp_N/enable``, sense low.
+     - own check ``upf-isolation``
 
 The reviewers also worked through the following and found them sound: the two-cycle
 SRAM read capture (A_DOUT changes only on a read in the kit's model, and the

@@ -48,8 +48,11 @@ Hand-off views
    * - ``LEVEL_spare_cells.tsv``
      - every spare cell: instance, cell, lower-left x and y in um, group
 
-For the chip, only the ``recife_eoc`` views are needed; the quadrant's are inputs to the
-top, which is built from them. The views carry no dates or time stamps, and a build from a
+The ``recife_eoc`` views serve chip assembly, and the chip's timing can use its timing views
+as one cell. The top's netlist instantiates ``eoc_quadrant`` as a block, so gate-level
+simulation and netlist timing at chip level, memory BIST on the final netlist among them,
+also need the quadrant's netlist and parasitics (``eoc_quadrant.v`` and
+``eoc_quadrant_CORNER.spef``) beside the top's. The views carry no dates or time stamps, and a build from a
 clean checkout at the Makefile's eight threads gives every view byte for byte the same as
 any other such build of the same commit.
 
@@ -142,8 +145,11 @@ VSS        0.282%                     0.037%              0.40%
 
 The UPF has the five domains, a supply port for each tap net, and power states ON for
 the top and ON and OFF for each quadrant. The isolation is built into the RTL: every
-quadrant output to the top passes an AND clamp (``eoc_clamp``) in the always-on top,
-enabled from the register block. The enables reset to isolated. The board may remove a
+quadrant output to the top passes an AND clamp (``eoc_clamp``) in the always-on top. The
+UPF names each clamp's enable (``u_clamp_N/enable``, sense low) as its isolation signal. The
+enable is low while the clamp's own isolation register is set, one ``clk`` cycle after the
+register block's setting comes into force, and ``scan_mode`` forces it high. The isolation
+registers reset to isolated. The board may remove a
 quadrant's rail only after ``QUAD_ISOLATE[q]`` is 1 and ``APPLIED`` shows it in force,
 and software clears the bit only after the rail is back within its range (Recife-EOC
 Specification, Isolation and power sequence). Scan needs every rail on.
@@ -157,7 +163,7 @@ block, ``clk`` drives a trunk of equal lengths to the four quadrants and six tap
 the top's registers and clock gates, each balanced to the quadrants' insertion delay. Most
 registers of both levels are clocked through gates (Recife-EOC Specification, Clock gating
 and power). The top's timing views give the clock insertion delay from the ``clk`` pin; at
-the smallest input transition it is 3.39 to 4.02 ns at the slow corner and 1.49 to 1.77 ns at
+the smallest input transition it is 3.52 to 4.20 ns at the slow corner and 1.54 to 1.82 ns at
 the fast corner
 (``min_clock_tree_path`` and ``max_clock_tree_path``). A chip-level clock tree should
 balance the block's ``clk`` pin against the chip's own registers with these figures.
@@ -167,6 +173,11 @@ synchronizers inside the block. ``rst_n`` must stay low for at least 8 ``clk`` c
 with ``clk`` running, and ``presetn`` for at least 4 ``pclk`` cycles. After ``rst_n``
 the block takes no hit or trigger until the first ``ttc_count_reset``, which sets the
 crossing phase (Recife-EOC Interface, Trigger inputs).
+
+A gate-level simulation of the netlists needs cell models that apply an asynchronous clear as
+a level. Some of the register block's registers are clocked through gates that are shut while
+the pclk domain is in reset, so with models that take a clear only on its edge, and a reset
+that is low from time 0, they keep their start values.
 
 Port timing
 ===========
@@ -193,13 +204,13 @@ The block has 19 scan chains, none across a power domain or a clock:
      - flip-flops
    * - 0 to 15 (4q to 4q + 3 in quadrant q)
      - ``clk``
-     - 2,966 each, 2,967 for the last chain of each quadrant
+     - 2,968 each, 2,969 for the last chain of each quadrant
    * - 16 and 17
      - ``clk``
-     - 2,087 each
+     - 2,096 each
    * - 18
      - ``pclk``
-     - 93
+     - 95
 
 In ``shift`` mode both clocks run at 20 MHz with ``scan_en`` and ``scan_mode`` at 1;
 ``scan_mode`` bypasses the reset synchronizers and opens the clamps. In operation both
