@@ -259,3 +259,58 @@ builds from that commit at 8 threads; the quadrant's layout is the same as that 
 ``make own-checks-bad`` reported each of its seven planted faults on these layouts (clock skew
 1.031 ns with the planted delay cells; shift hold -0.134 ns), each ``BAD INPUT ...: fails as it
 must``.
+
+Run on the layouts of release 1.4
+---------------------------------
+
+On the layouts that ``make flow`` builds for release 1.4 (run record "Release 1.4: mended
+defects of release 1.3 and new layouts"), the netlist BIST check first failed from its random
+start::
+
+  ERROR at 3483000 ps, cycle 557 (t -1): after bring-up: APPLIED reads 01f00410, expected 00f00410
+  ERROR at 3833000 ps, cycle 613 (t 55): STATUS 00000005 before BIST
+  NETLIST BIST FAIL: BENCH FAIL: 3 errors, 4 of 4 BIST_PASS reads, 3 error lines
+
+Other starts gave ``link_valid`` high before any trigger. Synthesis gates the clocks of the
+register block's pclk registers (as in release 1.3, now with ``BIST_CTRL`` and ``LINK_TEST``
+among them), and the gates are shut while the pclk domain is in reset. The cell models written
+from the kit's Liberty take a clear only on its edge, and the reset synchronizer's output was
+low from time 0, so those registers kept their random start (``link_test_reg`` and
+``bist_run_reg`` at 1) and the settings transfer carried them to the clk side. The RTL passed
+from sixteen random starts. The models now also apply each clear or set once at 1 ps
+(``scripts/level_clear.py``), as the Liberty's level does, and the check passes from the
+default start and from five starts that had failed. The integration notes say what a chip-level
+gate simulation needs for it.
+
+``make own-checks`` then gave::
+
+  FLAT TIMING slow PASS: setup worst slack 0.023 ns, TNS 0.000 ns, hold worst slack 0.199 ns, TNS 0.000 ns
+  CLK SKEW slow PASS: 0.488 ns across 51710 registers, limit 0.7 ns
+  FLAT TIMING shift slow PASS: setup worst slack 0.579 ns, TNS 0.000 ns, hold worst slack 0.199 ns, TNS 0.000 ns
+  FLAT TIMING fast PASS: setup worst slack 1.904 ns, TNS 0.000 ns, hold worst slack 0.044 ns, TNS 0.000 ns
+  CLK SKEW fast PASS: 0.175 ns across 51710 registers, limit 0.7 ns
+  FLAT TIMING shift fast PASS: setup worst slack 4.154 ns, TNS 0.000 ns, hold worst slack 0.044 ns, TNS 0.000 ns
+  SCAN PASS: 19 chains shift their length, 3033 edges at 50 ns
+  NETLIST BIST PASS: BENCH PASS, 4 BIST_PASS reads, 152 s
+  XPROP PASS: 12 frames without quadrant 0, no unknown output
+  XPROP PASS: 12 frames without quadrant 1, no unknown output
+  XPROP PASS: 12 frames without quadrant 2, no unknown output
+  XPROP PASS: 12 frames without quadrant 3, no unknown output
+  XPROP PASS: no control output unknown after reset
+  EQUIVALENCE eoc_quadrant PASS: exit 0 after 18 s
+  EQUIVALENCE recife_eoc PASS: exit 0 after 11 s
+  ANTENNA STRICT PASS: 0 markers in 31 rule categories
+  UPF ISOLATION PASS
+
+The flat setup of +0.023 ns is on ``mx_ready[11]``. The new check ``upf-isolation`` reads the UPF
+in tclsh, the clamp's RTL and the routed netlist: the isolation signal must be the net on the
+clamp gates' enable pin, its sense must suit an AND clamp with clamp value 0, and each of the 46
+gates of each clamp must compute NOT isolated OR ``scan_mode`` from the clamp's own register,
+through the kit's cell functions. On release 1.3's UPF it fails with 8 problems (the signal
+``isolation[q]`` and the sense high for each quadrant), which ``make own-checks-bad`` plants
+by sed.
+
+``make own-checks-bad`` reported each of its ten planted faults on these layouts, each with
+``BAD INPUT ...: fails as it must`` (clock skew 1.396 ns with the planted delay cells, shift
+hold -0.263 ns, chain 17 cut, SRAM 9's stuck bit with the level-clear models, both clamps,
+the swapped pins, 14 antenna markers, 8 UPF problems, the missing correlation report).
