@@ -132,15 +132,15 @@ each quadrant at the workload's power, which is 1.875% of the 2% allowed at 1.25
 that power (Recife-EOC Specification, Power grid and IR drop). The drop from the chip's
 supplies to the taps must therefore stay within 0.1% at the workload's power, which is
 0.125% at 1.25 times. At the workload's power (typical corner) each quadrant draws
-19.0 mW and the whole block 95.9 mW (release 1.3). The measured drops at that power, and
+19.0 mW and the whole block 96.7 mW (release 1.4). The measured drops at that power, and
 their sums at 1.25 times, are given below.
 
 =========  =========================  ==================  ====================
 rail       top, up to the quadrants   inside a quadrant   sum at 1.25 times
 =========  =========================  ==================  ====================
-VDD        0.190%                     none                0.24%
-VDD_Qn     0.066%                     0.042%              0.13%
-VSS        0.282%                     0.037%              0.40%
+VDD        0.195%                     none                0.24%
+VDD_Qn     0.066%                     0.079%              0.18%
+VSS        0.289%                     0.034%              0.40%
 =========  =========================  ==================  ====================
 
 The UPF has the five domains, a supply port for each tap net, and power states ON for

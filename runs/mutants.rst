@@ -1,6 +1,16 @@
 Surviving mutants of both levels
 ================================
 
+Release 1.4
+-----------
+
+The mended RTL and the testbench with its four new parts drew the same survivors in the
+``--record`` runs of release 1.4 (run record "Release 1.4: mended defects of release 1.3 and
+new layouts"): quadrant 18, 20, 109 and 111, top 9, 20, 94, 101 and 103, each with the reason
+given below. Caught: quadrant 28 of 30 (93.3%) and 18 of 20 in control logic (90.0%); top
+28 of 30 (93.3%) and 17 of 20 (85.0%). The new parts catch none of the survivors, since none of these mutants is
+observable at the ports (reasons below).
+
 Release 1.3
 -----------
 

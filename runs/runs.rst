@@ -353,6 +353,78 @@ the router's checker after detailed routing. Area is the design area over the co
      - 77 edges
      - 0
      - center 67.1%
+   * - 1.4 seed 1
+     - recife_eoc
+     - global route failed
+     - -1.834 (tree)
+     - -44.903
+     - +0.033
+     - failed
+     - n/a
+     - center
+   * - 1.4 seed 2
+     - recife_eoc
+     - GDS
+     - -0.171
+     - -1.184
+     - +0.074
+     - 182 edges
+     - 0
+     - center
+   * - 1.4 FIFO inputs at the edge
+     - recife_eoc
+     - detailed route stopped
+     - +0.389 (global route)
+     - 0
+     - +0.059
+     - 304 edges
+     - 100 after 10 min
+     - center
+   * - 1.4 channel registers
+     - recife_eoc
+     - GDS
+     - -0.067
+     - -0.067
+     - +0.063
+     - 150 edges
+     - 0
+     - center
+   * - 1.4 hold cells trimmed below 0.25
+     - recife_eoc
+     - GDS
+     - -0.391
+     - n/a
+     - +0.063
+     - 150 edges
+     - 0
+     - center
+   * - 1.4 register block without inferred gates
+     - recife_eoc
+     - global route failed at seeds 1, 2 and 3
+     - -3.018 (tree, seed 2)
+     - n/a
+     - +0.050
+     - failed
+     - n/a
+     - center
+   * - base 1.4
+     - eoc_quadrant
+     - GDS, sign-off PASS
+     - +1.017
+     - 0
+     - +0.054
+     - 2 edges
+     - 0
+     - 68%
+   * - base 1.4
+     - recife_eoc
+     - GDS
+     - +0.157
+     - 0
+     - +0.074
+     - 150 edges
+     - 0
+     - center
 
 The rows "new machine" are the layouts that ``make flow`` built from commit 893ba7f on a
 replaced machine: the same cell counts, slack and pictures as the rows "transitions", and whole
@@ -397,6 +469,16 @@ bypass edited in the final stage, six hold pads and a setup aim of 0.25 ns at th
 levels passed whole sign-off with ``--record``: quadrant setup +1.192 ns, hold +0.071 ns,
 18.95 mW; top setup +0.271 ns ``func`` and +1.950 ns ``shift``, hold +0.076 ns, 95.85 mW for the block (record commit 8993f47).
 
+The rows "1.4 ..." and "base 1.4" are the layouts of release 1.4 (run record "Release 1.4:
+mended defects of release 1.3 and new layouts"). "seed 1" is the unchanged flow on the mended
+sources, "seed 2" the other placement draw. "FIFO inputs at the edge" moved the receive FIFOs'
+input registers to the center's edges, "channel registers" the channel registers of Q0 and Q3
+out of the center's middle. "hold cells trimmed below 0.25" swapped hold cells on every path
+under the final stage's setup aim. "register block without inferred gates" kept synthesis from
+gating the register block's pclk registers, which the top's placement took into the failing
+outcome at three seeds. "base 1.4" is the layout taken, with hold cells swapped only on failing
+paths and the pclk reset synchronizer's stages on one clock leaf.
+
 Records
 -------
 
@@ -426,6 +508,7 @@ figures before and after, in the order of the runs:
 - "Decap cells and the kit's DRC"
 - "New base layouts of release 1.3"
 - "Release 1.3 from a clean checkout"
+- "Release 1.4: mended defects of release 1.3 and new layouts"
 
 The cell counts of the first synthesis are in "Cell counts at synthesis", the project's own
 checks in "Own checks on the routed netlists", and the surviving mutants in "Surviving mutants
