@@ -143,10 +143,8 @@ if {[worst_hold] < $hold_target} {
 # At the top, hold delay cells on a path that misses setup are swapped one at a time for
 # the next smaller delay cell, or a buffer, as long as the endpoint keeps 0.075 ns of hold and
 # the design its hold target in both modes. Hold repair at the tree and at global routing puts
-# them on the data pin that a short and a long path share: two of them took 0.8 ns from the
-# receive FIFO's head register, which missed setup by 0.067 ns with 0.28 ns of hold to spare.
-# Swaps on paths that only missed the aim of 0.25 ns moved the resized cells in legalization and
-# cost another path 0.4 ns after routing, so only paths that miss are touched.
+# them on the data pin that a short and a long path share. Only failing paths are touched,
+# because resized cells move in legalization and lengthen other paths once routed.
 proc trim_hold_cells {setup_target hold_target} {
   set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
     sg13g2_dlygate4sd1_1 sg13g2_buf_1}
@@ -235,8 +233,8 @@ if {$::level eq "recife_eoc"} {
 }
 
 # The stages of a reset synchronizer take no hold cell between them, so the second stage is
-# clocked from the first stage's leaf: on leaves of their own the pclk stages kept 0.067 ns of
-# hold at sign-off, below release 1.2's 0.071 ns. Both nets are routed again.
+# clocked from the first stage's leaf, where the skew between two leaves would eat their hold.
+# Both nets are routed again.
 proc share_reset_sync_leaves {} {
   set block [ord::get_db_block]
   foreach sync {u_reset_ctrl.u_clk_reset_sync u_reset_ctrl.u_pclk_reset_sync} {

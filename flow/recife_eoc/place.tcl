@@ -4,7 +4,7 @@ load_stage 3_pdn
 # The top's placement has two outcomes. In one the first routing estimate is over the target,
 # cells are inflated, and six timing-driven rounds pull receive FIFO 3 some 3 mm toward Q3,
 # after which setup misses by 1.8 ns and global routing fails. Seed 1 gives that outcome on
-# this netlist, seed 2 the other, as seed 1 did in release 1.3.
+# this netlist, seed 2 the other.
 global_placement -timing_driven -density 0.8 -random_seed 2
 
 # Global placement leaves some registers of the center's units over a quadrant or in a strip
