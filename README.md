@@ -70,7 +70,7 @@ corner. "1.3" and "1.2" give the figures of those releases where they differ.
 
 **Closed.** Both levels are signed off on the new layouts: `eoc_quadrant` SIGNOFF PASS with
 29 checks and `recife_eoc` SIGNOFF PASS with 30 checks in `--record` runs with the
-kit's extra DRC rules. Setup and hold are at or above release 1.2 at both levels (top +0.270 ns
+kit's extra DRC rules. Setup and hold in `func` are at or above release 1.2 at both levels (top +0.270 ns
 and +0.075 ns), and the block draws 96.68 mW against 125 mW. Each mended defect has a test
 in the testbench that fails on release 1.3 and passes now (ctx_overflow, enable_midtraffic,
 reset_pclk and apb_clk_held), and the UPF's isolation signal has an own check that fails on
@@ -95,6 +95,9 @@ of release 1.3 (empty pin diff).
   listed miss; sign-off reads the top at +0.270 ns. The clamped `mx_ready` outputs of Q2 run
   about 2 mm from their enable register in the center, and the kit's Liberty, which the flat
   check reads, takes pin capacitances at the top of their ranges.
+- Sign-off's `shift` setup at the top fell from +1.950 ns to +0.704 ns (release 1.2: +1.678 ns),
+  on `rst_n` to the clear pins of Q2's channel registers, which `scan_mode` connects to the raw
+  reset and the constraints bound by 6.25 ns.
 - The twelve bench runs take about 35 s together in the two-state simulator on this machine,
   and up to 41.3 s under load, against the sign-off command's advice of 40 s.
 - Metal density is not signed off: no fill is drawn, and fill is left to chip assembly
